@@ -98,8 +98,8 @@ number of at most ``b``.
 2.3 Block-LMS update
 --------------------
 
-After line-block ``b`` of a line whose adapt bit was set at the start of the
-block, the quarter ``q = b mod 4`` of that line's taps is updated. For
+After line-block ``b`` of a line whose enable and adapt bits were both set at
+the start of the block, the quarter ``q = b mod 4`` of that line's taps is updated. For
 ``k = 64q .. 64q + 63``:
 
 .. code-block:: text
@@ -249,8 +249,10 @@ acknowledge.
 
 After ``rst_n`` the core writes zero into every word of all eight macros, which
 takes 256 cycles. ``tx_ready`` and ``rx_ready`` stay low until the clear has
-finished, so no pass reads uninitialised memory, and ring coefficient commands
-wait for its end.
+finished and the bridge has loaded the configuration of all four lines again,
+so no pass reads uninitialised memory and line-block 0 of every line runs with
+the ring's configuration. Ring coefficient commands wait for the end of the
+clear.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -310,8 +312,10 @@ Pending coefficient command        Executed after the clear, once   Completes in
 The first clock edges after a release behave as follows.
 
 * The core raises ``tx_ready`` and ``rx_ready`` 256 or more cycles after
-  ``rst_n`` rises, once the clear has finished. The first transfer is accepted
-  in the first cycle in which ready is high.
+  ``rst_n`` rises, once the clear has finished and the configuration of all
+  four lines has been loaded again. The first transfer is accepted in the
+  first cycle in which ready is high. While ``ring_rst_n`` is held low the
+  configuration cannot be loaded, so the streams stay closed.
 * The ring node ignores words sampled at the first and second rising edges of
   ``ring_clk`` after ``ring_rst_n`` rises, and accepts words from the third.
 * After either reset the bridge sends the configuration of all four lines to
