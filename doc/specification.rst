@@ -309,6 +309,11 @@ Pending coefficient command        Executed after the clear, once   Completes in
                                                                     not recorded in the ring.
 =================================  ===============================  ===============================
 
+A coefficient command that had finished in the core before ``rst_n`` is erased
+by the clear like every other coefficient, even if the ring records its
+acknowledge. The ``core_reset`` bit is set when the core leaves a reset while
+the ring domain is out of reset.
+
 The first clock edges after a release behave as follows.
 
 * The core raises ``tx_ready`` and ``rx_ready`` 256 or more cycles after
