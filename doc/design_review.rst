@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. design_review.rst  Review findings against the plan
+.. ===========================================================================
+
+==========================================
+Parowan-EC Echo Canceller: Design Review
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below was shown with a failing case, and the plan was changed for
+it. The last column names the test or run that covers the finding. Bench runs
+are named by their plusargs (``test=ring``), and the scripts by their make
+targets.
+
+=====  ==========================================  ========  ==========================================  ===================================
+No.    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===================================
+R1     A ring load of a tap between the update's   high      Ring coefficient accesses of line L are     ``test=ring`` (loads into the
+       read and write of that tap is overwritten,            granted only while L neither filters nor    quarter under update, checked
+       so the store holds neither order.                     updates. The load takes effect from the     against the model)
+                                                             next line-block.
+R2     A ring change near a line-block start       medium    The acknowledge returns the block number    ``test=ring`` (changes in
+       applies to block b or b+1 by clock phase,             at which the change takes effect, shown in  mid-traffic, LINE_STATUS checked)
+       so no timeless model can match.                       LINE_STATUS. The model applies changes by
+                                                             block number.
+R3     One read path per memory type cannot carry  medium    One 32-bit read register per macro shared   ``test=workload``
+       the filter, the window preload and the                by filter and update, own update selects,   (``sample_cycles``),
+       update, and each switch loses 8 cycles.               a half-word hold register for lane 0 and a  ``test=latency``
+                                                             shadow window loaded at the switch.
+R4     A transmit stream that lags the receive     high      Transmit sample n must come no later than   ``test=latency``,
+       stream pushes the last residual past 1,100            receive sample n. A lag adds to the         ``test=latency_lead``
+       cycles.                                               latency, as the interface states.
+R5     An asynchronous reset of one side clears    high      The held data registers of the bridge have  ``test=reset_ring``,
+       the held command data while the other                 no reset. Only request, acknowledge and     ``test=reset_core``
+       side still acts on them.                              busy are reset.
+R6     A reset of one side alone leaves the two    medium    The bridge sends the whole configuration    ``test=reset_core``,
+       copies of the configuration out of step.              again after either reset, and a core reset  ``test=reset_ring``
+                                                             sets a sticky status bit.
+R7     The band holds about 70% of the cells, too  medium    Receive buffers, correlator and ring bridge ``make check-floorplan`` (band
+       dense to route.                                       are placed in the channels and the gap.     density at placement)
+R8     The ring pins and ring node do not fit in   medium    Channels narrowed to about 70 um, gap       ``make check-floorplan`` (pin
+       the north gap.                                        widened to about 100 um, ring narrowed to   sides), global-route overflow
+                                                             16-bit words, 38 ports.
+R9     A registered ``res_ready`` halves the       medium    ``res_ready`` enables the residual output   ``test=backpressure`` (one residual
+       residual stream, and the latency row                  registers through one gate level. The       per cycle), ``test=latency``
+       missed several terms.                                 latency budget is corrected to about 1,067.
+R10    Long wires on the SRAM data pins exceed     medium    Each read register is placed within about   sign-off electrical check on the
+       the macro's 27.56 fF load limit.                      100 um of wire from its data pins.          routed layout (not yet run)
+=====  ==========================================  ========  ==========================================  ===================================
+
+2. Further Cases
+================
+
+A second reading of the plan found the cases below. Each is settled in the
+specification, and the table names the test that shows it.
+
+=====  ==========================================  ========  ==========================================  ===================================
+No.    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===================================
+S1     A disabled line whose samples keep coming   high      A disabled line's samples are always        ``test=ring`` (a line disabled
+       either fills its buffers and stalls the               accepted and counted and its history        from the start and enabled later)
+       shared streams, or loses the pairing of               written. Its line-blocks are retired at
+       transmit and receive samples when dropped.            block boundaries without filter, update or
+                                                             residuals.
+S2     A ring reset during a waiting coefficient   high      After a ring reset the bridge keeps its     ``test=reset_ring`` (reset in each
+       command makes the core take the resent                held data and raises no request until the   cycle of a pending command)
+       configuration as the old command.                     core's busy level and the acknowledge are
+                                                             both low.
+S3     A core reset between the two transfers of   medium    The sources restart both streams of every   ``test=reset_core``
+       a sample pair shifts transmit against                 line at the same index after a core reset.
+       receive for good.                                     The block cannot repair a pairing lost
+                                                             outside it.
+S4     The clear after a core reset erases a       medium    Coefficient commands are held unexecuted    ``test=reset_core`` (write of tap
+       coefficient write that was acknowledged               and unacknowledged until the clear has      255 pending across the reset)
+       during the clear.                                     finished.
+=====  ==========================================  ========  ==========================================  ===================================
