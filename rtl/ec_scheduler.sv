@@ -10,6 +10,7 @@ module ec_scheduler
 
   // line-blocks
   input  logic                                  clear_done,
+  output logic                                  config_loaded,
   input  logic [LINES-1:0]                      block_ready,
   output logic [LINES-1:0]                      block_start,
   output logic [LINES-1:0]                      block_retire,
@@ -83,6 +84,7 @@ module ec_scheduler
   logic [LINES-1:0]                 inflight;
   logic [LINES-1:0]                 residual_busy;
   logic [LINES-1:0]                 config_enable;
+  logic [LINES-1:0]                 line_loaded;
   logic [LINES-1:0]                 config_adapt;
   logic [LINES-1:0][STEP_BITS-1:0]  config_step;
   logic [LINES-1:0]                 active_adapt;
@@ -103,6 +105,10 @@ module ec_scheduler
   logic command_access;
 
   assign command_new     = core_cmd_valid & ~command_acked & ~command_active;
+
+  // Streams stay closed after a reset until every line has its configuration,
+  // so that line-block 0 runs with the ring's setting.
+  assign config_loaded   = &line_loaded;
   assign config_accept   = command_new && core_cmd_kind == KIND_CONFIG;
   assign command_access  = command_active && command_step == 2'd0;
   assign command_capture = command_active && command_step == 2'd3;
@@ -204,6 +210,7 @@ module ec_scheduler
         config_enable[line] <= 1'b0;
         config_adapt[line]  <= 1'b0;
         config_step[line]   <= '0;
+        line_loaded[line]   <= 1'b0;
       end else begin
         block_count[line] <= block_count_next[line];
 
@@ -220,6 +227,7 @@ module ec_scheduler
         end
 
         if (config_accept && core_cmd_line == LINE_BITS'(line)) begin
+          line_loaded[line]   <= 1'b1;
           config_enable[line] <= core_cmd_data[0];
           config_adapt[line]  <= core_cmd_data[1];
           config_step[line]   <= core_cmd_data[2 +: STEP_BITS];

@@ -23,6 +23,7 @@ module ec_stream_in
   // fill writes of all eight macros
   output logic                                clear_active,
   output logic                                clear_done,
+  input  logic                                config_loaded,
   output logic [LINES-1:0]                    history_fill_valid,
   input  logic [LINES-1:0]                    history_fill_taken,
   output logic [ADDRESS_BITS-1:0]             fill_address,
@@ -134,7 +135,7 @@ module ec_stream_in
       tx_write_pointer <= tx_write_pointer + POINTER_BITS'(tx_push);
       tx_read_pointer  <= tx_read_pointer + POINTER_BITS'(tx_pop);
       tx_count         <= tx_count_next;
-      tx_ready         <= clear_done && (tx_count_next + COUNT_BITS'(tx_ready) < COUNT_BITS'(QUEUE_DEPTH));
+      tx_ready         <= clear_done && config_loaded && (tx_count_next + COUNT_BITS'(tx_ready) < COUNT_BITS'(QUEUE_DEPTH));
     end
   end
 
@@ -248,7 +249,7 @@ module ec_stream_in
       rx_write_pointer <= rx_write_pointer + POINTER_BITS'(rx_push);
       rx_read_pointer  <= rx_read_pointer + POINTER_BITS'(rx_pop);
       rx_count         <= rx_count_next;
-      rx_ready         <= clear_done && (rx_count_next + COUNT_BITS'(rx_ready) < COUNT_BITS'(QUEUE_DEPTH));
+      rx_ready         <= clear_done && config_loaded && (rx_count_next + COUNT_BITS'(rx_ready) < COUNT_BITS'(QUEUE_DEPTH));
     end
   end
 

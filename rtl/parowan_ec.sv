@@ -157,6 +157,7 @@ module parowan_ec
 
   logic                                   clear_active;
   logic                                   clear_done;
+  logic                                   config_loaded;
   logic [LINES-1:0]                       history_fill_valid;
   logic [LINES-1:0]                       history_fill_taken;
   logic [ADDRESS_BITS-1:0]                fill_address;
@@ -189,6 +190,7 @@ module parowan_ec
     .rx_data            (rx_data),
     .clear_active       (clear_active),
     .clear_done         (clear_done),
+    .config_loaded      (config_loaded),
     .history_fill_valid (history_fill_valid),
     .history_fill_taken (history_fill_taken),
     .fill_address       (fill_address),
@@ -373,6 +375,7 @@ module parowan_ec
     .clk                    (clk),
     .rst_n                  (core_reset_n),
     .clear_done             (clear_done),
+    .config_loaded          (config_loaded),
     .block_ready            (block_ready),
     .block_start            (block_start),
     .block_retire           (block_retire),
