@@ -82,7 +82,7 @@ def traffic(rng, index, blocks, paths):
 
 def workload(rng):
     paths = [echo_path(rng) for _ in range(LINES)]
-    segment = traffic(rng, 0, 10, paths)
+    segment = traffic(rng, 0, 36, paths)
     for line, step in enumerate((3, 5, 7, 9)):
         segment.settings.append(config(line, 0, 1, 1, step))
     for line in (2, 3):
