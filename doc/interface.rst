@@ -61,7 +61,8 @@ Sample ``n`` of line ``L`` is the ``n``-th transmit word (or receive word) with
 line tag ``L`` since the end of the last core reset, counted from 0. The two
 streams of a line are paired by that index. Transmit sample ``n`` must be
 transferred no later than receive sample ``n``. An earlier transmit sample is
-allowed and costs nothing. A later one adds its lag to the residual latency.
+allowed and costs nothing while it lies within the history that the line still
+needs (specification, section 4.1), after which ``tx_ready`` holds it off. A later one adds its lag to the residual latency.
 
 ``tx_ready`` falls when the transmit word at the head of the input queue would
 overwrite history that line still needs (specification, section 4.1), or when
@@ -103,8 +104,10 @@ Word     Bits      Field
 2        15:0      ``data[15:0]``
 =======  ========  ================================================================
 
-Every word taken in at a rising edge of ``ring_clk`` leaves on the ring outputs
-exactly two edges later, with its valid and start bits. The block subtracts one
+A word sampled at rising edge ``t`` of ``ring_clk`` is driven on the ring
+outputs from rising edge ``t + 2``, with its valid and start bits, so the next
+block samples it at edge ``t + 3``. While ``ring_out_valid`` is low,
+``ring_out_start`` and ``ring_out_data`` carry no meaning. The block subtracts one
 from ``hop`` (modulo 16) in every frame that it forwards. A frame that arrives
 with ``hop = 0`` and ``cmd`` read or write is addressed to this block. The block
 carries out the access, and forwards the frame with ``cmd = 2``. A read
@@ -113,7 +116,9 @@ unchanged. Frames with ``cmd`` 2 or 3, and frames not addressed to the block,
 pass unchanged apart from ``hop``.
 
 A frame whose ``ring_in_start`` word is missing, or which has fewer than three
-valid words, is not carried out, and its words are forwarded as they came.
+valid words, is not carried out. Its words are still forwarded with their valid
+and start bits, and an addressed first word leaves with ``hop`` decremented and
+``cmd = 2`` because it is sent before the frame is known to be short.
 
 3.2 Registers
 -------------
@@ -121,7 +126,7 @@ valid words, is not carried out, and its words are forwarded as they came.
 The registers are listed in the following table. Reads are answered from
 ring-domain registers in the frame itself. Per-line registers take the line
 from the frame's ``line`` field. Other addresses read as zero, and writes to
-them are ignored.
+them are ignored. Bits that the table does not list read as zero.
 
 ======  ===============  ======  =====  ==========================================================
 Addr    Name             Access  Reset  Bits
@@ -159,7 +164,10 @@ pending configuration changes and the coefficient command are sent in any
 order. The core answers each command with an acknowledge that carries the
 block number ``B`` at which it takes effect and, for a read, the coefficient.
 ``LINE_STATUS`` of the line then takes ``B`` and clears the pending bit, unless
-another change of that line is already waiting. ``COEF_CTRL`` busy clears and
+another change of that line is already waiting. Every acknowledge updates the
+block number, including those of coefficient commands and of the configuration
+that the bridge sends again after a reset. Only a write to ``LINE_CONFIG`` sets
+the pending bit. ``COEF_CTRL`` busy clears and
 ``COEF_RDATA`` takes the read value with the acknowledge.
 
 4.2 Effect of a configuration change

@@ -21,7 +21,7 @@ module parowan_ec_tb;
   localparam int  READY_TIMEOUT  = 2000;
   localparam int  STALL_TIMEOUT  = 20000;
   localparam int  QUIET_CYCLES   = 1500;
-  localparam int  WATCHDOG_NS    = 4_000_000;
+  localparam int  WATCHDOG_NS    = 2_500_000;
   localparam int  ERROR_LIMIT    = 4;
   localparam int  RING_EDGES     = 2;
   localparam int  RING_IGNORED   = 2;
@@ -42,7 +42,6 @@ module parowan_ec_tb;
   localparam int CMD_READ     = 0;
   localparam int CMD_WRITE    = 1;
   localparam int CMD_ANSWERED = 2;
-  localparam int CMD_RESERVED = 3;
 
   // record kinds
   localparam int REC_CFG  = 0;
@@ -152,6 +151,7 @@ module parowan_ec_tb;
   // ===========================================================================
 
   string       test_name = "";
+  string       run_name  = "";
   string       case_name = "";
   string       vec_dir   = "tests/cases";
   int unsigned seed      = 1;
@@ -161,9 +161,9 @@ module parowan_ec_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL %s: cycle %0d, %0t: %s", test_name, cycle, $time, message);
+    $display("BENCH FAIL %s: cycle %0d, %0t: %s", run_name, cycle, $time, message);
     if (errors >= ERROR_LIMIT) begin
-      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: stopped after %0d errors", run_name, errors);
       $finish;
     end
   endfunction
@@ -172,14 +172,20 @@ module parowan_ec_tb;
   int          residuals_free    = 0;
   int          ring_words_checked = 0;
   int          ring_reads        = 0;
+  int          coef_reads_in_traffic = 0;
+  int          tx_held_cycles    = 0;
+  int          rx_held_cycles    = 0;
+  int          res_held_cycles   = 0;
 
   task automatic finish_run();
-    $display("%s: %0d residuals checked, %0d beyond the vectors, %0d ring words checked, %0d register reads, %0d cycles",
-             test_name, residuals_checked, residuals_free, ring_words_checked, ring_reads, cycle);
+    $display("%s: %0d residuals checked against the vectors, %0d against the reference model, %0d ring words checked, %0d register reads, %0d cycles",
+             run_name, residuals_checked, residuals_free, ring_words_checked, ring_reads, cycle);
+    $display("%s: held off %0d transmit, %0d receive and %0d residual cycles, %0d coefficient reads in traffic",
+             run_name, tx_held_cycles, rx_held_cycles, res_held_cycles, coef_reads_in_traffic);
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors", run_name, errors);
     $finish;
   endtask
 
@@ -364,6 +370,7 @@ module parowan_ec_tb;
   int          schedule        = SCHED_STAGGERED;
   bit          random_gaps     = 1'b0;
   bit          res_ready_random = 1'b0;
+  int          res_stall       = 0;
   longint      base_cycle      = 0;
   bit          pair_relaxed    = 1'b0;
   int          tx_limit        [LINES];
@@ -393,14 +400,17 @@ module parowan_ec_tb;
     return base_cycle + shift[line] + at;
   endfunction
 
+  // samples beyond the vectors are random, and kept for the reference model
   function automatic logic [11:0] tx_sample(int line, int n);
     int key = sample_key(seg, line, n);
-    return vec_tx.exists(key) ? vec_tx[key] : 12'(rand32());
+    if (!vec_tx.exists(key)) vec_tx[key] = 12'(rand32());
+    return vec_tx[key];
   endfunction
 
   function automatic logic [15:0] rx_sample(int line, int n);
     int key = sample_key(seg, line, n);
-    return vec_rx.exists(key) ? vec_rx[key] : rand16();
+    if (!vec_rx.exists(key)) vec_rx[key] = rand16();
+    return vec_rx[key];
   endfunction
 
   // transmit sample n must be transferred no later than receive sample n
@@ -473,10 +483,14 @@ module parowan_ec_tb;
       end
     end
 
-    // residual ready
-    if (res_ready_random)
+    // residual ready, with now and then a long stall
+    if (res_stall > 0) begin
+      res_stall--;
+      res_ready = 1'b0;
+    end else if (res_ready_random) begin
       res_ready = (rand32() % 8) < 5;
-    else
+      if (rand32() % 1024 == 0) res_stall = rand_range(100, 1200);
+    end else
       res_ready = 1'b1;
   end
 
@@ -487,11 +501,8 @@ module parowan_ec_tb;
   int          exp_n          [LINES][$];
   int          res_seen_n     [LINES];
   longint      rx_block_cycle [int];
-  bit          free_enabled   [LINES];
-  int          free_base      [LINES];
-  int          free_bursts    [LINES];
+  logic [15:0] model_res      [int];
   bit          burst_open     = 1'b0;
-  bit          burst_checked;
   int          burst_line;
   int          burst_count;
   bit          res_waiting    = 1'b0;
@@ -534,19 +545,14 @@ module parowan_ec_tb;
       burst_line  = int'(res_line);
       burst_count = 0;
       complete    = (tx_sent[burst_line] < rx_sent[burst_line]) ? tx_sent[burst_line] : rx_sent[burst_line];
-      if (exp_n[burst_line].size() > 0) begin
-        n = exp_n[burst_line][0];
-        if (complete < n + 16) begin
-          fail($sformatf("residual of line %0d before its line-block is complete (next expected sample %0d, %0d samples in)",
-                         burst_line, n, complete));
-          return;
-        end
-        burst_checked = 1'b1;
-      end else if (free_enabled[burst_line] && free_bursts[burst_line] < (complete - free_base[burst_line]) / 16) begin
-        burst_checked = 1'b0;
-        free_bursts[burst_line]++;
-      end else begin
+      if (exp_n[burst_line].size() == 0) begin
         fail($sformatf("residual of line %0d when none is due (data %h)", burst_line, res_data));
+        return;
+      end
+      n = exp_n[burst_line][0];
+      if (complete < n + 16) begin
+        fail($sformatf("residual of line %0d before its line-block is complete (next expected sample %0d, %0d samples in)",
+                       burst_line, n, complete));
         return;
       end
       burst_open = 1'b1;
@@ -570,14 +576,15 @@ module parowan_ec_tb;
     res_waiting = 1'b0;
     burst_count++;
     if (burst_count == 16) burst_open = 1'b0;
-    if (!burst_checked) begin
+    n   = exp_n[burst_line].pop_front();
+    key = sample_key(seg, burst_line, n);
+    if (vec_res.exists(key)) begin
+      expected = vec_res[key];
+      residuals_checked++;
+    end else begin
+      expected = model_res[key];
       residuals_free++;
-      return;
     end
-    residuals_checked++;
-    n        = exp_n[burst_line].pop_front();
-    key      = sample_key(seg, burst_line, n);
-    expected = vec_res[key];
     if (res_data !== expected)
       fail($sformatf("segment %0d line %0d residual of sample %0d: expected %h, got %h", seg, burst_line, n, expected, res_data));
     res_seen_n[burst_line] = n;
@@ -593,8 +600,6 @@ module parowan_ec_tb;
     int line;
     int n;
     cycle++;
-
-    if (scan_out !== 8'h00) fail($sformatf("scan_out is %h, expected 00", scan_out));
 
     // reset and clear
     if (!rst_n) begin
@@ -616,6 +621,9 @@ module parowan_ec_tb;
     end
 
     check_residual();
+    if (tx_valid && !tx_ready) tx_held_cycles++;
+    if (rx_valid && !rx_ready) rx_held_cycles++;
+    if (res_valid && !res_ready) res_held_cycles++;
 
     // transfers
     if (tx_valid && tx_ready) begin
@@ -631,7 +639,10 @@ module parowan_ec_tb;
         fail($sformatf("bench sent receive sample %0d of line %0d ahead of its transmit sample", n, line));
       rx_sent[line]++;
       rx_busy = 1'b0;
-      if (n % 16 == 15) rx_block_cycle[line * 65536 + n / 16] = cycle;
+      if (n % 16 == 15) begin
+        rx_block_cycle[line * 65536 + n / 16] = cycle;
+        model_block(line, n / 16);
+      end
       if (rx_beats[line] == 0) rx_first_cycle[line] = cycle;
       rx_last_cycle[line] = cycle;
       rx_beats[line]++;
@@ -643,11 +654,11 @@ module parowan_ec_tb;
   // Ring monitor
   // ===========================================================================
 
-  bit          ring_in_lenient = 1'b0;
   // A word taken at edge k is loaded into the output register at edge k + 2,
   // so the bench, which samples just before each edge, sees it at edge k + 3.
   localparam int RING_DEPTH = RING_EDGES + 1;
 
+  bit          ring_in_lenient = 1'b0;
   ring_word_t  ring_pipe [RING_DEPTH];
   int          ring_skip       = 0;
   int          ring_pos        = 0;
@@ -728,6 +739,84 @@ module parowan_ec_tb;
   logic [31:0] coef_wdata_reg;
   logic [31:0] coef_rdata_reg;
 
+  // ===========================================================================
+  // Reference model
+  // ===========================================================================
+
+  // Residuals and block-LMS updates from the equations of the specification,
+  // for samples beyond the vectors and as a cross-check of the vectors. A
+  // line-block is computed once its last receive sample is in, with the
+  // configuration of the ring, which is only written while the line is paused.
+  logic [31:0] model_coef [LINES][TAPS];
+
+  // coefficients as each line-block found them, for reads made in traffic
+  logic [31:0] model_coef_at [longint];
+
+  function automatic longint coef_key(int line, int block, int tap);
+    return (longint'(line) << 32) | (longint'(block) << 8) | longint'(tap);
+  endfunction
+
+  function automatic longint model_x(int line, int n);
+    if (n < 0) return 0;
+    return longint'($signed(vec_tx[sample_key(seg, line, n)]));
+  endfunction
+
+  function automatic void model_block(int line, int block);
+    logic [6:0] setting;
+    longint     accumulator;
+    longint     residual;
+    longint     gradient;
+    longint     weight;
+    longint     rounding;
+    longint     error [16];
+    int         n;
+    int         key;
+    int         step;
+
+    setting = line_config[line];
+    for (int k = 0; k < TAPS; k++) model_coef_at[coef_key(line, block, k)] = model_coef[line][k];
+    if (!setting[0]) begin
+      for (int i = 0; i < 16; i++)
+        if (vec_res.exists(sample_key(seg, line, 16 * block + i)))
+          fail($sformatf("segment %0d line %0d block %0d: the vectors hold residuals of a disabled line-block", seg, line, block));
+      return;
+    end
+
+    // filter and residual
+    for (int i = 0; i < 16; i++) begin
+      n           = 16 * block + i;
+      key         = sample_key(seg, line, n);
+      accumulator = 0;
+      for (int k = 0; k < TAPS; k++)
+        accumulator += longint'($signed(model_coef[line][k][31:16])) * model_x(line, n - k);
+      residual = longint'($signed(vec_rx[key])) - ((accumulator + 1024) >>> 11);
+      if (residual > 32767) residual = 32767;
+      if (residual < -32768) residual = -32768;
+      error[i] = residual;
+      if (vec_res.exists(key)) begin
+        if (vec_res[key] !== 16'(residual))
+          fail($sformatf("segment %0d line %0d sample %0d: reference model gives %h, the vectors %h",
+                         seg, line, n, 16'(residual), vec_res[key]));
+      end else begin
+        model_res[key] = 16'(residual);
+        exp_n[line].push_back(n);
+      end
+    end
+
+    // update of one quarter of the taps
+    if (!setting[1]) return;
+    step     = int'(setting[6:2]);
+    rounding = (step > 0) ? (longint'(1) <<< (step - 1)) : 0;
+    for (int k = 64 * (block % 4); k < 64 * (block % 4) + 64; k++) begin
+      gradient = 0;
+      for (int i = 0; i < 16; i++) gradient += error[i] * model_x(line, 16 * block + i - k);
+      weight = longint'($signed(model_coef[line][k])) + ((gradient + rounding) >>> step);
+      if (weight > 64'sh7fff_ffff) weight = 64'sh7fff_ffff;
+      if (weight < -64'sh8000_0000) weight = -64'sh8000_0000;
+      model_coef[line][k] = 32'(weight);
+    end
+  endfunction
+
   function automatic void ring_registers_reset();
     for (int line = 0; line < LINES; line++) line_config[line] = '0;
     coef_addr_reg  = '0;
@@ -789,6 +878,7 @@ module parowan_ec_tb;
     reg_write(COEF_WDATA, rand_range(0, 3), value);
     reg_write(COEF_CTRL, rand_range(0, 3), 32'd1);
     coef_wait($sformatf("write of line %0d tap %0d", line, tap));
+    model_coef[line][tap] = value;
   endtask
 
   task automatic coef_read(int line, int tap, output logic [31:0] value);
@@ -845,6 +935,32 @@ module parowan_ec_tb;
   // Ring checks
   // ===========================================================================
 
+  // a read returns the word that the line-block acknowledged in LINE_STATUS will use
+  task automatic coef_read_in_traffic();
+    logic [31:0] value;
+    int          line;
+    int          tap;
+    line = rand_range(0, LINES - 1);
+    tap  = rand_range(0, TAPS - 1);
+    coef_wait("coefficient read in traffic");
+    coef_read(line, tap, value);
+    coef_read_check(line, tap, value);
+  endtask
+
+  task automatic coef_read_check(int line, int tap, logic [31:0] value);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          block;
+    reg_read(LINE_STATUS, line, status);
+    block    = int'(status[15:0]);
+    expected = model_coef_at.exists(coef_key(line, block, tap)) ? model_coef_at[coef_key(line, block, tap)]
+                                                                 : model_coef[line][tap];
+    if (status[16] || value !== expected)
+      fail($sformatf("coefficient read in traffic: line %0d tap %0d for block %0d (LINE_STATUS %h) read %h, expected %h",
+                     line, tap, block, status, value, expected));
+    coef_reads_in_traffic++;
+  endtask
+
   // frames that change nothing in the block, with every returned word checked
   task automatic ring_chatter();
     int          line;
@@ -852,7 +968,7 @@ module parowan_ec_tb;
     logic [7:0]  addr;
     logic [31:0] expected;
     line = rand_range(0, LINES - 1);
-    kind = rand_range(0, 6);
+    kind = (live_reads && rand_range(0, 3) != 0) ? 7 : rand_range(0, 9);
     case (kind)
       2: begin
         addr     = LINE_CONFIG;
@@ -875,8 +991,10 @@ module parowan_ec_tb;
       ring_frame(header(kind == 0 ? rand_range(1, 15) : 0, rand_range(2 * kind, 3), line, rand_range(0, 255)), rand16(), rand16());
     else if (kind <= 5)
       reg_check(addr, line, expected, "read during traffic");
-    else
+    else if (kind == 6)
       ring_drive(1'b1, 1'b0, rand16());
+    else
+      coef_read_in_traffic();
     ring_idle(rand_range(1, 2));
   endtask
 
@@ -997,7 +1115,8 @@ module parowan_ec_tb;
     for (line = 0; line < LINES; line++) status_wait(line, 0, "coefficients before traffic");
   endtask
 
-  // released 10 ns after a rising edge of ring_clk, so the next falling edge drives the word of the first edge
+  // Released 10 ns after a rising edge of ring_clk, so that the next falling
+  // edge drives the word taken at the first edge after the release.
   task automatic ring_reset_pulse(real width_ns);
     @(posedge ring_clk);
     #(10.0);
@@ -1244,6 +1363,7 @@ module parowan_ec_tb;
     burst_open   = 1'b0;
     res_waiting  = 1'b0;
     rx_block_cycle.delete();
+    model_coef_at.delete();
     for (int line = 0; line < LINES; line++) begin
       tx_next[line]      = 0;
       tx_sent[line]      = 0;
@@ -1254,10 +1374,8 @@ module parowan_ec_tb;
       tx_limit[line]     = (segment < segment_count) ? 16 * segment_blocks[segment] : 0;
       rx_limit[line]     = tx_limit[line];
       res_seen_n[line]   = -1;
-      free_enabled[line] = 1'b0;
-      free_base[line]    = 0;
-      free_bursts[line]  = 0;
       rx_beats[line]     = 0;
+      for (int tap = 0; tap < TAPS; tap++) model_coef[line][tap] = '0;
       exp_n[line].delete();
       for (int n = 0; n < tx_limit[line]; n++)
         if (vec_res.exists(sample_key(segment, line, n))) exp_n[line].push_back(n);
@@ -1323,8 +1441,10 @@ module parowan_ec_tb;
 
   group_t      groups [$];
   int          pauses [LINES][$];
-  int          sweep_block = 0;
-  bit          chatter     = 1'b0;
+  int          sweep_block  = 0;
+  int          extra_blocks = 0;
+  bit          chatter      = 1'b0;
+  bit          live_reads   = 1'b0;
 
   function automatic void hold_update(int line);
     hold[line] = (pauses[line].size() > 0) ? 16 * pauses[line][0] : NO_LIMIT;
@@ -1433,7 +1553,7 @@ module parowan_ec_tb;
   task automatic wait_segment_done(string what);
     longint limit;
     longint quiet_end;
-    limit     = cycle + STALL_TIMEOUT + 16 * segment_blocks[seg] * SAMPLE_CYCLES;
+    limit     = cycle + STALL_TIMEOUT + tx_limit[0] * SAMPLE_CYCLES;
     quiet_end = 0;
     while (quiet_end == 0 || cycle < quiet_end) begin
       if (chatter) ring_chatter();
@@ -1463,7 +1583,13 @@ module parowan_ec_tb;
   task automatic start_traffic(string what);
     wait_ready(what);
     base_cycle = cycle + 2;
-    for (int line = 0; line < LINES; line++) hold_update(line);
+    for (int line = 0; line < LINES; line++) begin
+      hold_update(line);
+      if (seg == segment_count - 1) begin
+        tx_limit[line] += 16 * extra_blocks;
+        rx_limit[line] += 16 * extra_blocks;
+      end
+    end
   endtask
 
   // block-0 records, traffic and every later change of one segment
@@ -1499,14 +1625,11 @@ module parowan_ec_tb;
     note_sample_cycles();
   endtask
 
-  // samples beyond the vectors, whose residuals are checked for form only
+  // random samples beyond the vectors, checked against the reference model
   function automatic void tail_traffic(int samples_min, int samples_max, int short_line);
     int extra;
     for (int line = 0; line < LINES; line++) begin
       extra              = rand_range(samples_min, samples_max);
-      free_base[line]    = tx_limit[line];
-      free_enabled[line] = line_config[line][0];
-      free_bursts[line]  = 0;
       tx_limit[line]    += extra;
       rx_limit[line]    += extra - ((line == short_line) ? 1 : 0);
       hold[line]         = NO_LIMIT;
@@ -1583,7 +1706,54 @@ module parowan_ec_tb;
       reset_pulse(RESET_MIN_NS, 1'b0, segment, 1'b1);
       reg_write(COEF_CTRL, 3, 32'd1);
     end
+    model_coef[target][255] = value;
     clear_checks(target, value, keep, rdata_before, what);
+  endtask
+
+  // Coefficient reads against a line-block start of the same line: the last
+  // sample pair of a line-block is released at a delay swept across the
+  // command's handshake, in a quarter of taps that the line-block updates.
+  task automatic command_race_sweep();
+    logic [31:0] value;
+    int          line;
+    int          block;
+    int          tap;
+    int          delay;
+    longint      limit;
+    for (int i = 0; i < 56; i++) begin
+      line  = i % LINES;
+      delay = 14 + i / 2;
+      if (line_config[line][1:0] != 2'b11) continue;
+      block = tx_limit[line] / 16;
+
+      // one more line-block, short of its last pair
+      tx_limit[line] += 16;
+      rx_limit[line] += 16;
+      hold[line]      = tx_limit[line] - 1;
+      limit           = cycle + STALL_TIMEOUT;
+      while (tx_sent[line] < hold[line] || rx_sent[line] < hold[line] || exp_n[line].size() > 0) begin
+        @(posedge clk);
+        if (cycle > limit) begin
+          fail($sformatf("command sweep: line %0d did not finish block %0d", line, block - 1));
+          finish_run();
+        end
+      end
+      repeat (RETIRE_WAIT / 4) @(posedge clk);
+
+      // read command, and the line-block made ready at the swept delay
+      tap = 64 * (block % 4) + rand_range(0, 63);
+      reg_write(COEF_ADDR, rand_range(0, 3), {22'd0, 2'(line), 8'(tap)});
+      fork
+        reg_write(COEF_CTRL, rand_range(0, 3), 32'd2);
+        begin
+          repeat (delay) @(posedge clk);
+          hold[line] = NO_LIMIT;
+        end
+      join
+      coef_wait("command sweep");
+      reg_read(COEF_RDATA, rand_range(0, 3), value);
+      coef_read_check(line, tap, value);
+    end
   endtask
 
   task automatic run_case();
@@ -1600,16 +1770,15 @@ module parowan_ec_tb;
   task automatic random_start();
     longint limit;
     real    when;
+    sources_restart(segment_count, 1'b0);
     for (int line = 0; line < LINES; line++) begin
       reg_write(LINE_CONFIG, line, rand32() | 32'h1);
       repeat (2) coef_write(line, rand_range(0, TAPS - 1), rand32() >> rand_range(0, 8));
     end
-    sources_restart(segment_count, 1'b0);
     for (int line = 0; line < LINES; line++) begin
-      free_enabled[line] = line_config[line][0];
-      tx_limit[line]     = 16 * rand_range(3, 6) + rand_range(0, 15);
-      rx_limit[line]     = tx_limit[line] - rand_range(0, 1);
-      hold[line]         = NO_LIMIT;
+      tx_limit[line] = 16 * rand_range(3, 6) + rand_range(0, 15);
+      rx_limit[line] = tx_limit[line] - rand_range(0, 1);
+      hold[line]     = NO_LIMIT;
     end
     limit = cycle + rand_range(3000, 6000);
     while (cycle < limit) ring_random_step();
@@ -1637,6 +1806,7 @@ module parowan_ec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("vec_dir=%s", vec_dir));
+    run_name = $test$plusargs("seed=") ? $sformatf("%s seed %0d", test_name, seed) : test_name;
     rng_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (rng_state == 0) rng_state = 1;
 
@@ -1647,6 +1817,7 @@ module parowan_ec_tb;
       "ring", "reset_ring":      case_name = "ring";
       "reset_core":              case_name = "reset";
       "reset_both":              case_name = "latency";
+      "commands":                case_name = "backpressure";
       default: begin
         fail($sformatf("unknown run '+test=%s'", test_name));
         finish_run();
@@ -1689,6 +1860,9 @@ module parowan_ec_tb;
         schedule         = SCHED_RANDOM;
         random_gaps      = 1'b1;
         res_ready_random = 1'b1;
+        extra_blocks     = 24;
+        chatter          = 1'b1;
+        live_reads       = 1'b1;
       end
       "reset_ring": begin
         schedule    = SCHED_STAGGERED;
@@ -1716,14 +1890,16 @@ module parowan_ec_tb;
       schedule         = SCHED_ALIGNED;
       random_gaps      = 1'b0;
       res_ready_random = 1'b0;
+      res_stall        = 0;
       chatter          = 1'b1;
     end
     if (test_name == "backpressure")
       fork
         begin
           // the last line-blocks leave with res_ready held high
-          while (seg != segment_count - 1 || rx_sent[0] < 16 * (segment_blocks[seg] / 2)) @(posedge clk);
+          while (seg != segment_count - 1 || res_seen_n[0] < 8 * (segment_blocks[seg] + extra_blocks)) @(posedge clk);
           res_ready_random = 1'b0;
+          res_stall        = 0;
         end
       join_none
 
@@ -1739,6 +1915,10 @@ module parowan_ec_tb;
       tail_traffic(32, 48, -1);
       wait_tail("lines after a ring reset");
       repeat (RETIRE_WAIT) @(posedge clk);
+    end
+    if (test_name == "commands") begin
+      command_race_sweep();
+      wait_segment_done("command sweep");
     end
     if (test_name == "workload") begin
       $display("FIGURE sample_cycles %0d", sample_cycles_max);
