@@ -18,6 +18,14 @@ COMMAND = "python3 model/gen_cases.py --out tests/cases"
 SEED    = 5417
 N       = LANES
 TAPS    = 16 * LANES
+QUARTER = TAPS // 4
+
+
+def set_lanes(lanes):
+    global N, TAPS, QUARTER
+    N = lanes
+    TAPS = 16 * lanes
+    QUARTER = TAPS // 4
 
 
 # =============================================================================
@@ -133,44 +141,44 @@ def ring(rng):
     # Line 0 writes into the quarter under update
     settings.append(config(0, 0, 1, 1, 4))
     settings.append(coef(0, 1, 0, 0x12345678))
-    settings.append(coef(0, 1, 63, 0xfedcba98))
+    settings.append(coef(0, 1, QUARTER - 1, 0xfedcba98))
     settings.append(CheckRecord(0, 1, 5))
-    settings.append(coef(0, 2, 64, 0x00017fff))
-    settings.append(CheckRecord(0, 2, 63))
+    settings.append(coef(0, 2, QUARTER, 0x00017fff))
+    settings.append(CheckRecord(0, 2, QUARTER - 1))
     settings.append(config(0, 3, 1, 1, 2))
-    settings.append(coef(0, 4, 255, 0x80000001))
+    settings.append(coef(0, 4, TAPS - 1, 0x80000001))
     settings.append(CheckRecord(0, 5, 0))
-    settings.append(CheckRecord(0, 5, 255))
-    settings.append(CheckRecord(0, 6, 64))
-    settings.append(CheckRecord(0, 6, 70))
+    settings.append(CheckRecord(0, 5, TAPS - 1))
+    settings.append(CheckRecord(0, 6, QUARTER))
+    settings.append(CheckRecord(0, 6, QUARTER + 6))
 
     # Line 1 disabled for blocks 2 to 4
     settings.append(config(1, 0, 1, 1, 6))
     settings.append(CheckRecord(1, 1, 5))
     settings.append(config(1, 2, 0, 1, 6))
-    settings.append(coef(1, 3, 128, 0x7fffffff))
+    settings.append(coef(1, 3, 2 * QUARTER, 0x7fffffff))
     settings.append(config(1, 5, 1, 1, 6))
     settings.append(CheckRecord(1, 5, 5))
-    settings.append(CheckRecord(1, 6, 128))
+    settings.append(CheckRecord(1, 6, 2 * QUARTER))
 
     # Line 2 without adaptation for blocks 3 to 5
     settings += estimate(rng, 2, paths[2])
     settings.append(config(2, 0, 1, 1, 5))
-    settings.append(CheckRecord(2, 2, 70))
+    settings.append(CheckRecord(2, 2, QUARTER + 6))
     settings.append(config(2, 3, 1, 0, 5))
     settings.append(CheckRecord(2, 5, 10))
     settings.append(config(2, 6, 1, 1, 3))
-    settings.append(coef(2, 6, 64, 0xffff0000))
-    settings.append(CheckRecord(2, 7, 64))
+    settings.append(coef(2, 6, QUARTER, 0xffff0000))
+    settings.append(CheckRecord(2, 7, QUARTER))
 
     # Line 3 preloaded while disabled, enabled at block 4
     settings += estimate(rng, 3, paths[3])
     settings.append(config(3, 0, 0, 1, 7))
     settings.append(CheckRecord(3, 2, 20))
-    settings.append(coef(3, 4, 200, 0x00400000))
+    settings.append(coef(3, 4, 3 * QUARTER + 8, 0x00400000))
     settings.append(config(3, 4, 1, 1, 7))
     settings.append(CheckRecord(3, 5, 10))
-    settings.append(CheckRecord(3, 6, 200))
+    settings.append(CheckRecord(3, 6, 3 * QUARTER + 8))
     return [segment]
 
 
@@ -183,9 +191,9 @@ def reset(rng):
                        config(2, 0, 1, 0, 0), config(3, 0, 1, 1, 5)]
     first.settings += estimate(rng, 0, paths[0])
     first.settings += estimate(rng, 2, paths[2])
-    first.settings += [coef(0, 0, 255, 0x00031234), coef(2, 0, 200, 0x0005abcd)]
+    first.settings += [coef(0, 0, TAPS - 1, 0x00031234), coef(2, 0, 3 * QUARTER + 8, 0x0005abcd)]
     first.settings += [config(1, 2, 1, 1, 3), config(3, 3, 0, 1, 5)]
-    first.settings.append(CheckRecord(0, 3, 255))
+    first.settings.append(CheckRecord(0, 3, TAPS - 1))
     segments.append(first)
 
     # Lines 1 and 3 keep the configuration of the first segment
@@ -193,9 +201,9 @@ def reset(rng):
     second.settings.append(config(0, 0, 1, 0, 4))
     reload = estimate(rng, 0, paths[0])
     second.settings += reload
-    second.settings += [coef(0, 0, 255, 0xfffe0000), coef(1, 0, 255, 0x00020000),
+    second.settings += [coef(0, 0, TAPS - 1, 0xfffe0000), coef(1, 0, TAPS - 1, 0x00020000),
                         coef(1, 0, 0, 0x01000000)]
-    second.settings += [CheckRecord(1, 1, 255), CheckRecord(2, 1, 200),
+    second.settings += [CheckRecord(1, 1, TAPS - 1), CheckRecord(2, 1, 3 * QUARTER + 8),
                         CheckRecord(0, 2, reload[0].tap)]
     second.settings.append(config(3, 2, 1, 1, 5))
     segments.append(second)
@@ -204,8 +212,8 @@ def reset(rng):
     third.settings.append(config(2, 0, 1, 1, 2))
     for line in range(LINES):
         third.settings += estimate(rng, line, paths[line])
-        third.settings.append(coef(line, 0, 255, 0x00010000 * (line + 1)))
-    third.settings += [CheckRecord(0, 2, 255), CheckRecord(3, 1, 255), CheckRecord(2, 1, 3)]
+        third.settings.append(coef(line, 0, TAPS - 1, 0x00010000 * (line + 1)))
+    third.settings += [CheckRecord(0, 2, TAPS - 1), CheckRecord(3, 1, TAPS - 1), CheckRecord(2, 1, 3)]
     segments.append(third)
     return segments
 
@@ -232,7 +240,7 @@ KIND_ORDER = {ConfigRecord: 0, CoefRecord: 1, CheckRecord: 2}
 
 def build(name):
     rng = random.Random(SEED + list(CASES).index(name))
-    case = Case(name, LANES, CASES[name](rng))
+    case = Case(name, N, CASES[name](rng))
 
     for segment in case.segments:
         segment.settings.sort(key=lambda record: (record.block, record.line,
@@ -261,7 +269,8 @@ def build(name):
 
 def format_case(case):
     tap_digits = len(f"{TAPS - 1:x}")
-    lines = [f"# generated by {COMMAND}", f"case {case.name} {case.lanes}"]
+    command = COMMAND if case.lanes == LANES else f"{COMMAND} --lanes {case.lanes}"
+    lines = [f"# generated by {command}", f"case {case.name} {case.lanes}"]
     for segment in case.segments:
         lines.append(f"segment {segment.index}")
         lines.append(f"blocks {segment.blocks}")
@@ -305,8 +314,13 @@ def summary(case, saturations, text):
 def main():
     parser = argparse.ArgumentParser(description="Write the vector files of the testbench.")
     parser.add_argument("--out", required=True, help="output folder, normally tests/cases")
+    parser.add_argument("--lanes", type=int, default=LANES,
+                        help=f"lane count, which is the block length N (default {LANES})")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to write")
     arguments = parser.parse_args()
+    if not 12 <= arguments.lanes <= 16:
+        parser.error("--lanes must be 12 to 16")
+    set_lanes(arguments.lanes)
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)

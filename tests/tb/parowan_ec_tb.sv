@@ -11,12 +11,15 @@ module parowan_ec_tb;
   // ===========================================================================
 
   localparam int  LINES          = 4;
-  localparam int  TAPS           = 256;
+  localparam int  LANES_MIN      = 12;
+  localparam int  LANES_MAX      = 16;
+  localparam int  TAPS_MAX       = 16 * LANES_MAX;
   localparam int  SAMPLE_CYCLES  = 72;
   localparam int  STAGGER_CYCLES = 18;
   localparam int  LEAD_CYCLES    = 36;
   localparam int  CLEAR_CYCLES   = 256;
-  localparam int  LATENCY_LIMIT  = 1100;
+  localparam int  LATENCY_FIXED  = 27;
+  localparam int  LATENCY_MARGIN = 33;
   localparam int  RETIRE_WAIT    = 2500;
   localparam int  READY_TIMEOUT  = 2000;
   localparam int  STALL_TIMEOUT  = 20000;
@@ -211,7 +214,11 @@ module parowan_ec_tb;
   // Vector files
   // ===========================================================================
 
-  int          lanes          = 16;
+  int          lanes          = 0;
+  int          taps           = 0;
+  int          quarter_taps   = 0;
+  int          last_tap       = 0;
+  int          latency_limit  = 0;
   int          segment_count  = 0;
   int          segment_blocks [$];
   record_t     records        [$];
@@ -223,6 +230,16 @@ module parowan_ec_tb;
 
   function automatic int sample_key(int segment, int line, int n);
     return (segment << 24) | (line << 20) | n;
+  endfunction
+
+  // The latency limit scales with N. It is the budget of 27 fixed cycles, four
+  // filter passes of 16 x N cycles and N transfers, plus 33 cycles of margin,
+  // which gives 1,100 cycles at N = 16.
+  function automatic void block_sizes();
+    taps          = 16 * lanes;
+    quarter_taps  = taps / 4;
+    last_tap      = taps - 1;
+    latency_limit = LATENCY_FIXED + 4 * taps + lanes + LATENCY_MARGIN;
   endfunction
 
   task automatic load_case(string name);
@@ -270,8 +287,13 @@ module parowan_ec_tb;
 
       case (word)
         "case": begin
-          if ($sscanf(text, "case %s %d", file_case, lanes) != 2 || file_case != name || lanes != 16)
-            fail($sformatf("%s:%0d: case record '%s' does not match case %s with 16 lanes", path, line_number, text, name));
+          if ($sscanf(text, "case %s %d", file_case, lanes) != 2 || file_case != name ||
+              lanes < LANES_MIN || lanes > LANES_MAX) begin
+            fail($sformatf("%s:%0d: case record '%s' is not case %s with %0d to %0d lanes",
+                           path, line_number, text, name, LANES_MIN, LANES_MAX));
+            finish_run();
+          end
+          block_sizes();
           case_seen = 1'b1;
         end
         "segment": begin
@@ -302,7 +324,7 @@ module parowan_ec_tb;
               fields = $sscanf(text, "coef %d %d %h %h", line, block, tap, value);
             else
               fields = $sscanf(text, "chk %d %d %h %h", line, block, tap, value);
-            if (fields != 4 || tap > 255)
+            if (fields != 4 || tap >= 32'(taps))
               fail($sformatf("%s:%0d: unparsed %s record", path, line_number, word));
             record.tap   = int'(tap);
             record.value = value;
@@ -324,7 +346,7 @@ module parowan_ec_tb;
           else
             fields = $sscanf(text, "res %d %d %h", line, n, value);
           if (fields != 3 || segment < 0 || line < 0 || line >= LINES ||
-              n < 0 || n >= 16 * segment_blocks[segment] || value > (word == "tx" ? 32'hfff : 32'hffff))
+              n < 0 || n >= lanes * segment_blocks[segment] || value > (word == "tx" ? 32'hfff : 32'hffff))
             fail($sformatf("%s:%0d: unparsed %s record", path, line_number, word));
           else if (word == "tx") begin
             vec_tx[sample_key(segment, line, n)] = value[11:0];
@@ -347,15 +369,15 @@ module parowan_ec_tb;
     // whole streams and whole residual blocks
     for (int s = 0; s < segment_count; s++) begin
       for (int l = 0; l < LINES; l++) begin
-        if (vec_tx_count[s * LINES + l] != 16 * segment_blocks[s] || vec_rx_count[s * LINES + l] != 16 * segment_blocks[s])
+        if (vec_tx_count[s * LINES + l] != lanes * segment_blocks[s] || vec_rx_count[s * LINES + l] != lanes * segment_blocks[s])
           fail($sformatf("%s: segment %0d line %0d has %0d tx and %0d rx samples, expected %0d", path, s, l,
-                         vec_tx_count[s * LINES + l], vec_rx_count[s * LINES + l], 16 * segment_blocks[s]));
+                         vec_tx_count[s * LINES + l], vec_rx_count[s * LINES + l], lanes * segment_blocks[s]));
         for (int b = 0; b < segment_blocks[s]; b++) begin
           count = 0;
-          for (int i = 0; i < 16; i++)
-            if (vec_res.exists(sample_key(s, l, 16 * b + i))) count++;
-          if (count != 0 && count != 16)
-            fail($sformatf("%s: segment %0d line %0d block %0d has %0d of 16 residuals", path, s, l, b, count));
+          for (int i = 0; i < lanes; i++)
+            if (vec_res.exists(sample_key(s, l, lanes * b + i))) count++;
+          if (count != 0 && count != lanes)
+            fail($sformatf("%s: segment %0d line %0d block %0d has %0d of %0d residuals", path, s, l, b, count, lanes));
         end
       end
     end
@@ -505,6 +527,7 @@ module parowan_ec_tb;
   bit          burst_open     = 1'b0;
   int          burst_line;
   int          burst_count;
+  int          run_words      = 0;
   bit          res_waiting    = 1'b0;
   logic [1:0]  res_held_line;
   logic [15:0] res_held_data;
@@ -529,9 +552,11 @@ module parowan_ec_tb;
 
     if (!res_valid) begin
       if (burst_open)
-        fail($sformatf("res_valid fell after %0d of 16 residuals of line %0d", burst_count, burst_line));
+        fail($sformatf("res_valid fell after %0d residuals of line %0d, short of the N = %0d of the vectors",
+                       burst_count, burst_line, lanes));
       burst_open  = 1'b0;
       res_waiting = 1'b0;
+      run_words   = 0;
       return;
     end
 
@@ -542,6 +567,7 @@ module parowan_ec_tb;
 
     // a new line-block must be due
     if (!burst_open) begin
+      if (int'(res_line) != burst_line) run_words = 0;
       burst_line  = int'(res_line);
       burst_count = 0;
       complete    = (tx_sent[burst_line] < rx_sent[burst_line]) ? tx_sent[burst_line] : rx_sent[burst_line];
@@ -550,7 +576,17 @@ module parowan_ec_tb;
         return;
       end
       n = exp_n[burst_line][0];
-      if (complete < n + 16) begin
+
+      // A burst that runs on past N words means that the design's N is not the
+      // one of the vectors. Stop here, because every later check would fail.
+      if (complete < n + lanes && run_words > 0) begin
+        fail($sformatf("line %0d gave more than %0d residuals in one burst (%0d samples in): the design's line-block length N differs from the vectors, which give N = %0d",
+                       burst_line, run_words, complete, lanes));
+        $display("BENCH FAIL %s: stopped at the line-block length mismatch", run_name);
+        $finish;
+        return;
+      end
+      if (complete < n + lanes) begin
         fail($sformatf("residual of line %0d before its line-block is complete (next expected sample %0d, %0d samples in)",
                        burst_line, n, complete));
         return;
@@ -575,7 +611,8 @@ module parowan_ec_tb;
     // transfer
     res_waiting = 1'b0;
     burst_count++;
-    if (burst_count == 16) burst_open = 1'b0;
+    run_words++;
+    if (burst_count == lanes) burst_open = 1'b0;
     n   = exp_n[burst_line].pop_front();
     key = sample_key(seg, burst_line, n);
     if (vec_res.exists(key)) begin
@@ -588,11 +625,11 @@ module parowan_ec_tb;
     if (res_data !== expected)
       fail($sformatf("segment %0d line %0d residual of sample %0d: expected %h, got %h", seg, burst_line, n, expected, res_data));
     res_seen_n[burst_line] = n;
-    if (n % 16 == 15 && rx_block_cycle.exists(burst_line * 65536 + n / 16)) begin
-      int latency = int'(cycle - rx_block_cycle[burst_line * 65536 + n / 16]);
+    if (n % lanes == lanes - 1 && rx_block_cycle.exists(burst_line * 65536 + n / lanes)) begin
+      int latency = int'(cycle - rx_block_cycle[burst_line * 65536 + n / lanes]);
       if (latency > latency_max) latency_max = latency;
-      if (latency_checked && latency > LATENCY_LIMIT)
-        fail($sformatf("line %0d block %0d residual latency %0d cycles, limit %0d", burst_line, n / 16, latency, LATENCY_LIMIT));
+      if (latency_checked && latency > latency_limit)
+        fail($sformatf("line %0d block %0d residual latency %0d cycles, limit %0d", burst_line, n / lanes, latency, latency_limit));
     end
   endfunction
 
@@ -639,9 +676,9 @@ module parowan_ec_tb;
         fail($sformatf("bench sent receive sample %0d of line %0d ahead of its transmit sample", n, line));
       rx_sent[line]++;
       rx_busy = 1'b0;
-      if (n % 16 == 15) begin
-        rx_block_cycle[line * 65536 + n / 16] = cycle;
-        model_block(line, n / 16);
+      if (n % lanes == lanes - 1) begin
+        rx_block_cycle[line * 65536 + n / lanes] = cycle;
+        model_block(line, n / lanes);
       end
       if (rx_beats[line] == 0) rx_first_cycle[line] = cycle;
       rx_last_cycle[line] = cycle;
@@ -747,7 +784,7 @@ module parowan_ec_tb;
   // for samples beyond the vectors and as a cross-check of the vectors. A
   // line-block is computed once its last receive sample is in, with the
   // configuration of the ring, which is only written while the line is paused.
-  logic [31:0] model_coef [LINES][TAPS];
+  logic [31:0] model_coef [LINES][TAPS_MAX];
 
   // coefficients as each line-block found them, for reads made in traffic
   logic [31:0] model_coef_at [longint];
@@ -768,26 +805,26 @@ module parowan_ec_tb;
     longint     gradient;
     longint     weight;
     longint     rounding;
-    longint     error [16];
+    longint     error [LANES_MAX];
     int         n;
     int         key;
     int         step;
 
     setting = line_config[line];
-    for (int k = 0; k < TAPS; k++) model_coef_at[coef_key(line, block, k)] = model_coef[line][k];
+    for (int k = 0; k < taps; k++) model_coef_at[coef_key(line, block, k)] = model_coef[line][k];
     if (!setting[0]) begin
-      for (int i = 0; i < 16; i++)
-        if (vec_res.exists(sample_key(seg, line, 16 * block + i)))
+      for (int i = 0; i < lanes; i++)
+        if (vec_res.exists(sample_key(seg, line, lanes * block + i)))
           fail($sformatf("segment %0d line %0d block %0d: the vectors hold residuals of a disabled line-block", seg, line, block));
       return;
     end
 
     // filter and residual
-    for (int i = 0; i < 16; i++) begin
-      n           = 16 * block + i;
+    for (int i = 0; i < lanes; i++) begin
+      n           = lanes * block + i;
       key         = sample_key(seg, line, n);
       accumulator = 0;
-      for (int k = 0; k < TAPS; k++)
+      for (int k = 0; k < taps; k++)
         accumulator += longint'($signed(model_coef[line][k][31:16])) * model_x(line, n - k);
       residual = longint'($signed(vec_rx[key])) - ((accumulator + 1024) >>> 11);
       if (residual > 32767) residual = 32767;
@@ -807,9 +844,9 @@ module parowan_ec_tb;
     if (!setting[1]) return;
     step     = int'(setting[6:2]);
     rounding = (step > 0) ? (longint'(1) <<< (step - 1)) : 0;
-    for (int k = 64 * (block % 4); k < 64 * (block % 4) + 64; k++) begin
+    for (int k = quarter_taps * (block % 4); k < quarter_taps * (block % 4 + 1); k++) begin
       gradient = 0;
-      for (int i = 0; i < 16; i++) gradient += error[i] * model_x(line, 16 * block + i - k);
+      for (int i = 0; i < lanes; i++) gradient += error[i] * model_x(line, lanes * block + i - k);
       weight = longint'($signed(model_coef[line][k])) + ((gradient + rounding) >>> step);
       if (weight > 64'sh7fff_ffff) weight = 64'sh7fff_ffff;
       if (weight < -64'sh8000_0000) weight = -64'sh8000_0000;
@@ -941,7 +978,7 @@ module parowan_ec_tb;
     int          line;
     int          tap;
     line = rand_range(0, LINES - 1);
-    tap  = rand_range(0, TAPS - 1);
+    tap  = rand_range(0, last_tap);
     coef_wait("coefficient read in traffic");
     coef_read(line, tap, value);
     coef_read_check(line, tap, value);
@@ -1039,8 +1076,10 @@ module parowan_ec_tb;
     logic [31:0] value;
     logic [6:0]  config_values [LINES];
     logic [7:0]  unused_addresses [7] = '{8'h06, 8'h07, 8'h08, 8'h10, 8'h45, 8'h80, 8'hff};
-    int          edge_taps [4] = '{0, 63, 64, 255};
+    int          edge_taps [4];
     int          line;
+
+    edge_taps = '{0, quarter_taps - 1, quarter_taps, last_tap};
 
     // reset values
     for (line = 0; line < LINES; line++) begin
@@ -1170,7 +1209,7 @@ module parowan_ec_tb;
     for (int line = LINES - 1; line >= 0; line--)
       if (line_config[line][1:0] == 2'b11) target = line;
     for (int line = 0; line < LINES; line++) saved[line] = line_config[line];
-    tap = rand_range(0, TAPS - 1);
+    tap = rand_range(0, last_tap);
     coef_read(target, tap, original);
 
     // length of an undisturbed command
@@ -1231,9 +1270,9 @@ module parowan_ec_tb;
 
     coef_wait(what);
     reg_check(COEF_RDATA, 0, rdata_before, $sformatf("%s: COEF_RDATA after the write command", what));
-    coef_check(target, 255, value, $sformatf("%s: tap 255 written across the clear", what));
+    coef_check(target, last_tap, value, $sformatf("%s: tap %0d written across the clear", what, last_tap));
     coef_check(target ^ 1, 7, 32'd0, $sformatf("%s: tap addressed while busy", what));
-    if (!keep) coef_write(target, 255, 32'd0);
+    if (!keep) coef_write(target, last_tap, 32'd0);
   endtask
 
   // random register traffic ahead of a reset
@@ -1371,11 +1410,11 @@ module parowan_ec_tb;
       rx_sent[line]      = 0;
       shift[line]        = 0;
       hold[line]         = (preoffer && line == 0) ? 1 : 0;
-      tx_limit[line]     = (segment < segment_count) ? 16 * segment_blocks[segment] : 0;
+      tx_limit[line]     = (segment < segment_count) ? lanes * segment_blocks[segment] : 0;
       rx_limit[line]     = tx_limit[line];
       res_seen_n[line]   = -1;
       rx_beats[line]     = 0;
-      for (int tap = 0; tap < TAPS; tap++) model_coef[line][tap] = '0;
+      for (int tap = 0; tap < TAPS_MAX; tap++) model_coef[line][tap] = '0;
       exp_n[line].delete();
       for (int n = 0; n < tx_limit[line]; n++)
         if (vec_res.exists(sample_key(segment, line, n))) exp_n[line].push_back(n);
@@ -1447,7 +1486,7 @@ module parowan_ec_tb;
   bit          live_reads   = 1'b0;
 
   function automatic void hold_update(int line);
-    hold[line] = (pauses[line].size() > 0) ? 16 * pauses[line][0] : NO_LIMIT;
+    hold[line] = (pauses[line].size() > 0) ? lanes * pauses[line][0] : NO_LIMIT;
   endfunction
 
   function automatic void build_groups(int segment);
@@ -1487,12 +1526,12 @@ module parowan_ec_tb;
 
   task automatic wait_paused(int line, int block);
     longint limit;
-    limit = cycle + STALL_TIMEOUT + 16 * block * SAMPLE_CYCLES;
-    while (tx_sent[line] < 16 * block || rx_sent[line] < 16 * block) begin
+    limit = cycle + STALL_TIMEOUT + lanes * block * SAMPLE_CYCLES;
+    while (tx_sent[line] < lanes * block || rx_sent[line] < lanes * block) begin
       @(posedge clk);
       if (cycle > limit) begin
         fail($sformatf("line %0d did not take its samples up to %0d (tx %0d, rx %0d sent)",
-                       line, 16 * block - 1, tx_sent[line], rx_sent[line]));
+                       line, lanes * block - 1, tx_sent[line], rx_sent[line]));
         finish_run();
       end
     end
@@ -1502,8 +1541,8 @@ module parowan_ec_tb;
   task automatic wait_started(int line, int block, longint paused_at);
     longint limit;
     limit = cycle + STALL_TIMEOUT;
-    if (vec_res.exists(sample_key(seg, line, 16 * block))) begin
-      while (res_seen_n[line] < 16 * block) begin
+    if (vec_res.exists(sample_key(seg, line, lanes * block))) begin
+      while (res_seen_n[line] < lanes * block) begin
         @(posedge clk);
         if (cycle > limit) begin
           fail($sformatf("line %0d block %0d gave no residual", line, block));
@@ -1586,8 +1625,8 @@ module parowan_ec_tb;
     for (int line = 0; line < LINES; line++) begin
       hold_update(line);
       if (seg == segment_count - 1) begin
-        tx_limit[line] += 16 * extra_blocks;
-        rx_limit[line] += 16 * extra_blocks;
+        tx_limit[line] += lanes * extra_blocks;
+        rx_limit[line] += lanes * extra_blocks;
       end
     end
   endtask
@@ -1673,7 +1712,7 @@ module parowan_ec_tb;
     target = -1;
     foreach (records[i])
       if (records[i].segment == segment && records[i].block == 0 && records[i].kind == REC_COEF &&
-          records[i].tap == 255 && target < 0) target = records[i].line;
+          records[i].tap == last_tap && target < 0) target = records[i].line;
     if (target < 0) target = segment % LINES;
 
     // extra samples, and one receive sample short on the target line
@@ -1681,16 +1720,16 @@ module parowan_ec_tb;
     wait_tail(what);
     repeat (rand_range(0, 900)) @(posedge clk);
 
-    // the tap 255 record of the next segment, or a value of the bench's own
+    // the last-tap record of the next segment, or a value of the bench's own
     keep  = 1'b0;
     value = rand32();
     foreach (records[i])
       if (records[i].segment == segment && records[i].block == 0 && records[i].kind == REC_COEF &&
-          records[i].line == target && records[i].tap == 255) begin
+          records[i].line == target && records[i].tap == last_tap) begin
         value = records[i].value;
         keep  = 1'b1;
       end
-    reg_write(COEF_ADDR, 0, {22'd0, 2'(target), 8'd255});
+    reg_write(COEF_ADDR, 0, {22'd0, 2'(target), 8'(last_tap)});
     reg_write(COEF_WDATA, 0, value);
     rdata_before = coef_rdata_reg;
 
@@ -1706,7 +1745,7 @@ module parowan_ec_tb;
       reset_pulse(RESET_MIN_NS, 1'b0, segment, 1'b1);
       reg_write(COEF_CTRL, 3, 32'd1);
     end
-    model_coef[target][255] = value;
+    model_coef[target][last_tap] = value;
     clear_checks(target, value, keep, rdata_before, what);
   endtask
 
@@ -1724,11 +1763,11 @@ module parowan_ec_tb;
       line  = i % LINES;
       delay = 14 + i / 2;
       if (line_config[line][1:0] != 2'b11) continue;
-      block = tx_limit[line] / 16;
+      block = tx_limit[line] / lanes;
 
       // one more line-block, short of its last pair
-      tx_limit[line] += 16;
-      rx_limit[line] += 16;
+      tx_limit[line] += lanes;
+      rx_limit[line] += lanes;
       hold[line]      = tx_limit[line] - 1;
       limit           = cycle + STALL_TIMEOUT;
       while (tx_sent[line] < hold[line] || rx_sent[line] < hold[line] || exp_n[line].size() > 0) begin
@@ -1741,7 +1780,7 @@ module parowan_ec_tb;
       repeat (RETIRE_WAIT / 4) @(posedge clk);
 
       // read command, and the line-block made ready at the swept delay
-      tap = 64 * (block % 4) + rand_range(0, 63);
+      tap = quarter_taps * (block % 4) + rand_range(0, quarter_taps - 1);
       reg_write(COEF_ADDR, rand_range(0, 3), {22'd0, 2'(line), 8'(tap)});
       fork
         reg_write(COEF_CTRL, rand_range(0, 3), 32'd2);
@@ -1773,10 +1812,10 @@ module parowan_ec_tb;
     sources_restart(segment_count, 1'b0);
     for (int line = 0; line < LINES; line++) begin
       reg_write(LINE_CONFIG, line, rand32() | 32'h1);
-      repeat (2) coef_write(line, rand_range(0, TAPS - 1), rand32() >> rand_range(0, 8));
+      repeat (2) coef_write(line, rand_range(0, last_tap), rand32() >> rand_range(0, 8));
     end
     for (int line = 0; line < LINES; line++) begin
-      tx_limit[line] = 16 * rand_range(3, 6) + rand_range(0, 15);
+      tx_limit[line] = lanes * rand_range(3, 6) + rand_range(0, lanes - 1);
       rx_limit[line] = tx_limit[line] - rand_range(0, 1);
       hold[line]     = NO_LIMIT;
     end
@@ -1897,7 +1936,7 @@ module parowan_ec_tb;
       fork
         begin
           // the last line-blocks leave with res_ready held high
-          while (seg != segment_count - 1 || res_seen_n[0] < 8 * (segment_blocks[seg] + extra_blocks)) @(posedge clk);
+          while (seg != segment_count - 1 || res_seen_n[0] < lanes * (segment_blocks[seg] + extra_blocks) / 2) @(posedge clk);
           res_ready_random = 1'b0;
           res_stall        = 0;
         end
