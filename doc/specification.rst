@@ -25,7 +25,9 @@ Samples are processed in blocks of ``N = LANES`` samples per line. The sizing
 parameter ``LANES`` is 16, so ``N = 16`` and the filter has
 ``TAPS = 16 x LANES = 256`` taps. A line-block is the block of ``N`` samples
 of one line, and one line-block is filtered in ``TAPS`` cycles by ``LANES``
-multiply-accumulate lanes that each produce one output.
+multiply-accumulate lanes that each produce one output. The plan allowed
+LANES from 12 to 16. The RTL's block schedules are built for a 16-sample block,
+so LANES is fixed at 16 (the trial synthesis is recorded in the run records).
 
 The main figures are given in the following table.
 

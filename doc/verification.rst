@@ -1,0 +1,99 @@
+.. ===========================================================================
+.. verification.rst  Reference model, vectors, testbench and own checks
+.. ===========================================================================
+
+=========================================
+Parowan-EC Echo Canceller: Verification
+=========================================
+
+1. Reference Model
+==================
+
+``model/ec_model.py`` is a bit-exact Python model of the specification's
+function (sections 2.1 to 2.4). It does not model cycles. Its inputs are the
+per-line sample streams, the configuration and coefficient changes by block
+number, and the core resets, which divide a case into segments. The model
+needs only the Python standard library. ``model/test_ec_model.py`` holds its
+self-checks, among them a negative run with a wrong rounding constant that
+must fail.
+
+``model/gen_cases.py`` writes the vector sets in ``tests/cases/`` with fixed
+seeds, so ``make vectors`` rewrites them byte for byte. The files are
+generated and are committed with their generator.
+
+2. Vector Files
+===============
+
+Each case is one text file with one record a line. Numbers are lowercase
+hexadecimal without prefix, except those marked decimal. The records are
+listed below.
+
+==========  ===================================================  ==========================================
+Record      Fields                                               Meaning
+==========  ===================================================  ==========================================
+``case``    name, lanes (decimal)                                first record
+``segment`` index (decimal)                                      a segment starts after a core reset, with
+                                                                 cleared stores and sample index 0
+``blocks``  count (decimal)                                      line-blocks per line in the segment
+``cfg``     line, block (decimal), enable, adapt, step (dec)     configuration from this block on
+``coef``    line, block (decimal), tap, value (8 digits)         coefficient write effective at this block
+``chk``     line, block (decimal), tap, value (8 digits)         expected read-back before this block
+``tx``      line, n (decimal), sample (3 digits)                 transmit sample n
+``rx``      line, n (decimal), sample (4 digits)                 receive sample n
+``res``     line, n (decimal), residual (4 digits)               expected residual of receive sample n
+==========  ===================================================  ==========================================
+
+A ``cfg``, ``coef`` or ``chk`` record with block ``B > 0`` is applied with the
+line paused. The testbench stops both streams of the line after sample
+``16B - 1``, waits until line-block ``B - 1`` has started (its first residual
+has left, or 2,500 cycles have passed for a disabled line), makes the ring
+access and checks that ``LINE_STATUS`` reports block ``B``. Because the next
+line-block cannot start while the line is paused, the block number is known
+whatever the phase of the two clocks.
+
+3. Testbench
+============
+
+``tests/tb/parowan_ec_tb.sv`` is a self-checking SystemVerilog testbench of
+the whole block. It reads the vector sets and checks every output in every
+cycle in which the specification defines it. The sign-off command builds it
+with Verilator and runs it once for each entry below.
+
+=====================================  ===================================================================
+Run                                    Checks
+=====================================  ===================================================================
+``test=workload``                      Four lines at full rate with adaptation, 36 line-blocks each.
+                                       Prints ``FIGURE sample_cycles``.
+``test=latency``                       Aligned lines, transmit in step with receive. Prints
+                                       ``FIGURE residual_latency_cycles``.
+``test=latency_lead``                  As above, transmit 36 cycles ahead
+``test=backpressure``, two seeds       Random valid gaps and ``res_ready``, then one residual per cycle
+                                       with ``res_ready`` held high
+``test=ring``                          Frame forwarding, every register, coefficient loads into the
+                                       quarter under update, configuration changes with block numbers,
+                                       a line disabled from the start
+``test=commands``                      Coefficient reads that race a line-block start
+``test=reset_core``                    ``rst_n`` alone in mid-traffic at the minimum length, between the
+                                       two transfers of a sample pair, tap 255 written across the clear
+``test=reset_ring``                    ``ring_rst_n`` in every ring cycle of a pending coefficient write
+``test=reset_both``, two seeds         Both resets from a random state, then a case bit-identical
+=====================================  ===================================================================
+
+4. Own Checks
+=============
+
+The checks below cover what the sign-off command does not measure. Each was
+seen to fail once on a bad input, as its record in ``runs/`` states.
+
+=============================  ==================================================================
+Make target                    Check
+=============================  ==================================================================
+``model-test``                 Model self-checks and the vector sets against the model
+``xcheck``                     Four-state Icarus simulation: no control output unknown after
+                               reset
+``check-coef-path``            Coefficient address to accumulator input in at most 7 edges
+``check-floorplan``            Placed design and flow settings against the floorplan and scan
+                               targets
+``check-withdrawn-sram``       No instance or view of the 32x512 macro in the build
+``check-cells``                Synthesized cell count against the specification's estimate
+=============================  ==================================================================

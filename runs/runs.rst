@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+=====================
+Parowan-EC Run Table
+=====================
+
+Every run that decided something is listed below, with a record of its own.
+Slack is setup at ss_100C_1v60 and hold at ff_n40C_1v95 in functional mode,
+with 5% OCV and the specification's uncertainty. A dash marks a figure that
+the run's stage does not produce.
+
+=====  =============================  =================  ========  ==========  ========  ========  =====  ================
+Run    Change                         Stage reached      WNS ns    TNS ns      Hold ns   Overflow  DRC    Std-cell area
+=====  =============================  =================  ========  ==========  ========  ========  =====  ================
+01a    ABC delay mapping, -noabc      synthesis          -         -           -         -         -      576,000 um2
+01b    stock adder map                synthesis          -4.61     -4,660      -         -         -      488,000 um2
+01c    stock adder map, -booth        synthesis          -6.02     -4,771      -         -         -      494,000 um2
+=====  =============================  =================  ========  ==========  ========  ========  =====  ================
+
+Synthesis slack is taken with ideal clocks and unsized cells.
