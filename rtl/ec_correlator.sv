@@ -38,13 +38,11 @@ module ec_correlator
   input  logic [WORD_BITS-1:0]                 coef_select
 );
 
-  localparam int QUARTER           = TAPS / 4;
-  localparam int GROUP_COUNT       = QUARTER / CORRELATORS;
-  localparam int GROUP_BITS        = $clog2(GROUP_COUNT);
-  localparam int PARTIAL_LOW_BITS  = RECEIVE_BITS + LOW_BITS + 1;
-  localparam int PARTIAL_HIGH_BITS = RECEIVE_BITS + HIGH_BITS;
-  localparam int QUEUE_DEPTH       = LINES;
-  localparam int POINTER_BITS      = $clog2(QUEUE_DEPTH);
+  localparam int QUARTER      = TAPS / 4;
+  localparam int GROUP_COUNT  = QUARTER / CORRELATORS;
+  localparam int GROUP_BITS   = $clog2(GROUP_COUNT);
+  localparam int QUEUE_DEPTH  = LINES;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   // ==========================================================================
   // Request queue
@@ -285,32 +283,37 @@ module ec_correlator
   logic [CORRELATORS-1:0][GRADIENT_BITS-1:0] sum;
 
   for (genvar lane = 0; lane < CORRELATORS; lane++) begin : gen_lane
-    logic signed [LOW_BITS:0]            sample_low;
-    logic signed [HIGH_BITS-1:0]         sample_high;
-    logic signed [PARTIAL_LOW_BITS-1:0]  product_low;
-    logic signed [PARTIAL_HIGH_BITS-1:0] product_high;
-    logic signed [PARTIAL_LOW_BITS-1:0]  partial_low;
-    logic signed [PARTIAL_HIGH_BITS-1:0] partial_high;
-    logic signed [PRODUCT_BITS-1:0]      product_sum;
-    logic        [PRODUCT_BITS-1:0]      product;
-    logic        [GRADIENT_BITS-1:0]     product_extended;
+    logic [1:0][PRODUCT_BITS-1:0]     partial_rows;
+    logic [PRODUCT_BITS-1:0]          partial_sum;
+    logic [PRODUCT_BITS-1:0]          partial_carry;
+    (* keep *) logic [ADDER_BITS-1:0] product_group;
+    logic [PRODUCT_BITS-1:0]          product;
+    logic [GRADIENT_BITS-1:0]         product_extended;
+    logic [GRADIENT_BITS-1:0]         sum_propagate;
+    (* keep *) logic [ADDER_BITS-1:0] sum_group;
+    logic [GRADIENT_BITS-1:0]         sum_total;
 
-    assign sample_low   = {1'b0, window[lane][LOW_BITS-1:0]};
-    assign sample_high  = window[lane][SAMPLE_BITS-1:LOW_BITS];
-    assign product_low  = residual_operand * sample_low;
-    assign product_high = residual_operand * sample_high;
-    assign product_sum  = (PRODUCT_BITS'(partial_high) <<< LOW_BITS) + PRODUCT_BITS'(partial_low);
+    // multiply, carry-save rows
+    assign partial_rows = carry_save_product(residual_operand, window[lane]);
 
+    // product
+    assign product_group = group_generate(ADDER_BITS'(partial_sum), ADDER_BITS'(partial_carry));
+
+    // accumulate
     assign product_extended = {{(GRADIENT_BITS - PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+    assign sum_propagate    = sum[lane] ^ product_extended;
+    assign sum_group        = group_generate(ADDER_BITS'(sum_propagate),
+                                             ADDER_BITS'(sum[lane] & product_extended));
+    assign sum_total        = GRADIENT_BITS'(group_sum(ADDER_BITS'(sum_propagate), sum_group));
 
     always_ff @(posedge clk) begin
-      partial_low  <= product_low;
-      partial_high <= product_high;
-      product      <= product_sum;
+      partial_sum   <= partial_rows[0] ^ partial_rows[1];
+      partial_carry <= partial_rows[0] & partial_rows[1];
+      product       <= PRODUCT_BITS'(group_sum(ADDER_BITS'(partial_sum), product_group));
       if (phase == 4'd3) begin
         sum[lane] <= product_extended;
       end else begin
-        sum[lane] <= sum[lane] + product_extended;
+        sum[lane] <= sum_total;
       end
     end
   end
@@ -321,46 +324,93 @@ module ec_correlator
 
   // Phase 3: gradients captured. Phases 2-5: reads of taps k0 .. k0+3.
   // Phases 4-7: gradient plus rounding. Phases 5-8: shift by the step.
-  // Phases 6-9: writes of the saturated sums.
+  // Phases 6-9: sum and saturation. Phases 7-10: writes.
   logic [CORRELATORS-1:0][GRADIENT_BITS-1:0] gradient;
+  logic [GRADIENT_BITS:0]                    gradient_selected;
+  logic [GRADIENT_BITS:0]                    round_constant;
+  logic [GRADIENT_BITS:0]                    round_propagate;
+  (* keep *) logic [ADDER_BITS-1:0]          round_group;
+  logic [1:0]                                round_lane;
   logic [GRADIENT_BITS:0]                    rounded;
   logic [GRADIENT_BITS-1:0]                  shifted;
-  logic [GRADIENT_BITS:0]                    round_constant;
-  logic [1:0]                                round_lane;
-  logic [GRADIENT_BITS:0]                    coef_sum;
-  logic                                      coef_read;
-  logic [1:0]                                coef_lane;
 
-  assign round_lane     = 2'(phase - 4'd4);
-  assign round_constant = (previous_step == '0) ? '0 : (GRADIENT_BITS + 1)'(1) << (previous_step - 1'b1);
+  assign round_lane        = 2'(phase - 4'd4);
+  assign gradient_selected = {gradient[round_lane][GRADIENT_BITS-1], gradient[round_lane]};
+  assign round_constant    = (previous_step == '0) ? '0 : (GRADIENT_BITS + 1)'(1) << (previous_step - 1'b1);
+  assign round_propagate   = gradient_selected ^ round_constant;
+  assign round_group       = group_generate(ADDER_BITS'(round_propagate),
+                                            ADDER_BITS'(gradient_selected & round_constant));
 
   always_ff @(posedge clk) begin
     if (phase == 4'd3) begin
       gradient <= sum;
     end
-    rounded <= {gradient[round_lane][GRADIENT_BITS-1], gradient[round_lane]} + round_constant;
+    rounded <= (GRADIENT_BITS + 1)'(group_sum(ADDER_BITS'(round_propagate), round_group));
     shifted <= GRADIENT_BITS'($signed(rounded) >>> previous_step);
   end
 
-  assign coef_sum = {coef_select[WORD_BITS-1], coef_select} + {shifted[GRADIENT_BITS-1], shifted};
+  // --------------------------------------------------------------------------
+  // New coefficient
+  // --------------------------------------------------------------------------
 
-  assign coef_read        = previous_valid && phase >= 4'd2 && phase <= 4'd5;
-  assign coef_write       = previous_valid && phase >= 4'd6 && phase <= 4'd9;
-  assign coef_valid       = coef_read | coef_write;
-  assign coef_line        = previous_line;
-  assign coef_lane        = phase[1:0] - 2'd2;
-  assign coef_address     = previous_tap + ADDRESS_BITS'(coef_lane);
-  assign coef_select_line = previous_line;
+  logic [GRADIENT_BITS:0]           coef_extended;
+  logic [GRADIENT_BITS:0]           shifted_extended;
+  logic [GRADIENT_BITS:0]           coef_propagate;
+  (* keep *) logic [ADDER_BITS-1:0] coef_group;
+  logic [GRADIENT_BITS:0]           coef_sum;
+  logic [WORD_BITS-1:0]             coef_saturated;
+
+  assign coef_extended    = {coef_select[WORD_BITS-1], coef_select};
+  assign shifted_extended = {shifted[GRADIENT_BITS-1], shifted};
+  assign coef_propagate   = coef_extended ^ shifted_extended;
+  assign coef_group       = group_generate(ADDER_BITS'(coef_propagate),
+                                            ADDER_BITS'(coef_extended & shifted_extended));
+  assign coef_sum         = (GRADIENT_BITS + 1)'(group_sum(ADDER_BITS'(coef_propagate), coef_group));
 
   always_comb begin
     if (coef_sum[GRADIENT_BITS] != coef_sum[GRADIENT_BITS-1]) begin
-      coef_data = {coef_sum[GRADIENT_BITS], {(GRADIENT_BITS-1){~coef_sum[GRADIENT_BITS]}}};
+      coef_saturated = {coef_sum[GRADIENT_BITS], {(GRADIENT_BITS-1){~coef_sum[GRADIENT_BITS]}}};
     end else begin
-      coef_data = coef_sum[GRADIENT_BITS-1:0];
+      coef_saturated = coef_sum[GRADIENT_BITS-1:0];
     end
   end
 
-  assign update_done      = previous_valid && previous_last && phase == 4'd9;
+  // --------------------------------------------------------------------------
+  // Reads and registered writes
+  // --------------------------------------------------------------------------
+
+  // Each write leaves one cycle after its sum, from registers, so the adder
+  // and saturation do not share a cycle with the port muxes.
+  logic                    coef_read;
+  logic [1:0]              coef_lane;
+  logic [ADDRESS_BITS-1:0] lane_address;
+  logic                    write_pending;
+  logic [ADDRESS_BITS-1:0] write_address;
+
+  assign coef_read    = previous_valid && phase >= 4'd2 && phase <= 4'd5;
+  assign coef_lane    = phase[1:0] - 2'd2;
+  assign lane_address = previous_tap + ADDRESS_BITS'(coef_lane);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= previous_valid && phase >= 4'd6 && phase <= 4'd9;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= lane_address;
+    coef_data     <= coef_saturated;
+  end
+
+  assign coef_write       = write_pending;
+  assign coef_valid       = coef_read | write_pending;
+  assign coef_line        = previous_line;
+  assign coef_address     = write_pending ? write_address : lane_address;
+  assign coef_select_line = previous_line;
+
+  assign update_done      = previous_valid && previous_last && phase == 4'd10;
   assign update_done_line = previous_line;
 
 endmodule

@@ -12,70 +12,64 @@ module ec_mac_lane
   output logic [RESULT_BITS-1:0]             result
 );
 
-  localparam int PARTIAL_LOW_BITS  = COEF_BITS + LOW_BITS + 1;
-  localparam int PARTIAL_HIGH_BITS = COEF_BITS + HIGH_BITS;
-
   // ==========================================================================
   // Lane operand register (edge 5)
   // ==========================================================================
 
-  logic signed [COEF_BITS-1:0] coef_operand;
+  logic [COEF_BITS-1:0] coef_operand;
 
   always_ff @(posedge clk) begin
     coef_operand <= broadcast;
   end
 
   // ==========================================================================
-  // Partial-product register (edge 6)
+  // Partial-product register in carry-save form (edge 6)
   // ==========================================================================
 
-  // The sample is split into an unsigned low part and a signed high part,
-  // and each half-product is formed in this stage.
-  logic signed [LOW_BITS:0]            sample_low;
-  logic signed [HIGH_BITS-1:0]         sample_high;
-  logic signed [PARTIAL_LOW_BITS-1:0]  product_low;
-  logic signed [PARTIAL_HIGH_BITS-1:0] product_high;
-  logic signed [PARTIAL_LOW_BITS-1:0]  partial_low;
-  logic signed [PARTIAL_HIGH_BITS-1:0] partial_high;
+  logic [1:0][PRODUCT_BITS-1:0] partial_rows;
+  logic [PRODUCT_BITS-1:0]      partial_sum;
+  logic [PRODUCT_BITS-1:0]      partial_carry;
 
-  assign sample_low   = {1'b0, sample[LOW_BITS-1:0]};
-  assign sample_high  = sample[SAMPLE_BITS-1:LOW_BITS];
-  assign product_low  = coef_operand * sample_low;
-  assign product_high = coef_operand * sample_high;
+  assign partial_rows = carry_save_product(coef_operand, sample);
 
+  // A row of half adders turns the two rows into propagate and generate
+  // bits, so the next stage starts its carry network at once.
   always_ff @(posedge clk) begin
-    partial_low  <= product_low;
-    partial_high <= product_high;
+    partial_sum   <= partial_rows[0] ^ partial_rows[1];
+    partial_carry <= partial_rows[0] & partial_rows[1];
   end
 
   // ==========================================================================
   // Product register (edge 7)
   // ==========================================================================
 
-  logic signed [PRODUCT_BITS-1:0] product_sum;
-  logic        [PRODUCT_BITS-1:0] product;
+  (* keep *) logic [ADDER_BITS-1:0] product_group;
+  logic [PRODUCT_BITS-1:0]          product;
 
-  assign product_sum = (PRODUCT_BITS'(partial_high) <<< LOW_BITS) + PRODUCT_BITS'(partial_low);
+  assign product_group = group_generate(ADDER_BITS'(partial_sum), ADDER_BITS'(partial_carry));
 
   always_ff @(posedge clk) begin
-    product <= product_sum;
+    product <= PRODUCT_BITS'(group_sum(ADDER_BITS'(partial_sum), product_group));
   end
 
   // ==========================================================================
   // Accumulator
   // ==========================================================================
 
-  logic [ACCUMULATOR_BITS-1:0] product_extended;
+  logic [ACCUMULATOR_BITS-1:0]      product_extended;
+  logic [ACCUMULATOR_BITS-1:0]      accumulator;
+  logic [ACCUMULATOR_BITS-1:0]      accumulator_propagate;
+  (* keep *) logic [ADDER_BITS-1:0] accumulator_group;
 
-  assign product_extended = {{(ACCUMULATOR_BITS - PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
-
-  logic [ACCUMULATOR_BITS-1:0] accumulator;
+  assign product_extended      = {{(ACCUMULATOR_BITS - PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+  assign accumulator_propagate = accumulator ^ product_extended;
+  assign accumulator_group     = group_generate(accumulator_propagate, accumulator & product_extended);
 
   always_ff @(posedge clk) begin
     if (accumulate_first) begin
       accumulator <= product_extended;
     end else begin
-      accumulator <= accumulator + product_extended;
+      accumulator <= group_sum(accumulator_propagate, accumulator_group);
     end
   end
 

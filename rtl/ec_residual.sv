@@ -118,18 +118,53 @@ module ec_residual
   // Subtract and saturate
   // ==========================================================================
 
-  logic [ERROR_BITS-1:0]   error;
-  logic [RECEIVE_BITS-1:0] residual;
+  logic [ERROR_BITS-1:0]            received_extended;
+  logic [ERROR_BITS-1:0]            rounded_negated;
+  logic [ERROR_BITS-1:0]            error_propagate;
+  (* keep *) logic [ADDER_BITS-1:0] error_group;
+  logic [ERROR_BITS-1:0]            error;
+  logic [RECEIVE_BITS-1:0]          saturated;
 
-  assign error = {{(ERROR_BITS - RECEIVE_BITS){received[RECEIVE_BITS-1]}}, received}
-               - {rounded[ROUNDED_BITS-1], rounded};
+  // d - r is formed as d + ~r + 1, with the one in the lowest generate bit
+  // of a row that is one bit longer.
+  assign received_extended = {{(ERROR_BITS - RECEIVE_BITS){received[RECEIVE_BITS-1]}}, received};
+  assign rounded_negated   = ~{rounded[ROUNDED_BITS-1], rounded};
+  assign error_propagate   = received_extended ^ rounded_negated;
+  assign error_group       = group_generate({(ADDER_BITS - 1)'(error_propagate), 1'b0},
+                                            {(ADDER_BITS - 1)'(received_extended & rounded_negated), 1'b1});
+  assign error             = ERROR_BITS'(group_sum({(ADDER_BITS - 1)'(error_propagate), 1'b0}, error_group) >> 1);
 
   always_comb begin
     if (error[ERROR_BITS-1:RECEIVE_BITS-1] == '0 || error[ERROR_BITS-1:RECEIVE_BITS-1] == '1) begin
-      residual = error[RECEIVE_BITS-1:0];
+      saturated = error[RECEIVE_BITS-1:0];
     end else begin
-      residual = {error[ERROR_BITS-1], {(RECEIVE_BITS-1){~error[ERROR_BITS-1]}}};
+      saturated = {error[ERROR_BITS-1], {(RECEIVE_BITS-1){~error[ERROR_BITS-1]}}};
     end
+  end
+
+  // ==========================================================================
+  // Residual register
+  // ==========================================================================
+
+  // The saturated residual is registered before it fans out to the 64 words
+  // of the residual buffers.
+  logic                    residual_valid;
+  logic [LINE_BITS-1:0]    residual_line;
+  logic [INDEX_BITS-1:0]   residual_index;
+  logic [RECEIVE_BITS-1:0] residual;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_valid <= 1'b0;
+    end else begin
+      residual_valid <= round_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residual_line  <= round_line;
+    residual_index <= round_index;
+    residual       <= saturated;
   end
 
   // ==========================================================================
@@ -141,12 +176,12 @@ module ec_residual
   for (genvar line = 0; line < LINES; line++) begin : gen_buffer
     logic [BLOCK-1:0][RECEIVE_BITS-1:0] word;
 
-    assign buffer_write[line] = round_valid && round_line == LINE_BITS'(line);
+    assign buffer_write[line] = residual_valid && residual_line == LINE_BITS'(line);
     assign buffer[line]       = word;
 
     always_ff @(posedge line_clock[line]) begin
       for (int index = 0; index < BLOCK; index++) begin
-        if (buffer_write[line] && round_index == INDEX_BITS'(index)) begin
+        if (buffer_write[line] && residual_index == INDEX_BITS'(index)) begin
           word[index] <= residual;
         end
       end
@@ -159,12 +194,12 @@ module ec_residual
     if (!rst_n) begin
       block_done <= 1'b0;
     end else begin
-      block_done <= round_valid && round_index == '1;
+      block_done <= residual_valid && residual_index == '1;
     end
   end
 
   always_ff @(posedge clk) begin
-    block_done_line <= round_line;
+    block_done_line <= residual_line;
   end
 
   // ==========================================================================
@@ -185,7 +220,7 @@ module ec_residual
   logic [RECEIVE_BITS-1:0]               offer_data;
   logic                                  skid_valid;
 
-  assign order_push  = round_valid && round_index == '0;
+  assign order_push  = residual_valid && residual_index == '0;
   assign offer_valid = order_count != '0;
   assign offer_line  = order_line[order_read];
   assign offer_data  = buffer[offer_line][read_index];
@@ -194,7 +229,7 @@ module ec_residual
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_line[order_write] <= round_line;
+      order_line[order_write] <= residual_line;
     end
   end
 

@@ -193,9 +193,16 @@ module ec_scheduler
   end
 
   for (genvar line = 0; line < LINES; line++) begin : gen_line_state
+    (* keep *) logic [BLOCK_BITS-1:0] block_incremented;
+
     assign block_start[line]      = pick && pick_line == LINE_BITS'(line);
     assign block_taken[line]      = block_start[line] | block_retire[line];
-    assign block_count_next[line] = block_count[line] + BLOCK_BITS'(block_taken[line]);
+
+    // The increment is formed from the register alone and kept as a net, so
+    // the late pick decision only steers a mux. Yosys otherwise folds the
+    // mux back into the adder as its carry input.
+    assign block_incremented      = block_count[line] + 1'b1;
+    assign block_count_next[line] = block_taken[line] ? block_incremented : block_count[line];
 
     // non-adapting blocks finish when their residuals are written
     assign receive_consumed[line] = block_done && block_done_line == LINE_BITS'(line);
