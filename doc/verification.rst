@@ -97,3 +97,57 @@ Make target                    Check
 ``check-withdrawn-sram``       No instance or view of the 32x512 macro in the build
 ``check-cells``                Synthesized cell count against the specification's estimate
 =============================  ==================================================================
+
+4.1 Four-state X check
+----------------------
+
+``scripts/xcheck/run.sh`` simulates the block under Icarus Verilog for 4,000
+``clk`` cycles from an all-X start, with both resets low for 200 ns, ring
+frames that load a coefficient and enable three lines, and full-rate stream
+traffic with residual back-pressure. From the second edge after each reset
+release, ``tx_ready``, ``rx_ready``, ``res_valid`` and ``scan_out[6:0]`` are
+checked at every ``clk`` edge, ``ring_out_valid``, ``ring_out_start`` and
+``scan_out[7]`` at every ``ring_clk`` edge, and ``res_line``, ``res_data`` and
+``ring_out_data`` whenever their valid is high. Any X or Z, an output never
+checked or a run without traffic fails. Icarus cannot elaborate some indexed
+packed arrays of the RTL, so SystemVerilog sources are first flattened by Yosys
+(read_slang), whose multiplexers propagate X as gates do. The check failed as
+expected on a copy of ``ec_stream_in.sv`` with one reset assignment removed
+(``tx_ready`` unknown from edge 294).
+
+4.2 Coefficient path depth
+--------------------------
+
+``scripts/check_coef_path.py`` elaborates the RTL with Yosys into a flat JSON
+netlist and counts the flip-flops on every value path from ``dout0`` of each
+coefficient SRAM to the D input of each lane accumulator. Select, enable and
+comparison inputs are not followed, and each ``addr0`` must be driven from
+registers only. The product reaches the accumulator at edge one plus the
+largest count, and the check fails above edge 7, on a loop in the path, on an
+unknown cell type or when a name pattern matches nothing. It failed as
+expected on a copy of the lane with one extra register (edge 8).
+
+4.3 Scan shift
+--------------
+
+``scripts/scan_shift/run.sh NETLIST`` builds a scan netlist with Verilator and
+zero-delay cell models written from the typical-corner Liberty file, and
+shifts at 40 ns with ``test_mode``, ``scan_en`` and both resets high. After a
+40,000-cycle flush, a single one followed by 64 random bits is shifted into
+each chain on its own clock (``clk`` for chains 0 to 6, ``ring_clk`` for chain
+7). The cycle at which the one appears gives the chain length, and the
+following bits must match. A chain whose one does not appear within 20,000
+cycles is shifted again on both clocks, and fails as mixing clocks if it then
+shifts, or as broken or too long if it does not. It failed as expected on a
+test netlist with one link cut and on one with a flop moved to the other
+clock. It does not check that no chain ends on the first stage of a
+synchronizer.
+
+4.4 Cell count
+--------------
+
+``scripts/check_cells.py`` counts the cell instances of the synthesized netlist,
+buffers and tie cells aside, and fails above 1.5 times the specification's
+estimate of 39,000. It failed as expected on a netlist written twice over
+(76,404 cells).
+
