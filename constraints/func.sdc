@@ -1,0 +1,112 @@
+# =============================================================================
+# func.sdc  Functional-mode constraints of parowan_ec
+# =============================================================================
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name clk      -period 12.580 [get_ports clk]
+create_clock -name ring_clk -period 50.000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.38 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Functional mode holds both test inputs low, which closes the clock gates'
+# test enables and selects the synchronized resets.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Environment
+# =============================================================================
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load         0.020                                   [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM has a typical view only, so its own delays carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# The kit's SRAM view limits the addr0, addr1 and wmask0 pins to 0.04 ns,
+# which no cell meets at the slow corner. The flow reads a copy of the view
+# without that limit, and these pins are held to the limit below, which is
+# the view's own default for its other inputs.
+set_max_transition 0.5 [current_design]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Transmit stream
+set_input_delay  {*}$core -max 5.0 [get_ports {tx_valid tx_line[*] tx_data[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {tx_valid tx_line[*] tx_data[*]}]
+set_output_delay {*}$core -max 5.0 [get_ports tx_ready]
+set_output_delay {*}$core -min 0.0 [get_ports tx_ready]
+
+# Receive stream
+set_input_delay  {*}$core -max 6.9 [get_ports {rx_valid rx_line[*] rx_data[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {rx_valid rx_line[*] rx_data[*]}]
+set_output_delay {*}$core -max 6.9 [get_ports rx_ready]
+set_output_delay {*}$core -min 0.0 [get_ports rx_ready]
+
+# Residual stream
+set_input_delay  {*}$core -max 5.7 [get_ports res_ready]
+set_input_delay  {*}$core -min 0.0 [get_ports res_ready]
+set_output_delay {*}$core -max 5.7 [get_ports {res_valid res_line[*] res_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_line[*] res_data[*]}]
+
+# Register ring
+set_input_delay  {*}$ring -max 25.0 [get_ports {ring_in_valid ring_in_start ring_in_data[*]}]
+set_input_delay  {*}$ring -min 0.0  [get_ports {ring_in_valid ring_in_start ring_in_data[*]}]
+set_output_delay {*}$ring -max 25.0 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
+set_output_delay {*}$ring -min 0.0  [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
+
+# Scan chains, 0 to 6 on clk and 7 on ring_clk
+set_input_delay  {*}$core -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$ring -max 5.0 [get_ports scan_in[7]]
+set_input_delay  {*}$ring -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$ring -max 5.0 [get_ports scan_out[7]]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_out[7]]
+
+# =============================================================================
+# Asynchronous inputs
+# =============================================================================
+
+# Both resets are asserted asynchronously and reach only the reset
+# synchronizers in this mode. Their wires are bounded, and hold is cut
+# because no clock launches them.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold                    -from [get_ports {rst_n ring_rst_n}]
+
+# =============================================================================
+# Clock crossings
+# =============================================================================
+
+# ring_clk and clk are asynchronous and meet only in the ring bridge, whose
+# two-flop synchronizers take the request and acknowledge while the data
+# stay held. Each crossing wire is bounded to under half the core period, and
+# hold is cut because the clocks have no phase relation.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_false_path -hold                    -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold                    -from [get_clocks clk]      -to [get_clocks ring_clk]

@@ -1,0 +1,188 @@
+# =============================================================================
+# floorplan.tcl  Outline, macro rows, pins and ties
+# =============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_corners
+read_physical
+read_verilog $::env(SYNTH_NETLIST)
+link_design parowan_ec
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# Starting utilization counts the synthesized cells against the core less
+# the macros, so the core is the macro area plus the cells over 48%.
+set cells      [cell_area]
+set macro_list [macros]
+set core_area  [expr {[macro_area] + $cells / ($::env(CORE_UTILIZATION) / 100.0)}]
+
+set gcell    $::env(GCELL)
+set cover    $::env(MACRO_EDGE_COVER)
+set margin_x $::env(DIE_MARGIN_X)
+set margin_y $::env(DIE_MARGIN_Y)
+set site     0.46
+set row      2.72
+
+set master  [[lindex $macro_list 0] getMaster]
+set macro_w [um [$master getHeight]]
+set macro_h [um [$master getWidth]]
+
+# Distance of a coordinate past the last routing-tile boundary
+proc tile_offset {x} {
+    global gcell
+    return [expr {(round($x * 1000) % round($gcell * 1000)) / 1000.0}]
+}
+
+# Each macro edge that faces the band lies at most MACRO_EDGE_COVER into a
+# global-routing tile, because a tile that a macro covers further loses
+# most of its tracks. Rows start on the row grid, so the core height takes
+# the nearest row count that keeps the north row's lower edge within it,
+# and the width follows from the area. Eight rows move the aspect by 3%.
+set core_x0 $margin_x
+set core_y0 $margin_y
+set south_cover [tile_offset [expr {$core_y0 + $macro_h}]]
+if {$south_cover > $cover} {
+    error "floorplan: the south row's top edge lies $south_cover um into a routing tile, change DIE_MARGIN_Y"
+}
+set rows {}
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set count [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row) + $step}]
+    set north_cover [expr {fmod($gcell - [tile_offset [expr {$core_y0 + $count * $row - $macro_h}]], $gcell)}]
+    if {$north_cover <= $cover} {
+        set rows $count
+        break
+    }
+}
+if {$rows eq {}} {
+    error "floorplan: no row count within eight of the target puts the north row's lower edge on a tile boundary"
+}
+set height [expr {$rows * $row}]
+set width  [expr {$site * round($core_area / $height / $site)}]
+
+set core_x1 [expr {$core_x0 + $width}]
+set core_y1 [expr {$core_y0 + $height}]
+set die_x1  [expr {$core_x1 + $margin_x}]
+set die_y1  [expr {$core_y1 + $margin_y}]
+
+initialize_floorplan -site unithd \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/make_tracks.tcl
+
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, aspect %.3f, utilization %.2f%%" \
+    $cells $width $height [expr {$width / $height}] [expr {100.0 * $cells / ($width * $height - [macro_area])}]]
+puts [format "floorplan: band edges %.2f and %.2f um into their routing tiles" $south_cover $north_cover]
+
+# =============================================================================
+# Macro rows
+# =============================================================================
+
+# Rows by name, lines by the first index in the name
+foreach row_name {north south} {
+    set pattern *$::env(MACRO_[string toupper $row_name])*
+    foreach inst $macro_list {
+        if {![string match $pattern [$inst getName]]} continue
+        if {![regexp {(\d+)} [$inst getName] -> line] || $line > 3} {
+            error "floorplan: no line 0 to 3 in the name of [$inst getName]"
+        }
+        if {[info exists placed($row_name,$line)]} {
+            error "floorplan: [$inst getName] and [$placed($row_name,$line) getName] are both line $line"
+        }
+        set placed($row_name,$line) $inst
+    }
+}
+if {[array size placed] != 8 || [llength $macro_list] != 8} {
+    error "floorplan: found [llength $macro_list] macros and [array size placed] by row, not 8"
+}
+
+# Lines 0 and 1 face each other across a channel, as do lines 2 and 3, and
+# the data edges of both sit on tile boundaries. Address edges face the band.
+set channel [expr {$gcell * round($::env(MACRO_CHANNEL) / $gcell)}]
+set gap     [expr {$gcell * round(($::env(MACRO_GAP) + 2 * $macro_w) / $gcell) - 2 * $macro_w}]
+
+# The line 0 data edge sits on a tile boundary with the rows centred. A
+# narrow core takes tiles from the gap first, then from the channels.
+while 1 {
+    set group [expr {4 * $macro_w + 2 * $channel + $gap}]
+    set lowest  [expr {ceil(($core_x0 + $macro_w) / $gcell - 1e-6)}]
+    set highest [expr {floor(($core_x1 - $group + $macro_w) / $gcell + 1e-6)}]
+    if {$lowest <= $highest} break
+    if {$gap - $gcell >= $channel + $gcell} {
+        set gap [expr {$gap - $gcell}]
+    } else {
+        set channel [expr {$channel - $gcell}]
+    }
+    if {$channel < $::env(MACRO_CHANNEL_MIN)} {
+        error "floorplan: the macro rows do not fit across the core, $width um wide"
+    }
+}
+set centre [expr {round(($core_x0 + ($width - $group) / 2 + $macro_w) / $gcell)}]
+set edge0  [expr {$gcell * min(max($centre, $lowest), $highest)}]
+set left(0) [expr {$edge0 - $macro_w}]
+set left(1) [expr {$edge0 + $channel}]
+set left(2) [expr {$left(1) + $macro_w + $gap}]
+set left(3) [expr {$left(2) + $macro_w + $channel}]
+
+# Data edge east for lines 0 and 2, west for 1 and 3
+array set orient {
+    north,0 R90   north,1 MXR90 north,2 R90   north,3 MXR90
+    south,0 MYR90 south,1 R270  south,2 MYR90 south,3 R270
+}
+foreach key [lsort [array names placed]] {
+    lassign [split $key ,] row_name line
+    set inst $placed($key)
+    set y [expr {$row_name eq "north" ? $core_y1 - $macro_h : $core_y0}]
+    $inst setOrient $orient($key)
+    $inst setLocation [expr {round($left($line) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-5s line %d %-6s at %8.2f %8.2f  %s" \
+        $row_name $line $orient($key) $left($line) $y [$inst getName]]
+}
+puts [format "floorplan: channels %.1f um, gap %.1f um, margins %.2f and %.2f um" \
+    $channel $gap [expr {$left(0) - $core_x0}] [expr {$core_x1 - $left(3) - $macro_w}]]
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+lassign [band] band_x0 band_y0 band_x1 band_y1
+set inset 10
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+
+set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] \
+    -region left:[expr {$band_y0 + $inset}]-[expr {$band_y1 - $inset}]
+set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST)] \
+    -region right:[expr {$band_y0 + $inset}]-[expr {$band_y1 - $inset}]
+
+# Ring pins in the gap between lines 1 and 2
+set gap_x0 [expr {$left(1) + $macro_w + $inset}]
+set gap_x1 [expr {$left(2) - $inset}]
+set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] -region top:$gap_x0-$gap_x1
+
+place_pins -hor_layers met3 -ver_layers met2
+
+# =============================================================================
+# Ties
+# =============================================================================
+
+# One tie cell for each load, so that the unused port-1 inputs get their own
+# tie beside the macro edge.
+foreach {cell port} {sky130_fd_sc_hd__conb_1 LO sky130_fd_sc_hd__conb_1 HI} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+}
+
+report_stage 2_1_floorplan
+save_stage 2_1_floorplan.odb

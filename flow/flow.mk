@@ -1,0 +1,158 @@
+# =============================================================================
+# flow.mk  Synthesis and placement targets of parowan_ec
+# =============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= $(PROJECT_DIR)/build/parowan_ec
+FLOW_VIEWS   ?= $(PROJECT_DIR)/build/flow/views
+FLOW_THREADS ?= 8
+RTL_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+include $(FLOW_DIR)/settings.mk
+FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.mk)
+
+# =============================================================================
+# Databases
+# =============================================================================
+
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/parowan_ec.v
+FLOW_RESULTS  := $(FLOW_BUILD)/pnr
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_4_scan.odb
+PLACED_ODB    := $(FLOW_RESULTS)/3_4_detail_place.odb
+
+FLOW_SDC      := $(PROJECT_DIR)/constraints/func.sdc
+SRAM_VIEWS    := $(FLOW_VIEWS)/patched/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                 $(FLOW_VIEWS)/patched/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+FLOW_COMMON   := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.mk $(FLOW_SDC) $(FLOW_VIEWS)/views.list
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage reruns only when the content of its inputs changes. Each stage's
+# .inputs file holds the hashes of its inputs and is rewritten only when
+# they differ, so make's dates then follow content.
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_RESULTS=$(FLOW_RESULTS) \
+           FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+           $(foreach name,$(FLOW_SETTINGS),$(name)="$($(name))")
+
+define flow_stage
+	@mkdir -p $(FLOW_RESULTS)/logs
+	@start=$$(date +%s); \
+	env $(FLOW_ENV) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit \
+	    $(FLOW_DIR)/$(2).tcl > $(FLOW_RESULTS)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_RESULTS)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_RESULTS)/logs/$(1).time
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# =============================================================================
+# Views
+# =============================================================================
+
+$(FLOW_VIEWS).inputs: flow-force
+	$(call flow_stamp,$(FLOW_DIR)/setup.sh)
+
+$(FLOW_VIEWS)/views.list: $(FLOW_VIEWS).inputs
+	$(FLOW_DIR)/setup.sh $(FLOW_VIEWS)
+
+$(SRAM_VIEWS): $(FLOW_VIEWS)/views.list
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_BUILD=$(FLOW_BUILD) RTL_FILES="$(RTL_FILES)"
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(FLOW_BUILD)/synth/synth.inputs: flow-force | $(SRAM_VIEWS)
+	$(call flow_stamp,$(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_SDC) $(SRAM_VIEWS))
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth/synth.inputs
+	@start=$$(date +%s); \
+	$(ORFS) clean_synth > /dev/null && $(ORFS) synth > $(FLOW_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/synth/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/synth/synth.time
+	cp $(FLOW_BUILD)/orfs/results/sky130hd/parowan_ec/base/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/orfs/reports/sky130hd/parowan_ec/base/synth_stat.txt $(FLOW_BUILD)/synth/
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+.PHONY: floorplan
+floorplan: $(FLOORPLAN_ODB)
+
+$(FLOW_RESULTS)/2_1_floorplan.inputs: flow-force | $(SYNTH_NETLIST)
+	$(call flow_stamp,$(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/2_1_floorplan.inputs
+	$(call flow_stage,2_1_floorplan,floorplan)
+
+$(FLOW_RESULTS)/2_2_tapcell.inputs: flow-force | $(FLOW_RESULTS)/2_1_floorplan.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_DIR)/tapcell.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/2_2_tapcell.odb: $(FLOW_RESULTS)/2_2_tapcell.inputs
+	$(call flow_stage,2_2_tapcell,tapcell)
+
+$(FLOW_RESULTS)/2_3_pdn.inputs: flow-force | $(FLOW_RESULTS)/2_2_tapcell.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/2_2_tapcell.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/2_3_pdn.odb: $(FLOW_RESULTS)/2_3_pdn.inputs
+	$(call flow_stage,2_3_pdn,pdn)
+
+$(FLOW_RESULTS)/2_4_scan.inputs: flow-force | $(FLOW_RESULTS)/2_3_pdn.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/2_3_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/2_4_scan.odb: $(FLOW_RESULTS)/2_4_scan.inputs
+	$(call flow_stage,2_4_scan,scan)
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+.PHONY: place
+place: $(PLACED_ODB)
+
+$(FLOW_RESULTS)/3_1_global_place.inputs: flow-force | $(FLOW_RESULTS)/2_4_scan.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/2_4_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/3_1_global_place.inputs
+	$(call flow_stage,3_1_global_place,global_place)
+
+$(FLOW_RESULTS)/3_2_stitch.inputs: flow-force | $(FLOW_RESULTS)/3_1_global_place.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/3_1_global_place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/3_2_stitch.odb: $(FLOW_RESULTS)/3_2_stitch.inputs
+	$(call flow_stage,3_2_stitch,stitch)
+
+$(FLOW_RESULTS)/3_3_resize.inputs: flow-force | $(FLOW_RESULTS)/3_2_stitch.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/3_2_stitch.odb $(FLOW_DIR)/resize.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/3_3_resize.odb: $(FLOW_RESULTS)/3_3_resize.inputs
+	$(call flow_stage,3_3_resize,resize)
+
+$(FLOW_RESULTS)/3_4_detail_place.inputs: flow-force | $(FLOW_RESULTS)/3_3_resize.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/3_3_resize.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_COMMON))
+$(FLOW_RESULTS)/3_4_detail_place.odb: $(FLOW_RESULTS)/3_4_detail_place.inputs
+	$(call flow_stage,3_4_detail_place,detail_place)
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+.PHONY: check-floorplan check-withdrawn-sram
+check-floorplan: $(PLACED_ODB)
+	env $(FLOW_ENV) openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+	    $(PLACED_ODB) $(FLOW_DIR)/settings.mk
+
+check-withdrawn-sram: $(PLACED_ODB)
+	$(PROJECT_DIR)/scripts/check_no_withdrawn_sram.sh $(SYNTH_NETLIST) $(FLOW_VIEWS)/views.list \
+	    $(FLOW_BUILD)/orfs/results/sky130hd/parowan_ec/base/1_synth.odb $(wildcard $(FLOW_RESULTS)/*.odb)

@@ -1,0 +1,208 @@
+# =============================================================================
+# stitch.tcl  Scan chains stitched by location
+# =============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 3_1_global_place.odb
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Netlist walks
+# =============================================================================
+
+proc driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} { return $term }
+    }
+    return NULL
+}
+
+proc is_flop {inst} {
+    return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
+}
+
+# The source of a net through buffers and inverters, as the driving term
+proc source_of {net} {
+    while 1 {
+        set term [driver $net]
+        if {$term eq "NULL" || [string match *dbBTerm* $term]} { return $term }
+        set master [[$term getInst] getMaster]
+        if {![regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [$master getName]]} { return $term }
+        set net [[[$term getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return $term }
+    }
+}
+
+# The clock port behind a clock pin, through buffers and clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while 1 {
+        if {$net eq "NULL"} { return "" }
+        set term [source_of $net]
+        if {$term eq "NULL"} { return "" }
+        if {[string match *dbBTerm* $term]} { return [$term getName] }
+        set gate [$term getInst]
+        if {![string match *dlclkp* [[$gate getMaster] getName]]} { return "" }
+        set net [[$gate findITerm CLK] getNet]
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# =============================================================================
+# Flops by domain and synchronizer pairs
+# =============================================================================
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    set port [clock_port $inst]
+    if {$port ni {clk ring_clk}} {
+        error "stitch: [$inst getName] is clocked from '$port', not from clk or ring_clk"
+    }
+    set domain($inst) $port
+    lappend flops $inst
+}
+
+# A synchronizer's first stage takes a foreign or constant signal on D, or
+# carries the RTL's name for it, and feeds one flop of its own domain and
+# nothing else. That second stage follows it in the chain, so the first
+# stage still feeds one flop only and never ends a chain. Flops that take
+# held data from the other domain feed logic and are left alone.
+set first_stages 0
+foreach inst $flops {
+    set net [[$inst findITerm D] getNet]
+    set term [expr {$net eq "NULL" ? "NULL" : [source_of $net]}]
+    set foreign 0
+    if {$term ne "NULL" && ![string match *dbBTerm* $term]} {
+        set from [$term getInst]
+        if {[string match *conb* [[$from getMaster] getName]]} { set foreign 1 }
+        if {[is_flop $from] && $domain($from) ne $domain($inst)} { set foreign 1 }
+    }
+    if {!$foreign && ![string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} continue
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]]} continue
+    foreach term [$output getITerms] {
+        set next [$term getInst]
+        if {[[$term getMTerm] getName] ne "D" || ![is_flop $next] || $domain($next) ne $domain($inst)} continue
+        set follower($inst) $next
+        set followed($next) $inst
+        incr first_stages
+    }
+}
+puts "stitch: [llength $flops] flops, $first_stages synchronizer first stages"
+
+# Units of one flop, or of a synchronizer pair, by domain
+foreach inst $flops {
+    if {[info exists followed($inst)]} continue
+    set unit [list $inst]
+    if {[info exists follower($inst)]} { lappend unit $follower($inst) }
+    lappend units($domain($inst)) [list {*}[centre $inst] $unit]
+}
+
+# =============================================================================
+# Chain order
+# =============================================================================
+
+# Each domain's flops are split into bands of equal count from south to
+# north, one band to a chain. A band is walked in stripes, west to east and
+# back, with an odd count of stripes so that it ends on the east side.
+proc order {units chains stripe} {
+    set units [lsort -real -index 1 $units]
+    set total [llength $units]
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $units [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        set low  [lindex $band 0 1]
+        set high [lindex $band end 1]
+        set count [expr {max(1, round(($high - $low) / $stripe))}]
+        if {$count % 2 == 0} { incr count }
+        set height [expr {($high - $low) / $count + 1e-3}]
+        set walk {}
+        for {set s 0} {$s < $count} {incr s} { set rows($s) {} }
+        foreach unit $band {
+            set s [expr {min($count - 1, int(([lindex $unit 1] - $low) / $height))}]
+            lappend rows($s) $unit
+        }
+        for {set s 0} {$s < $count} {incr s} {
+            set row [lsort -real -index 0 $rows($s)]
+            if {$s % 2} { set row [lreverse $row] }
+            foreach unit $row { lappend walk {*}[lindex $unit 2] }
+        }
+        lappend result $walk
+    }
+    return $result
+}
+
+set stripe 40.0
+set ring   $::env(SCAN_RING_CHAIN)
+set chains [order $units(clk) [expr {$::env(SCAN_CHAINS) - 1}] $stripe]
+set chains [linsert $chains $ring {*}[order $units(ring_clk) 1 $stripe]]
+
+# =============================================================================
+# Stitching
+# =============================================================================
+
+proc port_net {name} {
+    global block
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    global block
+    set term [$inst findITerm Q]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$inst getName]__scan_q]
+        $term connect $net
+    }
+    return $net
+}
+
+set report [open $::env(FLOW_RESULTS)/reports/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set walk [lindex $chains $chain]
+    set net [port_net scan_in\[$chain\]]
+    foreach inst $walk {
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+    }
+
+    # The RTL ties each scan output low, and the chain's last flop takes over.
+    set port [$block findBTerm scan_out\[$chain\]]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+        set tie [driver $old]
+        if {$tie ne "NULL" && ![string match *dbBTerm* $tie] && [string match *conb* [[[$tie getInst] getMaster] getName]]} {
+            if {[llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy [$tie getInst]
+                odb::dbNet_destroy $old
+            }
+        }
+    }
+    $port connect $net
+
+    set clock $domain([lindex $walk 0])
+    puts $report [format "chain %d  %-8s %6d flops  first %s  last %s" \
+        $chain $clock [llength $walk] [[lindex $walk 0] getName] [[lindex $walk end] getName]]
+}
+close $report
+puts [exec cat $::env(FLOW_RESULTS)/reports/scan_chains.txt]
+
+report_stage 3_2_stitch
+save_stage 3_2_stitch.odb
