@@ -25,7 +25,6 @@ MACRO_CHANNEL_MIN   = 60
 MACRO_GAP           = 100
 MACRO_HALO          = 5.0
 MACRO_EDGE_COVER    = 0.8
-READ_REGISTER_DEPTH = 28
 
 # =============================================================================
 # Pins
@@ -48,7 +47,7 @@ SUPPLY_LAYER        = met5
 # Placement
 # =============================================================================
 
-PLACE_DENSITY       = 0.55
+PLACE_DENSITY       = 0.65
 BAND_DENSITY_MAX    = 55
 CHANNEL_MAX_DENSITY =
 

@@ -17,6 +17,11 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 01a    ABC delay mapping, -noabc      synthesis          -         -           -         -         -      576,000 um2
 01b    stock adder map                synthesis          -4.61     -4,660      -         -         -      488,000 um2
 01c    stock adder map, -booth        synthesis          -6.02     -4,771      -         -         -      494,000 um2
+02     01a netlist placed             resize             +1.135    0           +0.049    -         -      713,340 um2
+03     read-register fences           resize (diverged)  +0.433    0           +0.140    -         -      575,707 um2
+04     no fences, density 0.65        detailed place     +0.188    0           +0.049    -         -      617,370 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
-Synthesis slack is taken with ideal clocks and unsized cells.
+Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
+uses placement parasitics and ideal clocks. Runs 03 and 04 are on the
+pipelined RTL of commit e20ccf6.

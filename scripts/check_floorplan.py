@@ -14,6 +14,7 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.03
 SCAN_CHAINS = 8
+READ_REGISTER_REACH = 100.0
 SIGNAL_LAYERS = ["met1", "met4"]
 SUPPLY_LAYER = "met5"
 ROUTING_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
@@ -273,6 +274,27 @@ def main():
     limit = float(settings.get("BAND_DENSITY_MAX", "55"))
     check("band density", density <= limit, f"{density:.1f}% of the band's rows, limit {limit:g}%")
 
+    # Read registers
+    # The macro drives at most 27.56 fF, so each data output reaches its read
+    # register within about 100 um of wire.
+    reach = READ_REGISTER_REACH
+    farthest, where = 0.0, ""
+    for inst in macro_list:
+        for bit in range(32):
+            term = inst.findITerm(f"dout0[{bit}]")
+            if term is None or term.getNet() is None:
+                continue
+            px, py = pin_centre(inst, f"dout0[{bit}]")
+            for load in loads_through_buffers(term.getNet()):
+                if isinstance(load, odb.dbBTerm) or not is_flop(load.getInst()):
+                    continue
+                x0, y0, x1, y1 = box_um(load.getInst().getBBox())
+                distance = abs((x0 + x1) / 2 - px) + abs((y0 + y1) / 2 - py)
+                if distance > farthest:
+                    farthest, where = distance, f"{inst.getName()}/dout0[{bit}] to {load.getInst().getName()}"
+    check("read registers", farthest <= reach, f"farthest {farthest:.0f} um from its data pin, limit {reach:g}"
+          + (f" ({where})" if farthest > reach else ""))
+
     # Pins
     sides = {"west": settings.get("PINS_WEST", ""), "east": settings.get("PINS_EAST", ""), "north": settings.get("PINS_NORTH", "")}
     wrong, unplaced = [], []
@@ -352,7 +374,8 @@ def main():
                     problems.append(f"chain {chain} forks after {flops[-1].getName() if flops else 'scan_in'}")
                     break
                 if not nexts:
-                    end = outs[0].getName() if outs else None
+                    names = [term.getName() for term in outs]
+                    end = f"scan_out[{chain}]" if f"scan_out[{chain}]" in names else (names[0] if names else None)
                     break
                 inst = nexts[0].getInst()
                 if inst.getName() in seen:

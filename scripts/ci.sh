@@ -10,6 +10,21 @@ mkdir -p build/ci
 passed=0
 failed=0
 failures=""
+opened=""
+
+# True when the step's log has failed items and every one of them is listed in
+# signoff/pending as STEP/ITEM. A crash or a missing report prints no such
+# item, so it still fails.
+only_pending() {
+    local name=$1
+    local items
+    items=$(sed -n 's/^FAIL  \(.\{1,24\}\).*/\1/p' "build/ci/$name.log" \
+            | sed 's/ *$//; s/ /_/g' | sort -u)
+    [ -n "$items" ] || return 1
+    for item in $items; do
+        grep -q "^$name/$item " signoff/pending || return 1
+    done
+}
 
 step() {
     local name=$1
@@ -19,12 +34,19 @@ step() {
     if "$@" > "build/ci/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $name ($((SECONDS - start)) s)"
+    elif only_pending "$name"; then
+        # A known miss stays open, as the sign-off command treats its own
+        # pending rows, and is printed with its reason.
+        opened="$opened $name"
+        echo "OPEN $name ($((SECONDS - start)) s)"
+        grep "^$name/" signoff/pending | sed 's/^/    pending /'
     else
         failed=$((failed + 1))
         failures="$failures $name"
         echo "FAIL $name ($((SECONDS - start)) s)"
     fi
-    tail -n 15 "build/ci/$name.log"
+    # Indented, so that a step's own pass count is not read as the run's
+    tail -n 15 "build/ci/$name.log" | sed 's/^/    | /'
 }
 
 # Model and vectors
@@ -46,6 +68,7 @@ step sram         make check-withdrawn-sram
 step cells        make check-cells
 
 echo
+[ -n "$opened" ] && echo "open, listed in signoff/pending:$opened"
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

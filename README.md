@@ -14,7 +14,11 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-The layout picture is added with the first placed run (see Status).
+![Placed block, run 04](runs/pictures/run04_placed.png)
+
+The picture shows the placed block of run 04 (1,888 x 1,352 um): coefficient
+SRAMs in the north row, history SRAMs in the south row, and the data path in
+the band between them.
 
 ## Targets and results
 
@@ -23,19 +27,43 @@ figures. Each figure names the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Residuals against the reference model | bit-identical | bit-identical, 9 bench runs | bench, commit in Status |
-| Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate) | bench `test=workload` |
-| Residual latency, aligned lines | 1,100 cycles | 1,060 | bench `test=latency` |
-| Coefficient address to accumulator | 7 cycles | 7 (by design) | `make check-coef-path` |
-| Core clock, ss 1.60 V 100 C with OCV | 12.580 ns | not yet placed | |
-| Starting utilization | 48% | not yet placed | |
+| Residuals against the reference model | bit-identical | bit-identical in all 11 bench runs | sign-off bench check |
+| Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | bench `test=workload` |
+| Residual latency, aligned lines | 1,100 cycles | 1,061 | bench `test=latency` |
+| Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.188 ns after detailed placement (ideal clocks) | run 04 |
+| Hold, ff | >= 0 | +0.049 ns after detailed placement | run 04 |
+| Starting utilization | 48% | 48.18% | run 04 |
+| Band density at placement (review R7) | about 55% | 68.7% (open) | run 04 |
+| Read register to SRAM data pin (review R10) | about 100 um | 1,057 um (open) | run 04 |
+| Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | not run | |
-| 32x512 macro instances or views | none | not yet checked | `make check-withdrawn-sram` |
+| 32x512 macro instances or views | none | none in 11 inputs | `make check-withdrawn-sram`, run 04 |
+
+The run figures come from run 04 of the run table (runs/runs.rst), on the RTL
+of commit e20ccf6. The bench figures come from the sign-off bench check on the
+same RTL.
 
 ## Status
 
-Open: the design is not signed off. Sign-off has been run on the RTL
-functions only (lock, design, bench, coverage, mutants).
+The design is not signed off. The full-size block is synthesized, scanned and
+placed at the specification's clock. The sign-off command has been run on the
+RTL functions (lock, design, bench, coverage, mutants: all pass) and in its
+early mode on the placed database (lock, taps, constraints, exceptions, SDC:
+all pass).
+
+Closed: specification, interface and review table; the reference model and
+its vector sets; the full-size RTL at LANES = 16 with the seven-edge
+coefficient path; the self-checking testbench with mutants and coverage in CI;
+the constraints of both modes; the flow through detailed placement with scan;
+the own checks (X propagation, coefficient path, cell count, floorplan,
+withdrawn macro, scan shift).
+
+Open, each listed in signoff/pending: the band density (R7) and the read
+register distance (R10) at placement; the locked cell limit, which states
+twice the specification's estimate. Not yet built: clock tree, routing, GDS,
+hand-off views and the full sign-off run. The scan shift check has been run
+only on a test netlist, not on the placed block's.
 
 ## Use
 
