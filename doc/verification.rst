@@ -151,3 +151,16 @@ buffers and tie cells aside, and fails above 1.5 times the specification's
 estimate of 39,000. It failed as expected on a netlist written twice over
 (76,404 cells).
 
+4.5 Floorplan and withdrawn macro
+---------------------------------
+
+``scripts/check_floorplan.py`` reads the placed database and the flow's
+settings and checks starting utilization, aspect, macro rows, order,
+orientation, channels, gap, edge offsets and halos, band density, the
+distance of each SRAM read register from its data pin, pin sides, the ring
+pins in the gap, signal and supply layers and the scan chains. It failed on
+the placed block of run 04 on two items, which stay listed as open.
+``scripts/check_no_withdrawn_sram.sh`` searches the synthesized netlist, the
+run-time view list and every database for the 32x512 macro. It failed as
+expected on a view list with the 32x512 LEF added.
+

@@ -40,3 +40,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Macro pins
+# -----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*/macro/addr0*", "*/macro/addr1*", "*/macro/wmask0*"]
+reason = "the SRAM view limits these inputs to a 0.04 ns transition, which no cell of the kit reaches at the slow corner; the SDC holds them to 0.5 ns, the view's default for its other inputs"
