@@ -75,10 +75,14 @@ It runs the reference model's self-checks, the sign-off command's function
 checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through placement with its floorplan checks, and the sign-off command's early
 constraint check on the placed database. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`, and a step whose only failures are listed in
+signoff/pending is reported as open. On a clean clone of commit 4d31abc it
+gave `9 passed, 0 failed` in 33 minutes, with the floorplan check open on its
+two listed items. Most of that time is global placement.
 
-`make signoff` runs the whole sign-off. `make vectors` rewrites the vector
-sets from the reference model.
+`make vectors` rewrites the vector sets from the reference model. `make
+signoff` runs the whole sign-off command on the build, which cannot pass
+until the flow reaches routing and GDS.
 
 ## Tools
 
