@@ -164,3 +164,24 @@ the placed block of run 04 on two items, which stay listed as open.
 run-time view list and every database for the 32x512 macro. It failed as
 expected on a view list with the 32x512 LEF added.
 
+5. Known Weaknesses
+===================
+
+The last mutant run on commit 069c4cc caught 27 of 30 mutants over all
+modules and 20 of 20 in control logic, which meets the bars. Three mutants
+survive and have no better test yet.
+
+=============================================  ==============================================================
+Survivor                                       Status
+=============================================  ==============================================================
+Bit 31 of correlator lane 2's gradient sum     Survived the 36-block workload, which was lengthened for it.
+inverted (``ec_correlator.sv``)                Not yet explained.
+Receive buffer write position bit 0 stuck at   Not yet explained. A directed run that checks every sample
+1 in one compare (``ec_rx_buffer.sv``)         position of line 3 is the likely test.
+Reset of the bridge's core-state synchronizer  The flops flush within the minimum reset length, so a bench
+removed (``ec_sync.sv``)                       that keeps to that length cannot see it.
+=============================================  ==============================================================
+
+The scan shift check has run only on a test netlist, not on the placed
+block's netlist. The X check runs on the RTL, not on a netlist.
+
