@@ -25,5 +25,60 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -timing_driven_net_reweight_overflow 30 \
     -density $::env(PLACE_DENSITY)
 
+# =============================================================================
+# Read registers
+# =============================================================================
+
+# A macro's data outputs drive at most 27.56 fF, so each flop that takes a
+# dout0 pin is moved beside that pin, outside the halo, once the rest is
+# placed, together with any buffer that timing-driven repair put between
+# them. Detailed placement legalizes them there. Fences around these flops
+# made the placer diverge, so they are placed after it instead.
+set block [ord::get_db_block]
+set halo  [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set site  460
+set moved 0
+foreach inst [macros] {
+    set box [$inst getBBox]
+    foreach term [$inst getITerms] {
+        if {![string match dout0* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+
+        # The chain from the pin to its flop
+        set net   [$term getNet]
+        set chain {}
+        set end   {}
+        while {$net ne "NULL"} {
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} { lappend loads $load }
+            }
+            if {[llength $loads] != 1} break
+            set cell [[lindex $loads 0] getInst]
+            lappend chain $cell
+            if {![regexp {__(buf|clkbuf|dlygate)} [[$cell getMaster] getName]]} {
+                set end [lindex $loads 0]
+                break
+            }
+            set net [[$cell findITerm X] getNet]
+        }
+        if {$end eq {} || [[$end getMTerm] getName] ne "D"} continue
+
+        set pin    [$term getBBox]
+        set east   [expr {[$pin xMin] + [$pin xMax] > [$box xMin] + [$box xMax]}]
+        set offset $halo
+        foreach cell $chain {
+            set width  [[$cell getMaster] getWidth]
+            set height [[$cell getMaster] getHeight]
+            set x [expr {$east ? [$box xMax] + $offset : [$box xMin] - $offset - $width}]
+            set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set offset [expr {$offset + $width + $site}]
+        }
+        incr moved
+    }
+}
+puts "global_place: $moved read flops moved beside their data pins"
+
 report_stage 3_1_global_place
 save_stage 3_1_global_place.odb
