@@ -291,6 +291,11 @@ Each reset must stay low for at least 4 periods of ``clk`` and 4 periods of
 synchronizer stages of the own domain and the two stages that carry the reset
 state to the other domain.
 
+After a release, ``rst_n`` must stay high for at least 4 periods of
+``ring_clk`` (200 ns) before it is asserted again. The ring side records the
+core's release up to about 175 ns after ``rst_n`` rises, and a core reset that
+starts sooner leaves ``STATUS.core_reset`` clear until its own release.
+
 The effect of each reset alone is given in the following table.
 
 =================================  ===============================  ===============================
