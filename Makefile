@@ -8,7 +8,7 @@ CONFIG  := signoff/parowan_ec.toml
 JOBS    ?= 8
 
 .PHONY: all ci vectors model-test bench mutants early xcheck check-coef-path \
-        check-cells signoff clean
+        check-cells check-scan-shift signoff signoff-run clean
 
 all: place
 
@@ -52,14 +52,22 @@ check-coef-path:
 check-cells: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(SYNTH_NETLIST)
 
+check-scan-shift: $(FINAL_ODB)
+	scripts/scan_shift/run.sh $(FINAL_ODB)
+
 # =============================================================================
 # Continuous integration and full sign-off
 # =============================================================================
 
 ci:
-	scripts/ci.sh
+	scripts/ci.sh ci
 
-signoff: $(PLACED_ODB)
+# Rebuilds the layout to GDS, then runs the own checks and the sign-off
+# command on it.
+signoff:
+	scripts/ci.sh signoff
+
+signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 clean:

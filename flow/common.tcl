@@ -129,7 +129,7 @@ proc row_area {box} {
 # Stage report
 # =============================================================================
 
-proc report_stage {stage} {
+proc report_stage {stage {parasitics placement}} {
     set file $::env(FLOW_RESULTS)/reports/$stage.rpt
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -160,8 +160,8 @@ proc report_stage {stage} {
         puts $out "band_density_pct   none, cells not placed"
     }
 
-    if {[llength [$block getRows]] && $placed} {
-        estimate_parasitics -placement
+    if {$parasitics ne "extracted" && [llength [$block getRows]] && $placed} {
+        estimate_parasitics -$parasitics
     }
     set setup_wns [sta::worst_slack -corner ss -max]
     set setup_tns [sta::total_negative_slack -corner ss -max]

@@ -9,10 +9,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   ?= $(PROJECT_DIR)/build/parowan_ec
 FLOW_VIEWS   ?= $(PROJECT_DIR)/build/flow/views
 FLOW_THREADS ?= 8
+PYTHON_EXE   ?= python3
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
 include $(FLOW_DIR)/settings.mk
-FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.mk)
+include $(FLOW_DIR)/closure.mk
+FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.mk $(FLOW_DIR)/closure.mk)
 
 # =============================================================================
 # Databases
@@ -20,6 +22,7 @@ FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/parowan_ec.v
 FLOW_RESULTS  := $(FLOW_BUILD)/pnr
+FLOW_FINAL    := $(FLOW_BUILD)/final
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_4_scan.odb
 PLACED_ODB    := $(FLOW_RESULTS)/3_4_detail_place.odb
 
@@ -27,6 +30,7 @@ FLOW_SDC      := $(PROJECT_DIR)/constraints/func.sdc
 SRAM_VIEWS    := $(FLOW_VIEWS)/patched/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                  $(FLOW_VIEWS)/patched/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 FLOW_COMMON   := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.mk $(FLOW_SDC) $(FLOW_VIEWS)/views.list
+CLOSURE_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/closure.mk
 
 # =============================================================================
 # Content stamps
@@ -41,7 +45,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_RESULTS=$(FLOW_RESULTS) \
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_FINAL) \
            FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
            $(foreach name,$(FLOW_SETTINGS),$(name)="$($(name))")
 
@@ -145,6 +149,82 @@ $(FLOW_RESULTS)/3_4_detail_place.odb: $(FLOW_RESULTS)/3_4_detail_place.inputs
 	$(call flow_stage,3_4_detail_place,detail_place)
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+
+CTS_ODB := $(FLOW_RESULTS)/4_2_cts_repair.odb
+
+.PHONY: cts
+cts: $(CTS_ODB)
+
+$(FLOW_RESULTS)/4_1_cts.inputs: flow-force | $(PLACED_ODB)
+	$(call flow_stamp,$(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(CLOSURE_COMMON))
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/4_1_cts.inputs
+	$(call flow_stage,4_1_cts,cts)
+
+$(FLOW_RESULTS)/4_2_cts_repair.inputs: flow-force | $(FLOW_RESULTS)/4_1_cts.odb
+	$(call flow_stamp,$(FLOW_RESULTS)/4_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(CLOSURE_COMMON))
+$(FLOW_RESULTS)/4_2_cts_repair.odb: $(FLOW_RESULTS)/4_2_cts_repair.inputs
+	$(call flow_stage,4_2_cts_repair,cts_repair)
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+GRT_ODB := $(FLOW_RESULTS)/5_1_global_route.odb
+
+.PHONY: global-route
+global-route: $(GRT_ODB)
+
+$(FLOW_RESULTS)/5_1_global_route.inputs: flow-force | $(CTS_ODB)
+	$(call flow_stamp,$(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(CLOSURE_COMMON))
+$(GRT_ODB): $(FLOW_RESULTS)/5_1_global_route.inputs
+	$(call flow_stage,5_1_global_route,global_route)
+
+DRT_ODB := $(FLOW_RESULTS)/5_2_detail_route.odb
+
+.PHONY: detail-route
+detail-route: $(DRT_ODB)
+
+$(FLOW_RESULTS)/5_2_detail_route.inputs: flow-force | $(GRT_ODB)
+	$(call flow_stamp,$(GRT_ODB) $(FLOW_DIR)/detail_route.tcl $(CLOSURE_COMMON))
+$(DRT_ODB): $(FLOW_RESULTS)/5_2_detail_route.inputs
+	$(call flow_stage,5_2_detail_route,detail_route)
+
+# =============================================================================
+# Final database and GDS
+# =============================================================================
+
+FINAL_ODB := $(FLOW_FINAL)/parowan_ec.odb
+FINAL_GDS := $(FLOW_FINAL)/parowan_ec.gds
+
+.PHONY: final gds
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+$(FLOW_RESULTS)/6_final.inputs: flow-force | $(DRT_ODB)
+	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
+$(FINAL_ODB): $(FLOW_RESULTS)/6_final.inputs
+	$(call flow_stage,6_final,final)
+
+# The layout is streamed from the DEF with the cells' and the SRAM's GDS.
+# The technology file's LEF paths count from the DEF's folder, so both are
+# written there.
+$(FINAL_GDS): $(FINAL_ODB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(FLOW_FINAL)/klayout.lyt \
+	    --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	        $(FLOW_VIEWS)/patched/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	    --reference-dir $(FLOW_FINAL)
+	cd $(FLOW_FINAL) && klayout -zz -rd design_name=parowan_ec -rd in_def=parowan_ec.def \
+	    -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(FLOW_VIEWS)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds" \
+	    -rd seal_file="" -rd out_file=parowan_ec.gds.new -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_RESULTS)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_RESULTS)/logs/6_gds.log; exit 1; }
+	mv $(FLOW_FINAL)/parowan_ec.gds.new $@
+
+# =============================================================================
 # Checks
 # =============================================================================
 
@@ -156,3 +236,5 @@ check-floorplan: $(PLACED_ODB)
 check-withdrawn-sram: $(PLACED_ODB)
 	$(PROJECT_DIR)/scripts/check_no_withdrawn_sram.sh $(SYNTH_NETLIST) $(FLOW_VIEWS)/views.list \
 	    $(FLOW_BUILD)/orfs/results/sky130hd/parowan_ec/base/1_synth.odb $(wildcard $(FLOW_RESULTS)/*.odb)
+
+include $(FLOW_DIR)/views.mk

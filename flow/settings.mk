@@ -47,9 +47,11 @@ SUPPLY_LAYER        = met5
 # Placement
 # =============================================================================
 
-PLACE_DENSITY       = 0.65
+PLACE_DENSITY       = 0.70
 BAND_DENSITY_MAX    = 55
 CHANNEL_MAX_DENSITY =
+CHANNEL_OPEN        = 160
+GAP_OPEN            = 160
 
 # =============================================================================
 # Scan

@@ -22,6 +22,35 @@ proc driver {net} {
     return NULL
 }
 
+# Removes a net that drives nothing, with its driving buffer or tie, and
+# then the buffer's input net if that is left unloaded in turn.
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set terms [$net getITerms]
+    if {[llength $terms] > 1} return
+    if {[llength $terms] == 1} {
+        set inst [[lindex $terms 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(conb|buf|clkbuf)_} $master]} return
+        set input NULL
+        set used 0
+        if {[string match *conb* $master]} {
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne $net} { set used 1 }
+            }
+        } else {
+            set input [[$inst findITerm A] getNet]
+        }
+        if {$used} {
+            [lindex $terms 0] disconnect
+        } else {
+            odb::dbInst_destroy $inst
+        }
+        if {$input ne "NULL"} { remove_unloaded $input }
+    }
+    odb::dbNet_destroy $net
+}
+
 proc is_flop {inst} {
     return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
 }
@@ -183,17 +212,13 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
 
     # The RTL ties each scan output low, and the chain's last flop takes over.
+    # The tie and its port buffer are removed with their nets, since a net
+    # left with the port's name gives the written netlist a second driver.
     set port [$block findBTerm scan_out\[$chain\]]
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
-        set tie [driver $old]
-        if {$tie ne "NULL" && ![string match *dbBTerm* $tie] && [string match *conb* [[[$tie getInst] getMaster] getName]]} {
-            if {[llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy [$tie getInst]
-                odb::dbNet_destroy $old
-            }
-        }
+        remove_unloaded $old
     }
     $port connect $net
 

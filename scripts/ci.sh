@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # =============================================================================
-# ci.sh  Continuous-integration steps with a pass and fail count
+# ci.sh  CI and sign-off steps with a pass and fail count
 # =============================================================================
 set -u
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+suite=${1:-ci}
+mkdir -p "build/$suite"
 
 passed=0
 failed=0
@@ -18,7 +19,7 @@ opened=""
 only_pending() {
     local name=$1
     local items
-    items=$(sed -n 's/^FAIL  \(.\{1,24\}\).*/\1/p' "build/ci/$name.log" \
+    items=$(sed -n 's/^FAIL  \(.\{1,24\}\).*/\1/p' "build/$suite/$name.log" \
             | sed 's/ *$//; s/ /_/g' | sort -u)
     [ -n "$items" ] || return 1
     for item in $items; do
@@ -31,10 +32,12 @@ step() {
     shift
     local start=$SECONDS
     echo "=== $name"
-    if "$@" > "build/ci/$name.log" 2>&1; then
+    "$@" > "build/$suite/$name.log" 2>&1
+    local status=$?
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS $name ($((SECONDS - start)) s)"
-    elif only_pending "$name"; then
+    elif [ $status -eq 2 ] || only_pending "$name"; then
         # A known miss stays open, as the sign-off command treats its own
         # pending rows, and is printed with its reason.
         opened="$opened $name"
@@ -46,26 +49,64 @@ step() {
         echo "FAIL $name ($((SECONDS - start)) s)"
     fi
     # Indented, so that a step's own pass count is not read as the run's
-    tail -n 15 "build/ci/$name.log" | sed 's/^/    | /'
+    tail -n 15 "build/$suite/$name.log" | sed 's/^/    | /'
 }
 
-# Model and vectors
-step model        make model-test
-step vectors      bash -c 'make vectors && git diff --exit-code -- tests/cases'
+# The sign-off command's verdict: OPEN when all that failed is pending
+verdict() {
+    "$@"
+    local verdict
+    verdict=$(grep -o 'SIGNOFF [A-Z]*' "build/$suite/$name.log" | tail -1)
+    case $verdict in
+        "SIGNOFF PASS") return 0 ;;
+        "SIGNOFF OPEN") return 2 ;;
+        *)              return 1 ;;
+    esac
+}
 
-# Function: bench, coverage and mutants through the sign-off command
-step function     make mutants
+case $suite in
+ci)
+    # Model and vectors
+    step model        make model-test
+    step vectors      bash -c 'make vectors && git diff --exit-code -- tests/cases'
 
-# Own checks on the RTL
-step xcheck       make xcheck
-step coef-path    make check-coef-path
+    # Function: bench, coverage and mutants through the sign-off command
+    step function     make mutants
 
-# Flow through placement and its checks
-step place        make place
-step early        make early
-step floorplan    make check-floorplan
-step sram         make check-withdrawn-sram
-step cells        make check-cells
+    # Own checks on the RTL
+    step xcheck       make xcheck
+    step coef-path    make check-coef-path
+
+    # Flow through placement and its checks
+    step place        make place
+    step early        make early
+    step floorplan    make check-floorplan
+    step sram         make check-withdrawn-sram
+    step cells        make check-cells
+    ;;
+signoff)
+    # Layout to GDS and the hand-off views
+    step gds          make gds
+    step views        make views
+
+    # Own checks on the RTL and the layout
+    step model        make model-test
+    step xcheck       make xcheck
+    step coef-path    make check-coef-path
+    step cells        make check-cells
+    step floorplan    make check-floorplan
+    step sram         make check-withdrawn-sram
+    step scan-shift   make check-scan-shift
+    step clocks       make report-clocks
+
+    # The sign-off command, every group, mode and corner
+    step signoff      verdict make signoff-run
+    ;;
+*)
+    echo "unknown suite $suite"
+    exit 1
+    ;;
+esac
 
 echo
 [ -n "$opened" ] && echo "open, listed in signoff/pending:$opened"

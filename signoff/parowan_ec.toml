@@ -42,6 +42,52 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_bridge.request", "ring_bridge.core_ack", "ring_bridge.core_free"]
+reason = "the ring bridge's request and the core's acknowledge and idle levels form a four-phase handshake, and each level passes a two-flop synchronizer into the other clock. Acknowledge and idle change together only on the way back to idle, so a skew of one cycle between them only delays the next grant"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_bridge.core_cmd_kind", "ring_bridge.core_cmd_line", "ring_bridge.core_cmd_tap", "ring_bridge.core_cmd_data"]
+reason = "the command is loaded one ring_clk cycle before the request rises and is held until the acknowledge has come back, and the core reads it only while core_cmd_valid, which follows the synchronized request, is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_bridge.result_block", "ring_bridge.result_read_data"]
+reason = "the results are written when the core finishes a command and are held while the acknowledge is high, and the ring side takes them only when the synchronized acknowledge meets its own open request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["core_reset_sync.meta", "core_reset_sync.stage"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through two clk flops, and test_mode held low selects the synchronized reset for every core flop"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["ring_reset_sync.meta", "ring_reset_sync.stage"]
+modes  = ["func"]
+reason = "the ring reset is asserted asynchronously and released through two ring_clk flops, and test_mode held low selects the synchronized reset for every ring flop"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_reset_sync.stage"]
+to     = ["ring_bridge.core_state_sync.meta", "ring_bridge.core_state_sync.q"]
+modes  = ["func"]
+reason = "the synchronized core reset clears a two-flop chain on ring_clk whose input is tied high, so the ring side sees a core reset at once and its release two ring_clk edges later"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode high bypasses both reset synchronizers, so each reset port drives the flop resets of its own domain directly, and the tester holds both resets inactive while the chains shift"
+
+# -----------------------------------------------------------------------------
 # Macro pins
 # -----------------------------------------------------------------------------
 

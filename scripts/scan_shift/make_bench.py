@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -143,6 +144,9 @@ module scan_shift_tb;
 
   localparam logic [CHAINS-1:0] RING_CHAIN = {chains}'b{ring_mask};
 
+  // Flop counts found by tracing the netlist, 0 where the trace failed
+  localparam int TRACED [CHAINS] = '{{{traced}}};
+
   logic              clk      = 1'b0;
   logic              ring_clk = 1'b0;
   logic [CHAINS-1:0] scan_in  = '0;
@@ -251,6 +255,10 @@ module scan_shift_tb;
         $display("FAIL scan_shift: chain %0d (%s): first change out after %0d cycles, then %0d of %0d pattern bits wrong",
                  chain, clock_name(chain), length[chain], wrong[chain], PATTERN);
         fails++;
+      end else if (TRACED[chain] != 0 && length[chain] != TRACED[chain]) begin
+        $display("FAIL scan_shift: chain %0d (%s): marker out after %0d cycles, but the trace found %0d flops",
+                 chain, clock_name(chain), length[chain], TRACED[chain]);
+        fails++;
       end else begin
         note = "";
         if (idle[chain]) note = ", inverting";
@@ -296,6 +304,7 @@ def main():
     parser = argparse.ArgumentParser(description=f"Write the scan shift bench for a {TOP} netlist.")
     parser.add_argument("netlist")
     parser.add_argument("bench")
+    parser.add_argument("--chains", help="chain report of trace_chains.py, whose flop counts the bench expects")
     arguments = parser.parse_args()
 
     try:
@@ -304,7 +313,11 @@ def main():
             raise BenchError(f"missing netlist {netlist}")
         ports = top_ports(netlist)
         check_ports(ports)
-    except BenchError as error:
+        traced = [0] * CHAINS
+        if arguments.chains:
+            for entry in json.loads(Path(arguments.chains).read_text())["chains"]:
+                traced[entry["chain"]] = entry["flops"]
+    except (BenchError, OSError, ValueError, KeyError) as error:
         print(f"FAIL scan_shift: {error}")
         return 1
 
@@ -312,6 +325,7 @@ def main():
     ring_mask = "".join("1" if chain in RING_CHAINS else "0" for chain in reversed(range(CHAINS)))
     Path(arguments.bench).write_text(BENCH.format(
         top=TOP, chains=CHAINS, limit=LIMIT, pattern=PATTERN, ring_mask=ring_mask,
+        traced=", ".join(str(count) for count in traced),
         declarations="\n".join(declarations), connections=text))
     return 0
 

@@ -12,12 +12,13 @@ fail() {
     exit 1
 }
 
-[ $# -eq 1 ] || fail "usage: scripts/scan_shift/run.sh NETLIST"
-netlist=$1
+[ $# -ge 1 ] && [ $# -le 2 ] || fail "usage: scripts/scan_shift/run.sh NETLIST|ODB [WORK]"
+input=$1
+work=${2:-build/checks/scan_shift}
 
-work=build/checks/scan_shift
-rm -rf "$work"
 mkdir -p "$work"
+rm -rf "$work/obj"
+rm -f "$work"/*.log "$work"/*.sv "$work"/cells.v "$work"/chains.json
 
 # -----------------------------------------------------------------------------
 # Tools and files
@@ -27,6 +28,13 @@ for tool in verilator python3 make timeout; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
 done
 
+# A database is written out as a flat netlist first.
+netlist=$input
+if [[ $input == *.odb ]]; then
+    netlist=$work/parowan_ec.v
+    scripts/scan_shift/netlist.sh "$input" "$netlist" || exit 1
+fi
+
 liberty=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 sram=tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 for file in "$netlist" "$sram" "$liberty"; do
@@ -34,10 +42,25 @@ for file in "$netlist" "$sram" "$liberty"; do
 done
 
 # -----------------------------------------------------------------------------
+# Chain trace
+# -----------------------------------------------------------------------------
+
+# A failed trace still leaves the simulation to run, so that one run reports
+# both what the netlist holds and how it shifts.
+python3 scripts/scan_shift/trace_chains.py "$netlist" "$liberty" "$work/chains.json" >"$work/trace.log" 2>&1
+traced=$?
+grep -v '^FAIL ' "$work/trace.log"
+grep '^FAIL ' "$work/trace.log"
+[ -f "$work/chains.json" ] || fail "the trace wrote no chain report, see $work/trace.log"
+if [ $traced -eq 0 ] && ! grep -q '^PASS scan_shift: trace' "$work/trace.log"; then
+    fail "the trace ended without a verdict, see $work/trace.log"
+fi
+
+# -----------------------------------------------------------------------------
 # Bench and model
 # -----------------------------------------------------------------------------
 
-python3 scripts/scan_shift/make_bench.py "$netlist" "$work/scan_shift_tb.sv" || exit 1
+python3 scripts/scan_shift/make_bench.py --chains "$work/chains.json" "$netlist" "$work/scan_shift_tb.sv" || exit 1
 
 # The cells are modelled from their Liberty functions, because a build with
 # the kit's UDP models takes about 25 minutes for 42,000 cells.
@@ -87,8 +110,8 @@ done <"$work/simulation.log"
 
 [ $summary -eq 1 ] && [ $verdicts -gt 0 ] || fail "the bench did not finish, see $work/simulation.log"
 echo "scan_shift: build $((built - start)) s, simulation $((finished - built)) s"
-if [ $failed -ne 0 ]; then
-    echo "FAIL scan_shift: see $work/simulation.log"
-    exit 1
-fi
+logs=()
+[ $traced -eq 0 ] || logs+=("$work/trace.log")
+[ $failed -eq 0 ] || logs+=("$work/simulation.log")
+[ ${#logs[@]} -eq 0 ] || fail "see ${logs[*]}"
 echo "PASS scan_shift"

@@ -1,0 +1,37 @@
+# =============================================================================
+# closure.mk  Clock tree, routing and closure settings of parowan_ec
+# =============================================================================
+
+# These settings are read by the stages from the clock tree on, so that a
+# change here leaves synthesis and placement as they are.
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+CTS_BUFFERS          = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER      = sky130_fd_sc_hd__clkbuf_16
+CTS_LEAF_BUFFER      = sky130_fd_sc_hd__clkbuf_16
+CTS_CLUSTER_SIZE     = 12
+CTS_CLUSTER_DIAMETER = 40
+CTS_MAX_WIRE         = 400
+
+# Repair margins after the tree, in ns
+SETUP_MARGIN         = 0.05
+HOLD_MARGIN          = 0.05
+
+# =============================================================================
+# Global routing
+# =============================================================================
+
+# Share of each layer's tracks kept from the global router
+GRT_ADJUSTMENTS      = met1 0.45 met2 0.35 met3 0.10 met4 0.10
+GRT_SLEW_MARGIN      = 10
+ANTENNA_MARGIN       = 30
+FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# =============================================================================
+# Detailed routing
+# =============================================================================
+
+ANTENNA_ROUNDS       = 3

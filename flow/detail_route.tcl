@@ -1,0 +1,40 @@
+# =============================================================================
+# detail_route.tcl  Detailed routing and antenna repair
+# =============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+open_stage 5_1_global_route.odb
+
+lassign $::env(SIGNAL_LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock met3-$top
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set reports $::env(FLOW_RESULTS)/reports
+set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+
+detailed_route {*}$route_args
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# Diodes need free sites, so the fill is taken out around each round of
+# repair and put back before the wires are finished.
+set round 0
+while {[check_antennas -report_file $reports/5_2_antennas.rpt] && $round < $::env(ANTENNA_ROUNDS)} {
+    incr round
+    remove_fillers
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_args
+}
+puts "detail_route: $round rounds of antenna repair"
+
+global_connect
+check_placement -verbose
+report_stage 5_2_detail_route global_routing
+save_stage 5_2_detail_route.odb

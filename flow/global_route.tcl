@@ -1,0 +1,74 @@
+# =============================================================================
+# global_route.tcl  Global routing, repair and antennas
+# =============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+open_stage 4_2_cts_repair.odb
+
+lassign $::env(SIGNAL_LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock met3-$top
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Capacity left to the detailed router, by layer
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set congestion $::env(FLOW_RESULTS)/reports/5_1_congestion.rpt
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $congestion
+
+# =============================================================================
+# Repair on routed parasitics
+# =============================================================================
+
+# The test inputs are freed for the electrical repair, as at placement, and
+# scan_en again for hold, so that the shift paths are repaired too.
+set test_ports [get_ports {test_mode scan_en}]
+estimate_parasitics -global_routing
+unset_case_analysis $test_ports
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+set_case_analysis 0 $test_ports
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(FLOW_RESULTS)/reports/5_1_antennas.rpt
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+# Fill and decap go in before detailed routing, so that the router sees
+# their rails and no cell is added beside a finished wire.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+report_stage 5_1_global_route global_routing
+write_guides $::env(FLOW_RESULTS)/5_1_global_route.guide
+save_stage 5_1_global_route.odb
