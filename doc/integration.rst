@@ -64,3 +64,32 @@ The port budgets of the block are those of the specification. Inputs are
 registered at the port and outputs leave from registers, except ``res_ready``,
 which passes one gate level. The ring ports have half a ring period (25 ns)
 outside the block on each side.
+
+5. Hand-off Views
+=================
+
+``make views`` writes the views of the routed block into
+``build/parowan_ec/views/``. Each Liberty model is written in a session that
+loads only its own corner, from the functional SDC without its driving cell,
+so that no arc carries the port driver's delay and the fast model keeps the
+fast clock-to-output times. The views are listed in the following table.
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+``parowan_ec.gds``         Layout with the cells' and SRAMs' GDS, from the flow
+``parowan_ec.lef``         Abstract with pins and obstructions on met1 to met4
+                           and the VPWR and VGND straps on met5
+``parowan_ec.v``           Netlist without fill, tap, decap and diode cells
+``parowan_ec_ss.spef``     Parasitics extracted with the PDK's maximum RC rules
+``parowan_ec_tt.spef``     Parasitics with the nominal rules
+``parowan_ec_ff.spef``     Parasitics with the minimum RC rules
+``parowan_ec_ss.lib``      Timing model at ss_100C_1v60
+``parowan_ec_tt.lib``      Timing model at tt_025C_1v80
+``parowan_ec_ff.lib``      Timing model at ff_n40C_1v95
+``parowan_ec.sdc``         Functional-mode constraints as read on the block
+=========================  ====================================================
+
+The SRAM has a typical Liberty view only, which stands in at every corner, so
+the SRAM arcs in the slow and fast models are estimates. The models give the
+supply pins as plain inputs and no output pin capacitance.

@@ -46,24 +46,28 @@ same RTL.
 
 ## Status
 
-The design is not signed off. The full-size block is synthesized, scanned and
-placed at the specification's clock. The sign-off command has been run on the
-RTL functions (lock, design, bench, coverage, mutants: all pass) and in its
-early mode on the placed database (lock, taps, constraints, exceptions, SDC:
-all pass).
+The design is not signed off. The RTL is frozen at commit e20ccf6, the last
+commit that changed `rtl/`; any later RTL change must give, in its commit
+message, the report, review finding or failing test that calls for it. The
+full-size block is synthesized, scanned, placed and given its clock trees at
+the specification's clock. Global routing does not yet finish without
+overflow, so no routed database, GDS or full sign-off verdict exists yet.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
-coefficient path; the self-checking testbench with mutants and coverage in CI;
-the constraints of both modes; the flow through detailed placement with scan;
-the own checks (X propagation, coefficient path, cell count, floorplan,
-withdrawn macro, scan shift).
+coefficient path; the self-checking testbench, with coverage and mutants in
+CI; the constraints of both modes; the crossing entries of the sign-off
+configuration; the flow through clock tree synthesis with scan, and the
+routing, final, GDS and hand-off view stages written behind it; the own
+checks (X propagation, coefficient path, cell count, floorplan, withdrawn
+macro, scan shift on a database's netlist, clock report). The read registers
+lie within 45 um of their SRAM data pins (review R10).
 
-Open, each listed in signoff/pending: the band density (R7) and the read
-register distance (R10) at placement; the locked cell limit, which states
-twice the specification's estimate. Not yet built: clock tree, routing, GDS,
-hand-off views and the full sign-off run. The scan shift check has been run
-only on a test netlist, not on the placed block's.
+Open, each listed in signoff/pending where it is a miss: the band density
+(R7) at placement; the locked cell limit, which states twice the
+specification's estimate; global-route overflow over the coefficient SRAM
+row. Not yet run: detailed routing, GDS, the hand-off views on a routed
+database, and `make signoff` from a clean checkout.
 
 ## Use
 
