@@ -180,13 +180,16 @@ Chain    Clock         Flops  Last flop
 7        ``ring_clk``    351  ``ring_node/answer_low``
 =======  ============  =====  ==============================================
 
-Every chain shifts, but the check fails on that netlist, because each
-``scan_out`` bit has two drivers in it. The stitching step connects the port
-to the chain's last flop and leaves the RTL's tie-low and its output buffer
-in place. That buffer still drives a net named like the port bit, and
-``write_verilog`` joins the two. Verilator resolves the conflict silently, so
-only the trace shows it. The sign-off command's structure check fails on the
-same eight nets.
+On that netlist every chain shifted, but the trace failed, because each
+``scan_out`` bit had two drivers. The stitching step connected the port to
+the chain's last flop and left the RTL's tie-low and its output buffer in
+place, still driving a net named like the port bit, which ``write_verilog``
+joined to the port. Verilator resolved the conflict silently, so only the
+trace showed it, and the sign-off command's structure check failed on the
+same eight nets. Stitching now removes the tie, the buffer and their nets.
+On the clock-tree database of the next placement (soft blockages over the
+channel tops), the check passed with the same chain lengths, and the
+sign-off command's structure and crossings checks passed too.
 
 The check failed as expected on copies of the netlist with one link of chain 3
 cut (in the trace and in the simulation), with a flop of chain 7 moved to a
@@ -255,8 +258,9 @@ command takes on its reason alone. It does not search shift mode, in which
 only the chains shift. All 513 crossings were matched. Listing the command
 data as a synchroniser instead of qualified data failed as expected, because
 logic in the scheduler joins several command bits ahead of one flop. No
-``[[allow]]`` entry is needed. The structure check fails only on the eight
-``scan_out`` nets of 4.3.
+``[[allow]]`` entry is needed. The structure check failed only on the eight
+``scan_out`` nets of 4.3, and passes since stitching removes their old
+drivers.
 
 5. Known Weaknesses
 ===================
@@ -354,5 +358,7 @@ third survivor is equivalent to the RTL.
 5.3 Other checks
 ----------------
 
-The scan shift check has run only on a test netlist, not on the placed
-block's netlist. The X check runs on the RTL, not on a netlist.
+The scan shift check has run on the netlist of the block after clock-tree
+repair, not yet on a routed netlist. The X check runs on the RTL, not on a
+netlist: it holds ``test_mode`` and ``scan_en`` low, releases both resets
+together and does not check outputs during reset.

@@ -14,7 +14,9 @@ RTL_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
 include $(FLOW_DIR)/settings.mk
 include $(FLOW_DIR)/closure.mk
-FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.mk $(FLOW_DIR)/closure.mk)
+PLACE_SETTINGS   := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.mk)
+CLOSURE_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/closure.mk)
+FLOW_SETTINGS    := $(PLACE_SETTINGS) $(CLOSURE_SETTINGS)
 
 # =============================================================================
 # Databases
@@ -37,11 +39,17 @@ CLOSURE_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/closure.mk
 # =============================================================================
 
 # A stage reruns only when the content of its inputs changes. Each stage's
-# .inputs file holds the hashes of its inputs and is rewritten only when
-# they differ, so make's dates then follow content.
+# .inputs file holds the hashes of its inputs, and the values of the
+# settings that it reads, so that a setting given on make's command line
+# reruns it too. The file is rewritten only when its content differs, so
+# make's dates then follow content.
+flow_values = $(if $(findstring settings.mk,$(1)),$(foreach name,$(PLACE_SETTINGS),$(name)=$($(name)))) \
+              $(if $(findstring closure.mk,$(1)),$(foreach name,$(CLOSURE_SETTINGS),$(name)=$($(name))))
+
 define flow_stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) > $@.new
+	$(if $(strip $(call flow_values,$(1))),@echo '$(strip $(call flow_values,$(1)))' >> $@.new)
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
