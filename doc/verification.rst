@@ -358,6 +358,12 @@ third survivor is equivalent to the RTL.
 5.3 Other checks
 ----------------
 
+The sign-off command has not run on a routed layout. Partial runs with a copy
+of the configuration that names the clock-tree database of the block (soft
+blockages of 260 um) as the final database passed size, structure,
+crossings, equiv, rtl and gatesim (22 items in 714 s). These say nothing of the
+routed netlist.
+
 The scan shift check has run on the netlist of the block after clock-tree
 repair, not yet on a routed netlist. The X check runs on the RTL, not on a
 netlist: it holds ``test_mode`` and ``scan_en`` low, releases both resets

@@ -2,9 +2,9 @@
 .. 04-clock-tree-and-global-route.rst  First clock trees and global routing
 .. ===========================================================================
 
-==================================================
-Run 05: Clock Tree Trials and Global-Route Overflow
-==================================================
+=======================================================
+Runs 05 and 06: Clock Trees and Global-Route Overflow
+=======================================================
 
 Run 05 continues from the placed block of run 04, rebuilt with the read
 registers moved beside their data pins (farthest 45 um) and 10% slew margin
@@ -88,3 +88,60 @@ with soft blockages, beyond CHANNEL_OPEN from the band, and raises the
 target density to 0.70 for the cells that move into the band. Detailed
 placement may still use the blocked area, so the read registers and repair
 buffers stay beside the macro pins.
+
+3. Soft Blockages
+=================
+
+Three placements followed with soft blockages, each through the clock tree
+and global routing at 6 threads. CHANNEL_OPEN and GAP_OPEN give how far from
+the band the channels and the gap stay open to the placer.
+
+=======  =============  ==========  ==========  ============================
+Run      Open, um       Band % GP   Band % CTS  Result
+=======  =============  ==========  ==========  ============================
+06a      160, 160       73.4        79.7        global route still iterating
+                                                after 100 minutes
+06b      260, 260       72.3        77.9        GRT-0116, 9,476 tiles
+06c      100, 0         76.2        -           DPL-0036, 26 cells not
+                                                legalized
+=======  =============  ==========  ==========  ============================
+
+In run 06b the overflow moved almost entirely into the coefficient row. The
+history row, whose macros take no broadcast data, had 62 overflowing tiles.
+The worst nets still ran across a coefficient SRAM, now from scheduler and
+coefficient-path cells that the placer kept just below the blocked part of
+the gap:
+
+.. code-block:: text
+
+   coef_access_data[29]  138 overflowing tiles
+       scheduler/_0967_ X                    at 983.02 1115.20   (gap)
+       gen_memory[0].coef_port/place5421 A   at 468.28 1112.48   (first channel)
+
+Every wire between the gap or a channel and another channel must pass
+through the mouths of both onto the band. A cell that sits above a mouth
+and is not tied to the macro pins there adds two such passes. The first
+channel of the coefficient row carries at least the 148 nets of the data
+edges of two SRAMs through a 69 um mouth, which has about 155 tracks after
+the router's layer adjustments and the met4 supply stripes. Only the read
+registers, whose inputs come from the pins beside them, belong above the
+mouths. Run 06c kept the gap closed and the channels open for 100 um, and
+the band then became too full to legalize.
+
+The clock tree of run 06a, built again with ``-obstruction_aware``, came out
+the same, with 153 hold buffers. The project's clock report at placement
+parasitics put its port registers within 0.414 ns of the mean at ss (bar
+0.500 ns). Twenty-five ``clk`` pins and one ``ring_clk`` pin remained
+over 150 ps at tt (worst 0.253 ns). They hang directly on upper tree nets
+with long wires. A shorter wire limit for the clock nets (200 um in place of
+400 um) added 186 buffers, 826 hold buffers and 1.47 ns of port skew, and
+was dropped.
+
+4. Status
+=========
+
+No placement so far both legalizes and routes globally. The next step is to
+keep every cell but the read registers out of the coefficient row's channels
+and gap, with the band given room by a larger displacement limit in
+legalization or a smaller cell area, and to lower the layer adjustments of
+met2 and met4 in the mouths only.

@@ -14,11 +14,13 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Placed block, run 04](runs/pictures/run04_placed.png)
+![Block after clock-tree synthesis, run 06a](runs/pictures/run06a_cts.png)
 
-The picture shows the placed block of run 04 (1,888 x 1,352 um): coefficient
-SRAMs in the north row, history SRAMs in the south row, and the data path in
-the band between them.
+The picture shows the block of run 06a after clock-tree synthesis (1,888 x
+1,352 um): coefficient SRAMs in the north row, history SRAMs in the south
+row, the data path in the band between them, and the read registers beside
+the SRAM data pins in the channels. Soft blockages keep the placer out of
+the far parts of the channels and the gap.
 
 ## Targets and results
 
@@ -31,18 +33,22 @@ figures. Each figure names the run that produced it.
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | bench `test=workload` |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | bench `test=latency` |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.188 ns after detailed placement (ideal clocks) | run 04 |
-| Hold, ff | >= 0 | +0.049 ns after detailed placement | run 04 |
-| Starting utilization | 48% | 48.18% | run 04 |
-| Band density at placement (review R7) | about 55% | 68.7% (open) | run 04 |
-| Read register to SRAM data pin (review R10) | about 100 um | 1,057 um (open) | run 04 |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.520 ns after clock-tree repair (propagated clocks, placement parasitics) | run 06a |
+| Hold, ff | >= 0 | +0.047 ns after clock-tree repair | run 06a |
+| Port registers against the mean clock arrival | 500 ps | 0.414 ns at ss (clock report, placement parasitics) | run 06a |
+| Clock-pin slew at tt | 150 ps | 0.253 ns, 26 pins over (open) | run 06a |
+| Starting utilization | 48% | 48.18% | run 06a |
+| Band density at placement (review R7) | about 55% | 75.1% (open) | run 06a |
+| Read register to SRAM data pin (review R10) | about 100 um | 27 um | run 06a |
+| Global routing | no overflow | 9,476 overflowing tiles (open) | run 06b |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | not run | |
-| 32x512 macro instances or views | none | none in 11 inputs | `make check-withdrawn-sram`, run 04 |
+| 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
-The run figures come from run 04 of the run table (runs/runs.rst), on the RTL
-of commit e20ccf6. The bench figures come from the sign-off bench check on the
-same RTL.
+The run figures come from runs 06a and 06b of the run table (runs/runs.rst),
+built from the flow of commit 1b4eff2 (run 06b with CHANNEL_OPEN and GAP_OPEN
+of 260 um) on the RTL of commit e20ccf6. The bench figures come from the
+sign-off bench check on the same RTL.
 
 ## Status
 
@@ -77,24 +83,38 @@ The test command, which CI runs, is
 
 It runs the reference model's self-checks, the sign-off command's function
 checks (bench, coverage, mutants), the project's own RTL checks, the flow
-through placement with its floorplan checks, and the sign-off command's early
-constraint check on the placed database. It ends with a line
+through detailed placement with its floorplan checks, and the sign-off
+command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit 4d31abc it
-gave `9 passed, 0 failed` in 33 minutes, with the floorplan check open on its
-two listed items. Most of that time is global placement.
+signoff/pending is reported as open. On a clean clone of commit 1b4eff2 it
+gave `9 passed, 0 failed` in 47 minutes, with the floorplan check open on
+the band density. Most of that time is global placement (25 minutes) and
+repair (14 minutes), over the 20-minute aim.
 
-`make vectors` rewrites the vector sets from the reference model. `make
-signoff` runs the whole sign-off command on the build, which cannot pass
-until the flow reaches routing and GDS.
+    make signoff
+
+rebuilds the layout from the RTL through the clock tree, routing and GDS,
+writes the hand-off views (`make views`, described in doc/integration.rst),
+runs the own checks (model, X check, coefficient path, cell count,
+floorplan, withdrawn macro, scan shift on the final netlist, clock report)
+and then the sign-off command on every group, mode and corner. It takes
+hours and runs outside CI. Until global routing finishes without overflow it
+stops at the `gds` step, and the sign-off command has not been run on a
+layout. The design is one level, so there is no flat-timing script.
+
+`make vectors` rewrites the vector sets from the reference model. Each flow
+stage is a make target (`place`, `cts`, `global-route`, `detail-route`,
+`final`, `gds`), and a stage reruns only when the content of its inputs or
+the value of a setting that it reads changes. `build/` is a local folder or
+link and is never committed.
 
 ## Tools
 
 The project needs the `signoff` command (version 1.6), which is the project's
 sign-off, together with OpenROAD, OpenROAD-flow-scripts (at `$FLOW_HOME`),
-Yosys 0.69 with read_slang, Verilator 5, Icarus Verilog, Python 3 and the
-sky130A PDK at `$PDK_ROOT`. `build/` is a local folder or link and is never
-committed.
+Yosys 0.69 with read_slang, Verilator 5, Icarus Verilog, KLayout with its
+Python module (for the GDS and the layout picture), Python 3 and the sky130A
+PDK at `$PDK_ROOT`.
 
 ## Documents
 
@@ -103,5 +123,6 @@ committed.
 | doc/specification.rst | Function, schedule, memories, clocks, resets, floorplan and budgets |
 | doc/interface.rst | Ports, streams, ring frames, registers and request conflicts |
 | doc/design_review.rst | Review findings and the tests that cover them |
-| doc/integration.rst | Notes for chip integration |
+| doc/integration.rst | Notes for chip integration and the hand-off views |
+| doc/verification.rst | Reference model, vectors, testbench, own checks and known weaknesses |
 | runs/ | Run table and records |
