@@ -99,8 +99,8 @@ the band the channels and the gap stay open to the placer.
 =======  =============  ==========  ==========  ============================
 Run      Open, um       Band % GP   Band % CTS  Result
 =======  =============  ==========  ==========  ============================
-06a      160, 160       73.4        79.7        global route still iterating
-                                                after 100 minutes
+06a      160, 160       73.4        79.7        GRT-0116 after 170 minutes,
+                                                14,869 tiles
 06b      260, 260       72.3        77.9        GRT-0116, 9,476 tiles
 06c      100, 0         76.2        -           DPL-0036, 26 cells not
                                                 legalized
@@ -117,6 +117,18 @@ the gap:
    coef_access_data[29]  138 overflowing tiles
        scheduler/_0967_ X                    at 983.02 1115.20   (gap)
        gen_memory[0].coef_port/place5421 A   at 468.28 1112.48   (first channel)
+
+Run 06a, with both kinds of opening at 160 um, ended worse. The placer had
+moved the correlator and the residual stage into the side margins beside the
+coefficient row (16,000 um2 east and 12,500 um2 west of cells), and the
+worst nets were now those of the residual stage, with 290 overflowing tiles
+in the east margin alone:
+
+.. code-block:: text
+
+   tiles 14869 overflow 19732
+   macro 13308, band 556, east margin (north) 290, west margin (north) 205
+   residual_stage/net11885  136 overflowing tiles
 
 Every wire between the gap or a channel and another channel must pass
 through the mouths of both onto the band. A cell that sits above a mouth
@@ -140,8 +152,10 @@ was dropped.
 4. Status
 =========
 
-No placement so far both legalizes and routes globally. The next step is to
-keep every cell but the read registers out of the coefficient row's channels
-and gap, with the band given room by a larger displacement limit in
-legalization or a smaller cell area, and to lower the layer adjustments of
-met2 and met4 in the mouths only.
+No placement so far both legalizes and routes globally. Any region above or
+below the band that the placer may fill, the side margins included, takes
+cells whose wires then cross the macros. The next step is to keep every cell
+but the read registers and the port-1 tie cells out of the coefficient row's
+channels, gap and margins, with the band given room by a larger
+displacement limit in legalization or a smaller cell area, and to lower the
+layer adjustments of met2 and met4 in the mouths only.

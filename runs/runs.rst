@@ -21,7 +21,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 03     read-register fences           resize (diverged)  +0.433    0           +0.140    -         -      575,707 um2
 04     no fences, density 0.65        detailed place     +0.188    0           +0.049    -         -      617,370 um2
 05     trees, SRAMs on leaves         global route       +0.109    0           +0.053    14,423    -      637,678 um2
-06a    soft blockages 160/160         global route       +0.520    0           +0.047    -         -      660,550 um2
+06a    soft blockages 160/160         global route       +0.520    0           +0.047    19,732    -      660,550 um2
 06b    soft blockages 260/260         global route       +0.271    0           +0.045    12,984    -      651,634 um2
 06c    soft blockages 100/0           detailed place     +0.303    0           +0.048    -         -      623,105 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================

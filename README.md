@@ -46,8 +46,8 @@ figures. Each figure names the run that produced it.
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 The run figures come from runs 06a and 06b of the run table (runs/runs.rst),
-built from the flow of commit 1b4eff2 (run 06b with CHANNEL_OPEN and GAP_OPEN
-of 260 um) on the RTL of commit e20ccf6. The bench figures come from the
+built with the flow of commit b415d13 (CHANNEL_OPEN and GAP_OPEN of 160 um,
+and of 260 um in run 06b) on the RTL of commit e20ccf6. The bench figures come from the
 sign-off bench check on the same RTL.
 
 ## Status
@@ -67,12 +67,12 @@ configuration; the flow through clock tree synthesis with scan, and the
 routing, final, GDS and hand-off view stages written behind it; the own
 checks (X propagation, coefficient path, cell count, floorplan, withdrawn
 macro, scan shift on a database's netlist, clock report). The read registers
-lie within 45 um of their SRAM data pins (review R10).
+lie within 27 um of their SRAM data pins (review R10).
 
-Open, each listed in signoff/pending where it is a miss: the band density
-(R7) at placement; the locked cell limit, which states twice the
-specification's estimate; global-route overflow over the coefficient SRAM
-row. Not yet run: detailed routing, GDS, the hand-off views on a routed
+Open, each listed in signoff/pending: the band density (R7) at placement;
+the locked cell limit, which states twice the specification's estimate;
+global-route overflow over the coefficient SRAM row; 26 register clock pins
+over 150 ps of slew at the typical corner. Not yet run: detailed routing, GDS, the hand-off views on a routed
 database, and `make signoff` from a clean checkout.
 
 ## Use
