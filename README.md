@@ -89,7 +89,8 @@ command's early constraint check on the placed database. It ends with a line
 signoff/pending is reported as open. On a clean clone of commit 1b4eff2 it
 gave `9 passed, 0 failed` in 47 minutes, with the floorplan check open on
 the band density. Most of that time is global placement (25 minutes) and
-repair (14 minutes), over the 20-minute aim.
+repair (14 minutes), over the 20-minute aim. The commits after 1b4eff2
+change only documents, run records and signoff/pending.
 
     make signoff
 
