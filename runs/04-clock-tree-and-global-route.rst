@@ -106,6 +106,12 @@ Run      Open, um       Band % GP   Band % CTS  Result
                                                 legalized
 =======  =============  ==========  ==========  ============================
 
+A fourth placement, run 06d, gave each row its own openings (coefficient row:
+channels 100 um, gap closed; history row: 260 um for both). It legalized
+with the band at 75.4% and 146 hold buffers after the tree, and had not
+finished global routing after an hour when it was stopped. Its two-row form
+of the settings is not part of the flow.
+
 In run 06b the overflow moved almost entirely into the coefficient row. The
 history row, whose macros take no broadcast data, had 62 overflowing tiles.
 The worst nets still ran across a coefficient SRAM, now from scheduler and

@@ -24,6 +24,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 06a    soft blockages 160/160         global route       +0.520    0           +0.047    19,732    -      660,550 um2
 06b    soft blockages 260/260         global route       +0.271    0           +0.045    12,984    -      651,634 um2
 06c    soft blockages 100/0           detailed place     +0.303    0           +0.048    -         -      623,105 um2
+06d    per row, 100/0 and 260/260     global route       +0.391    0           +0.046    -         -      661,795 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
