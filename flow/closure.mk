@@ -12,8 +12,8 @@
 CTS_BUFFERS          = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER      = sky130_fd_sc_hd__clkbuf_16
 CTS_LEAF_BUFFER      = sky130_fd_sc_hd__clkbuf_16
-CTS_CLUSTER_SIZE     = 12
-CTS_CLUSTER_DIAMETER = 40
+CTS_CLUSTER_SIZE     = 20
+CTS_CLUSTER_DIAMETER = 50
 CTS_MAX_WIRE         = 400
 
 # Repair margins after the tree, in ns

@@ -80,9 +80,11 @@ foreach port {clk ring_clk} {
     set pin  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {[um [$pin xMax]] + 15.0}]
     set y [expr {[um [expr {([$pin yMin] + [$pin yMax]) / 2}]]}]
+    # A north pin lies above the gap, which has no rows, so its buffer
+    # goes into the band below it.
     if {[$pin yMax] > [[$block getCoreArea] yMax]} {
         set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-        set y [expr {[um [$pin yMin]] - 15.0}]
+        set y [expr {[lindex [band] 3] - 15.0}]
     }
     insert_buffer -net $port -buffer_cell $::env(CTS_ROOT_BUFFER) -location [list $x $y] \
         -buffer_name ${port}_port_buffer -net_name ${port}_port
@@ -90,8 +92,62 @@ foreach port {clk ring_clk} {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 
+# Registers on upper tree nets
+# The builder leaves about one register at each branch of the upper tree,
+# on a net that also drives a dozen leaf buffers, and those registers saw
+# up to 230 ps of slew at tt. Each one moves to the nearest leaf net of its
+# own tree, which also puts it level with the other registers.
+proc tree_root {net} {
+    while 1 {
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq {} || ![regexp {__(clkbuf|buf|clkinv|inv)_} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        set out [[$inst findITerm X] getNet]
+        lappend leaves [list $out [tree_root $out] {*}[$inst getLocation]]
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[regexp {__(clkbuf|buf|clkinv|inv|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} continue
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    set on_leaf 0
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match clkbuf_leaf_* [[$driver getInst] getName]]} { set on_leaf 1 }
+    }
+    if {$on_leaf} continue
+    set root [tree_root $net]
+    lassign [$inst getLocation] x y
+    set best {}
+    set least 1e18
+    foreach leaf $leaves {
+        lassign $leaf out leaf_root lx ly
+        if {$leaf_root ne $root} continue
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $least} { set least $distance; set best $out }
+    }
+    if {$best eq {}} continue
+    $term disconnect
+    $term connect $best
+    incr moved
+    puts [format "cts: %s from %s to %s, %.0f um" [$inst getName] [$net getName] [$best getName] [um $least]]
+}
+puts "cts: $moved registers moved from upper tree nets to leaf nets"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 check_placement -verbose
 
 report_cts -out_file $::env(FLOW_RESULTS)/reports/4_1_cts.cts
