@@ -382,29 +382,46 @@ and it is placed turned a quarter turn, 397.50 um wide and 479.78 um high.
 The macros stand in two rows of four, each row flush with its core edge.
 Coefficient SRAMs form the north row and history SRAMs the south row, lines 0
 to 3 from west to east. Within each row the macros of lines 0 and 1 face each
-other across one shared channel of about 70 um, as do those of lines 2 and 3,
+other across one shared channel of about 124 um, as do those of lines 2 and 3,
 so that every port-0 data edge opens onto a channel and every address edge
-onto the band between the rows. The gap between lines 1 and 2 is about 100 um
-wide and carries the ring pins on the north edge, with the ring node below
-them.
+onto the band between the rows. The outer macros stand within one routing
+tile of the core's west and east edges. The gap between lines 1 and 2 takes
+the rest of the width, about 40 um, and carries the ring pins on the north
+edge.
+
+The channel width follows from the data edges. Each macro has 70 pins on its
+data edge (``din0``, ``dout0``, ``wmask0``, ``clk0`` and ``addr0[0]``), so a
+channel's mouth onto the band passes at least 140 nets. Vertical routing in a
+mouth of width w has w/0.46 met2 tracks and w/0.92 met4 tracks, of which the
+global router keeps 65% and 90%:
+
+.. code-block:: text
+
+   tracks(w) = 0.65 w / 0.46 + 0.90 w / 0.92 = 2.39 w per um
+
+A 70 um channel gives about 167 tracks, less the met4 supply stripes, for the
+140 data nets and every other wire that leaves the channel. A 124 um channel
+gives about 296.
 
 6.3 Band and channels
 ---------------------
 
 The band between the rows holds the data path from west to east: stream input,
 then the lanes in the order of the window shift, then the residual stage at
-the east edge. The line selects sit at the centre of the band. The receive
-buffers, the correlator and the ring bridge go into the channels and the gap,
-so that the band's own starting density stays below about 55%. Each macro's
-read register is placed within about 100 um of wire from its data pins,
-because the macro's output load limit is 27.56 fF.
+the east edge. The line selects sit at the centre of the band. The channels
+are open to the placer, so that the band and the channels fill to about the
+same density. A soft blockage keeps the placer out of the gap, because its
+cells could reach the rest only through its mouth or across the macros.
+Legalization may still put the ring pins' buffers there. The ring node sits
+in the band below the gap. Each macro's read register is placed within about 100 um of
+wire from its data pins, because the macro's output load limit is 27.56 fF.
 
 6.4 Pins
 --------
 
 Transmit and receive streams, ``clk``, ``rst_n`` and the test inputs are on the
 west edge. The residual stream and ``scan_out`` are on the east edge. The ring
-ports are on the north edge, in the gap between lines 1 and 2.
+ports are on the north edge, across the gap between lines 1 and 2.
 
 6.5 Power grid
 --------------

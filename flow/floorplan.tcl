@@ -104,31 +104,20 @@ if {[array size placed] != 8 || [llength $macro_list] != 8} {
 
 # Lines 0 and 1 face each other across a channel, as do lines 2 and 3, and
 # the data edges of both sit on tile boundaries. Address edges face the band.
+# The outer macros stand within one tile of the core's west and east edges,
+# because a strip narrower than the macro row beside them took cells whose
+# wires could leave it only across the macros. The gap takes what is left.
+set edge0   [expr {$gcell * ceil(($core_x0 + $macro_w) / $gcell - 1e-6)}]
+set left3   [expr {$gcell * floor(($core_x1 - $macro_w) / $gcell + 1e-6)}]
 set channel [expr {$gcell * round($::env(MACRO_CHANNEL) / $gcell)}]
-set gap     [expr {$gcell * round(($::env(MACRO_GAP) + 2 * $macro_w) / $gcell) - 2 * $macro_w}]
-
-# The line 0 data edge sits on a tile boundary with the rows centred. A
-# narrow core takes tiles from the gap first, then from the channels.
-while 1 {
-    set group [expr {4 * $macro_w + 2 * $channel + $gap}]
-    set lowest  [expr {ceil(($core_x0 + $macro_w) / $gcell - 1e-6)}]
-    set highest [expr {floor(($core_x1 - $group + $macro_w) / $gcell + 1e-6)}]
-    if {$lowest <= $highest} break
-    if {$gap - $gcell >= $channel + $gcell} {
-        set gap [expr {$gap - $gcell}]
-    } else {
-        set channel [expr {$channel - $gcell}]
-    }
-    if {$channel < $::env(MACRO_CHANNEL_MIN)} {
-        error "floorplan: the macro rows do not fit across the core, $width um wide"
-    }
+set gap     [expr {$left3 - $edge0 - 2 * $macro_w - 2 * $channel}]
+if {abs($gap - $::env(MACRO_GAP)) > $gcell} {
+    error [format "floorplan: %.1f um channels leave a gap of %.1f um, not about %s" $channel $gap $::env(MACRO_GAP)]
 }
-set centre [expr {round(($core_x0 + ($width - $group) / 2 + $macro_w) / $gcell)}]
-set edge0  [expr {$gcell * min(max($centre, $lowest), $highest)}]
 set left(0) [expr {$edge0 - $macro_w}]
 set left(1) [expr {$edge0 + $channel}]
 set left(2) [expr {$left(1) + $macro_w + $gap}]
-set left(3) [expr {$left(2) + $macro_w + $channel}]
+set left(3) $left3
 
 # Data edge east for lines 0 and 2, west for 1 and 3
 array set orient {
@@ -166,9 +155,9 @@ set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] \
 set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST)] \
     -region right:[expr {$band_y0 + $inset}]-[expr {$band_y1 - $inset}]
 
-# Ring pins in the gap between lines 1 and 2
-set gap_x0 [expr {$left(1) + $macro_w + $inset}]
-set gap_x1 [expr {$left(2) - $inset}]
+# Ring pins across the gap between lines 1 and 2
+set gap_x0 [expr {$left(1) + $macro_w + 1}]
+set gap_x1 [expr {$left(2) - 1}]
 set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] -region top:$gap_x0-$gap_x1
 
 place_pins -hor_layers met3 -ver_layers met2

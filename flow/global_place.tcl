@@ -18,12 +18,66 @@ set_global_routing_layer_adjustment $bottom-$top 0.2
 # on each side through every legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Centre fence
+# The line selects, the scheduler and the ring node take words from all
+# four lines. The placer sees the straight line across the macros and put
+# them up the channels, where their wires could reach the other lines only
+# across the macros. A fence holds them at the centre of the band, below
+# the gap, for global placement only. Its width takes their area at 5
+# points below the placement density, over the band's height, since the
+# placer wants a region filled below its target. The fence is removed
+# afterwards, so that legalization and repair buffers are not bound by it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+    foreach module $::env(FENCE_MODULES) {
+        if {[string match $module/* [$inst getName]]} {
+            lappend members $inst
+            set member_area [expr {$member_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+            break
+        }
+    }
+}
+lassign [band] band_x0 band_y0 band_x1 band_y1
+set gap_x {}
+foreach a [macros] {
+    foreach b [macros] {
+        set x0 [um [[$a getBBox] xMax]]
+        set x1 [um [[$b getBBox] xMin]]
+        if {[[$a getBBox] yMin] == [[$b getBBox] yMin] && $x1 > $x0 && $x1 - $x0 < $::env(MACRO_CHANNEL) / 2} {
+            set gap_x [expr {($x0 + $x1) / 2}]
+        }
+    }
+}
+if {$gap_x eq {} || [llength $members] == 0} {
+    error "global_place: no gap or no cells of $::env(FENCE_MODULES) for the centre fence"
+}
+set fence_y0 [expr {$band_y0 + $::env(MACRO_HALO)}]
+set fence_y1 [expr {$band_y1 - $::env(MACRO_HALO)}]
+set width [expr {$member_area / ($::env(PLACE_DENSITY) - 0.05) / ($fence_y1 - $fence_y0)}]
+set fence_x0 [expr {$gap_x - $width / 2}]
+set fence_x1 [expr {$gap_x + $width / 2}]
+set region [odb::dbRegion_create $block centre_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+    [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+set group [odb::dbGroup_create $region centre_fence]
+foreach inst $members { $group addInst $inst }
+puts [format "global_place: centre fence %.1f to %.1f um wide, %d cells of %.0f um2" \
+    $fence_x0 $fence_x1 [llength $members] $member_area]
+
 # Routability mode inflates cells beside the macros until the band packs
-# past its target, so congestion is left to the channel blockages. Each
+# past its target, so congestion is left to the floorplan and the fence. Each
 # timing-driven pass runs repair_design over the whole block, so one pass is
 # made, late enough to see the final wire lengths.
 global_placement -timing_driven -timing_driven_net_reweight_overflow 30 \
     -density $::env(PLACE_DENSITY)
+
+foreach inst $members { $group removeInst $inst }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # =============================================================================
 # Read registers
@@ -34,8 +88,7 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow 30 \
 # placed, together with any buffer that timing-driven repair put between
 # them. Detailed placement legalizes them there. Fences around these flops
 # made the placer diverge, so they are placed after it instead.
-set block [ord::get_db_block]
-set halo  [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set halo  [expr {round($::env(MACRO_HALO) * $dbu)}]
 set site  460
 set moved 0
 foreach inst [macros] {

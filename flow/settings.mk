@@ -20,9 +20,8 @@ GCELL               = 6.9
 
 MACRO_NORTH         = coef
 MACRO_SOUTH         = hist
-MACRO_CHANNEL       = 70
-MACRO_CHANNEL_MIN   = 60
-MACRO_GAP           = 100
+MACRO_CHANNEL       = 124.2
+MACRO_GAP           = 40
 MACRO_HALO          = 5.0
 MACRO_EDGE_COVER    = 0.8
 
@@ -47,11 +46,9 @@ SUPPLY_LAYER        = met5
 # Placement
 # =============================================================================
 
-PLACE_DENSITY       = 0.70
-BAND_DENSITY_MAX    = 55
-CHANNEL_MAX_DENSITY =
-CHANNEL_OPEN        = 160
-GAP_OPEN            = 160
+PLACE_DENSITY       = 0.62
+FENCE_MODULES       = coef_path history_path scheduler ring_node
+BAND_DENSITY_SPREAD = 10
 
 # =============================================================================
 # Scan

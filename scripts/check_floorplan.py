@@ -222,6 +222,10 @@ def main():
         gcell = float(settings.get("GCELL", "6.9"))
         channels = [spacing(row, a, b) for row in rows for a, b in ((0, 1), (2, 3))]
         gaps = [spacing(row, 1, 2) for row in rows]
+        margins = [box_um(placed[row, 0].getBBox())[0] - core[0] for row in rows] \
+            + [core[2] - box_um(placed[row, 3].getBBox())[2] for row in rows]
+        check("side margins", all(0 <= m < gcell for m in margins),
+              f"{', '.join(f'{m:.2f}' for m in margins)} um from the core's west and east edges, limit one {gcell:g} um tile")
         check("channels", all(abs(c - float(settings["MACRO_CHANNEL"])) <= gcell for c in channels),
               f"{', '.join(f'{c:.1f}' for c in channels)} um, target about {settings['MACRO_CHANNEL']}")
         check("gap", all(abs(g - float(settings["MACRO_GAP"])) <= gcell for g in gaps),
@@ -251,28 +255,42 @@ def main():
     check("macro halos", halo > 0 and not intruders,
           f"no cell within {halo:g} um of a macro" + (f"; {len(intruders)} inside, e.g. {intruders[0]}" if intruders else ""))
 
-    # Band density
+    # Band and channel density
+    # The channels are open to the placer, so that the band and the channels
+    # fill to about the same density.
     south = max((b[3] for b in boxes if b[3] < (core[1] + core[3]) / 2), default=core[1])
     north = min((b[1] for b in boxes if b[1] > (core[1] + core[3]) / 2), default=core[3])
     band = (core[0], south, core[2], north)
-    row_area = 0.0
-    for row in block.getRows():
-        x0, y0, x1, y1 = box_um(row.getBBox())
-        w, h = min(x1, band[2]) - max(x0, band[0]), min(y1, band[3]) - max(y0, band[1])
-        if w > 0 and h > 0:
-            row_area += w * h
-    in_band = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or is_physical(master) or not inst.isPlaced():
-            continue
-        x0, y0, x1, y1 = box_um(inst.getBBox())
-        x, y = (x0 + x1) / 2, (y0 + y1) / 2
-        if band[0] <= x < band[2] and band[1] <= y < band[3]:
-            in_band += um(master.getWidth()) * um(master.getHeight())
-    density = 100 * in_band / row_area if row_area else float("nan")
-    limit = float(settings.get("BAND_DENSITY_MAX", "55"))
-    check("band density", density <= limit, f"{density:.1f}% of the band's rows, limit {limit:g}%")
+
+    def density_of(regions):
+        row_area, cell_area_in = 0.0, 0.0
+        for row in block.getRows():
+            x0, y0, x1, y1 = box_um(row.getBBox())
+            for rx0, ry0, rx1, ry1 in regions:
+                w, h = min(x1, rx1) - max(x0, rx0), min(y1, ry1) - max(y0, ry0)
+                if w > 0 and h > 0:
+                    row_area += w * h
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock() or is_physical(master) or not inst.isPlaced():
+                continue
+            x0, y0, x1, y1 = box_um(inst.getBBox())
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if any(rx0 <= x < rx1 and ry0 <= y < ry1 for rx0, ry0, rx1, ry1 in regions):
+                cell_area_in += um(master.getWidth()) * um(master.getHeight())
+        return 100 * cell_area_in / row_area if row_area else float("nan")
+
+    channel_boxes = []
+    if len(placed) == 8:
+        for row in rows:
+            y0, y1 = (north, core[3]) if row == "north" else (core[1], south)
+            for a, b in ((0, 1), (2, 3)):
+                channel_boxes.append((box_um(placed[row, a].getBBox())[2], y0, box_um(placed[row, b].getBBox())[0], y1))
+    band_density = density_of([band])
+    channel_density = density_of(channel_boxes) if channel_boxes else float("nan")
+    spread = float(settings.get("BAND_DENSITY_SPREAD", "nan"))
+    check("band density", abs(band_density - channel_density) <= spread,
+          f"band {band_density:.1f}%, channels {channel_density:.1f}% of their rows, at most {spread:g} points apart")
 
     # Read registers
     # The macro drives at most 27.56 fF, so each data output reaches its read
