@@ -18,29 +18,57 @@ set_global_routing_layer_adjustment $bottom-$top 0.2
 # on each side through every legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Centre fence
+# Fences
 # The line selects, the scheduler and the ring node take words from all
 # four lines. The placer sees the straight line across the macros and put
 # them up the channels, where their wires could reach the other lines only
 # across the macros. A fence holds them at the centre of the band, below
-# the gap, for global placement only. Its width takes their area at 5
-# points below the placement density, over the band's height, since the
-# placer wants a region filled below its target. The fence is removed
-# afterwards, so that legalization and repair buffers are not bound by it.
+# the gap, for global placement only. The residual stage, which takes every
+# lane's result, spread into the far ends of all four channels in the same
+# way, and a second fence holds it at the east end of the band. A fence's
+# width takes its cells' area at 5 points below the placement density, over
+# the band's height, since the placer wants a region filled below its
+# target. The fences are removed afterwards, so that legalization and
+# repair buffers are not bound by them.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set members {}
-set member_area 0.0
-foreach inst [$block getInsts] {
-    foreach module $::env(FENCE_MODULES) {
-        if {[string match $module/* [$inst getName]]} {
-            lappend members $inst
-            set member_area [expr {$member_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-            break
+lassign [band] band_x0 band_y0 band_x1 band_y1
+set fence_y0 [expr {$band_y0 + $::env(MACRO_HALO)}]
+set fence_y1 [expr {$band_y1 - $::env(MACRO_HALO)}]
+
+proc fence {name modules anchor} {
+    global block dbu fence_y0 fence_y1
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        foreach module $modules {
+            if {[string match $module/* [$inst getName]]} {
+                lappend members $inst
+                set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+                break
+            }
         }
     }
+    if {[llength $members] == 0} {
+        error "global_place: no cells of $modules for the $name fence"
+    }
+    set width [expr {$area / ($::env(PLACE_DENSITY) - 0.05) / ($fence_y1 - $fence_y0)}]
+    lassign $anchor side x
+    switch $side {
+        centre { set x0 [expr {$x - $width / 2}]; set x1 [expr {$x + $width / 2}] }
+        east   { set x0 [expr {$x - $width}];     set x1 $x }
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts [format "global_place: %s fence %.1f to %.1f um, %d cells of %.0f um2" \
+        $name $x0 $x1 [llength $members] $area]
+    return [list $region $group $members]
 }
-lassign [band] band_x0 band_y0 band_x1 band_y1
+
 set gap_x {}
 foreach a [macros] {
     foreach b [macros] {
@@ -51,22 +79,11 @@ foreach a [macros] {
         }
     }
 }
-if {$gap_x eq {} || [llength $members] == 0} {
-    error "global_place: no gap or no cells of $::env(FENCE_MODULES) for the centre fence"
+if {$gap_x eq {}} {
+    error "global_place: no gap between the macros for the centre fence"
 }
-set fence_y0 [expr {$band_y0 + $::env(MACRO_HALO)}]
-set fence_y1 [expr {$band_y1 - $::env(MACRO_HALO)}]
-set width [expr {$member_area / ($::env(PLACE_DENSITY) - 0.05) / ($fence_y1 - $fence_y0)}]
-set fence_x0 [expr {$gap_x - $width / 2}]
-set fence_x1 [expr {$gap_x + $width / 2}]
-set region [odb::dbRegion_create $block centre_fence]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
-    [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
-set group [odb::dbGroup_create $region centre_fence]
-foreach inst $members { $group addInst $inst }
-puts [format "global_place: centre fence %.1f to %.1f um wide, %d cells of %.0f um2" \
-    $fence_x0 $fence_x1 [llength $members] $member_area]
+set fences [list [fence centre_fence $::env(FENCE_CENTRE) [list centre $gap_x]] \
+                 [fence east_fence $::env(FENCE_EAST) [list east $band_x1]]]
 
 # Routability mode inflates cells beside the macros until the band packs
 # past its target, so congestion is left to the floorplan and the fence. Each
@@ -75,9 +92,12 @@ puts [format "global_place: centre fence %.1f to %.1f um wide, %d cells of %.0f 
 global_placement -timing_driven -timing_driven_net_reweight_overflow 30 \
     -density $::env(PLACE_DENSITY)
 
-foreach inst $members { $group removeInst $inst }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+foreach fence $fences {
+    lassign $fence region group members
+    foreach inst $members { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # =============================================================================
 # Read registers

@@ -47,7 +47,8 @@ SUPPLY_LAYER        = met5
 # =============================================================================
 
 PLACE_DENSITY       = 0.62
-FENCE_MODULES       = coef_path history_path scheduler ring_node
+FENCE_CENTRE        = coef_path history_path scheduler ring_node
+FENCE_EAST          = residual_stage
 BAND_DENSITY_SPREAD = 10
 
 # =============================================================================

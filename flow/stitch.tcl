@@ -141,40 +141,63 @@ foreach inst $flops {
 # Chain order
 # =============================================================================
 
-# Each domain's flops are split into bands of equal count from south to
-# north, one band to a chain. A band is walked in stripes, west to east and
-# back, with an odd count of stripes so that it ends on the east side.
-proc order {units chains stripe} {
-    set units [lsort -real -index 1 $units]
-    set total [llength $units]
-    set result {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set band [lrange $units [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-        set low  [lindex $band 0 1]
-        set high [lindex $band end 1]
-        set count [expr {max(1, round(($high - $low) / $stripe))}]
-        if {$count % 2 == 0} { incr count }
-        set height [expr {($high - $low) / $count + 1e-3}]
-        set walk {}
-        for {set s 0} {$s < $count} {incr s} { set rows($s) {} }
-        foreach unit $band {
-            set s [expr {min($count - 1, int(([lindex $unit 1] - $low) / $height))}]
-            lappend rows($s) $unit
+# Each domain's flops are walked strip by strip from west to east. Strips
+# lie between the macros' vertical edges, so that the flops of a strip that
+# stand above or below the band all sit in one channel. A strip is walked in
+# vertical stripes, up and down in turn, so that no link between two flops
+# crosses a macro, and the walk is then cut into chains of equal length.
+# Stripes across the whole width linked the two channels of a row over the
+# macros.
+proc order {units chains stripe edges} {
+    set walk {}
+    set up 1
+    set bounds [list -1e9 {*}$edges 1e9]
+    for {set i 0} {$i < [llength $bounds] - 1} {incr i} {
+        set low  [lindex $bounds $i]
+        set high [lindex $bounds [expr {$i + 1}]]
+        set strip {}
+        foreach unit $units {
+            if {[lindex $unit 0] >= $low && [lindex $unit 0] < $high} { lappend strip $unit }
+        }
+        if {$strip eq {}} continue
+        set strip [lsort -real -index 0 $strip]
+        set west  [lindex $strip 0 0]
+        set east  [lindex $strip end 0]
+        set count [expr {max(1, round(($east - $west) / $stripe))}]
+        set width [expr {($east - $west) / $count + 1e-3}]
+        for {set s 0} {$s < $count} {incr s} { set columns($s) {} }
+        foreach unit $strip {
+            set s [expr {min($count - 1, int(([lindex $unit 0] - $west) / $width))}]
+            lappend columns($s) $unit
         }
         for {set s 0} {$s < $count} {incr s} {
-            set row [lsort -real -index 0 $rows($s)]
-            if {$s % 2} { set row [lreverse $row] }
-            foreach unit $row { lappend walk {*}[lindex $unit 2] }
+            set column [lsort -real -index 1 $columns($s)]
+            if {!$up} { set column [lreverse $column] }
+            set up [expr {!$up}]
+            lappend walk {*}$column
         }
-        lappend result $walk
+    }
+    set total [llength $walk]
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set flops {}
+        foreach unit [lrange $walk [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]] {
+            lappend flops {*}[lindex $unit 2]
+        }
+        lappend result $flops
     }
     return $result
 }
 
+set edges {}
+foreach inst [macros] {
+    lappend edges [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]
+}
+set edges  [lsort -real -unique $edges]
 set stripe 40.0
 set ring   $::env(SCAN_RING_CHAIN)
-set chains [order $units(clk) [expr {$::env(SCAN_CHAINS) - 1}] $stripe]
-set chains [linsert $chains $ring {*}[order $units(ring_clk) 1 $stripe]]
+set chains [order $units(clk) [expr {$::env(SCAN_CHAINS) - 1}] $stripe $edges]
+set chains [linsert $chains $ring {*}[order $units(ring_clk) 1 $stripe $edges]]
 
 # =============================================================================
 # Stitching
