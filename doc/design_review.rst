@@ -89,18 +89,18 @@ differ.
 =====  ==========================================  ========  ==========================================  ===================================
 No.    Failing case                                Severity  Fix                                         Covered by
 =====  ==========================================  ========  ==========================================  ===================================
-F1     A 70 um channel mouth has about 167         high      Channels widened to about 124 um (about     Global-route overflow of run 07
+F1     A 70 um channel mouth has about 167         high      Channels widened to about 124 um (about     Global-route overflow of run 09
        vertical tracks after the router's                    296 tracks). The gap takes the rest of the
        adjustments, less the met4 stripes, for               width, about 40 um, and keeps the ring
        the 140 data-edge nets of two macros and              pins.
        every other wire that leaves the channel.
 F2     The 27 um and 31 um strips between the      high      The outer macros stand within one routing   ``make check-floorplan`` (side
        outer macros and the core edges took                  tile of the core edges, so the strips have  margins), global-route overflow of
-       cells whose wires could leave only down               no rows.                                    run 07
+       cells whose wires could leave only down               no rows.                                    run 09
        the strip or across a macro (run 06a).
-F3     Cells in the gap reach the band only        medium    A soft blockage keeps the placer out of     Global-route overflow of run 07
-       through its mouth, and the placer put the             the gap. The ring node sits in the band
-       coefficient line selects there because                below it.
+F3     Cells in the gap reach the band only        medium    A soft blockage keeps the placer out of     Global-route overflow of run 09
+       through its mouth, and the placer put the             the gap.
+       coefficient line selects there because
        it sees the straight line over the macros
        (run 05).
 =====  ==========================================  ========  ==========================================  ===================================

@@ -406,15 +406,17 @@ gives about 296.
 6.3 Band and channels
 ---------------------
 
-The band between the rows holds the data path from west to east: stream input,
-then the lanes in the order of the window shift, then the residual stage at
-the east edge. The line selects sit at the centre of the band. The channels
-are open to the placer, so that the band and the channels fill to about the
-same density. A soft blockage keeps the placer out of the gap, because its
-cells could reach the rest only through its mouth or across the macros.
-Legalization may still put the ring pins' buffers there. The ring node sits
-in the band below the gap. Each macro's read register is placed within about 100 um of
+The band between the rows holds most of the data path, and the placer
+orders it from the stream inputs on the west edge to the residual outputs on
+the east edge. The channels are open to the placer, so that the band and the
+channels fill to about the same density. A soft blockage keeps the placer
+out of the gap, because its cells could reach the rest only through its
+mouth or across the macros. Legalization may still put the ring pins'
+buffers there. Each macro's read register is placed within about 100 um of
 wire from its data pins, because the macro's output load limit is 27.56 fF.
+
+Scan chains are walked strip by strip between the macros' vertical edges, so
+that no link between two flops crosses a macro.
 
 6.4 Pins
 --------

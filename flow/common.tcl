@@ -80,13 +80,6 @@ proc band {} {
     return [list [um [$core xMin]] [um $low] [um [$core xMax]] [um $high]]
 }
 
-# Legalization
-# The gap has no rows, so a buffer that repair puts there must move down to
-# the band, up to 480 um, further than the placer's default reach.
-proc legalize {} {
-    detailed_placement -max_displacement {500 500}
-}
-
 proc is_filler {master} {
     return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [$master isFiller]}]
 }

@@ -80,11 +80,9 @@ foreach port {clk ring_clk} {
     set pin  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {[um [$pin xMax]] + 15.0}]
     set y [expr {[um [expr {([$pin yMin] + [$pin yMax]) / 2}]]}]
-    # A north pin lies above the gap, which has no rows, so its buffer
-    # goes into the band below it.
     if {[$pin yMax] > [[$block getCoreArea] yMax]} {
         set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-        set y [expr {[lindex [band] 3] - 15.0}]
+        set y [expr {[um [$pin yMin]] - 15.0}]
     }
     insert_buffer -net $port -buffer_cell $::env(CTS_ROOT_BUFFER) -location [list $x $y] \
         -buffer_name ${port}_port_buffer -net_name ${port}_port
@@ -147,7 +145,7 @@ foreach inst [$block getInsts] {
 puts "cts: $moved registers moved from upper tree nets to leaf nets"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-legalize
+detailed_placement
 check_placement -verbose
 
 report_cts -out_file $::env(FLOW_RESULTS)/reports/4_1_cts.cts

@@ -23,7 +23,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
     -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
-legalize
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

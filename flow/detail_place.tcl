@@ -7,7 +7,7 @@ source [file dirname [info script]]/common.tcl
 open_stage 3_3_resize.odb
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-legalize
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

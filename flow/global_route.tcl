@@ -22,7 +22,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 
 set congestion $::env(FLOW_RESULTS)/reports/5_1_congestion.rpt
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $congestion
+global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion
 
 # =============================================================================
 # Repair on routed parasitics
@@ -37,7 +37,7 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_M
 set_case_analysis 0 $test_ports
 
 global_route -start_incremental
-legalize
+detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
@@ -48,7 +48,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
-legalize
+detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 # =============================================================================

@@ -20,20 +20,6 @@ unset_case_analysis $test_ports
 # a margin of 10% to stay within the 0.5 ns limit after detailed placement.
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-
-# The buffers of the north pins land at the pins, above the gap, which has
-# no rows. They move to the band's top edge below their pins.
-set block    [ord::get_db_block]
-set band_top [expr {round(([lindex [band] 3] - 10.0) * [$block getDbUnitsPerMicron])}]
-set moved 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$y <= $band_top} continue
-    $inst setLocation $x $band_top
-    incr moved
-}
-puts "resize: $moved north port buffers moved to the band"
 repair_design -slew_margin 10 -cap_margin 10
 
 set_case_analysis 0 $test_ports

@@ -47,8 +47,6 @@ SUPPLY_LAYER        = met5
 # =============================================================================
 
 PLACE_DENSITY       = 0.62
-FENCE_CENTRE        = coef_path history_path scheduler ring_node
-FENCE_EAST          = residual_stage
 BAND_DENSITY_SPREAD = 10
 
 # =============================================================================

@@ -1,5 +1,5 @@
 # =============================================================================
-# tapcell.tcl  Row cuts, gap rows and well taps
+# tapcell.tcl  Row cuts, gap blockage and well taps
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -17,36 +17,22 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_W
 # =============================================================================
 
 # Cells in the gap between lines 1 and 2 could reach the rest only through
-# its mouth or across the macros, so the gap keeps no rows. It carries the
-# ring pins' wires and the port-1 ties. A blockage would serve the placer
-# too, but the placer then counts it against the centre fence as well.
-set block [ord::get_db_block]
-set gaps {}
+# its mouth or across the macros, so a soft blockage keeps the placer out of
+# it. Legalization may still put the ring pins' buffers there.
+set gaps 0
 foreach a [macros] {
     foreach b [macros] {
-        set x0 [[$a getBBox] xMax]
-        set x1 [[$b getBBox] xMin]
+        set x0 [um [[$a getBBox] xMax]]
+        set x1 [um [[$b getBBox] xMin]]
         if {[[$a getBBox] yMin] != [[$b getBBox] yMin] || $x1 <= $x0} continue
-        if {[um [expr {$x1 - $x0}]] > ($::env(MACRO_CHANNEL) + $::env(MACRO_GAP)) / 2} continue
-        lappend gaps [list $x0 [[$a getBBox] yMin] $x1 [[$a getBBox] yMax]]
+        if {$x1 - $x0 > ($::env(MACRO_CHANNEL) + $::env(MACRO_GAP)) / 2} continue
+        create_blockage -region [list $x0 [um [[$a getBBox] yMin]] $x1 [um [[$a getBBox] yMax]]] -soft
+        incr gaps
     }
 }
-if {[llength $gaps] != 2} {
-    error "tapcell: found [llength $gaps] gaps between the macros, not 2"
+if {$gaps != 2} {
+    error "tapcell: found $gaps gaps between the macros, not 2"
 }
-set removed 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach gap $gaps {
-        lassign $gap x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            odb::dbRow_destroy $row
-            incr removed
-            break
-        }
-    }
-}
-puts "tapcell: $removed rows removed from the gaps"
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $halo -halo_width_y $halo

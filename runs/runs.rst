@@ -25,11 +25,19 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 06b    soft blockages 260/260         global route       +0.271    0           +0.045    12,984    -      651,634 um2
 06c    soft blockages 100/0           detailed place     +0.303    0           +0.048    -         -      623,105 um2
 06d    per row, 100/0 and 260/260     global route       +0.391    0           +0.046    -         -      661,795 um2
+07a    124 um channels, density 0.70  detailed place     +0.583    0           -0.004    -         -      601,905 um2
+07b    density 0.62, soft gap         clock-tree repair  +0.089    0           +0.044    8,100 p   -      666,779 um2
+07c    centre fence, no gap rows      detailed place     +0.053    0           +0.050    17,559 p  -      632,900 um2
+08     centre and east fences         clock-tree repair  +0.479    0           +0.047    50,112 p  -      693,185 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
 uses placement parasitics and ideal clocks. From run 05 on, slack is taken
 after clock-tree repair with propagated clocks and placement parasitics, and
-overflow is the sum over the tiles of the failed global route. Runs 03 to 06
-are on the pipelined RTL of commit e20ccf6. Runs 05 and 06 are recorded in
-04-clock-tree-and-global-route.rst.
+overflow is the sum over the tiles of the failed global route. An overflow
+marked p comes from a global-route probe on the detailed placement (30
+congestion iterations, congestion allowed, clock nets not yet built). Run
+07a's slack is at global placement, where it failed. Runs 03 to 08 are on
+the pipelined RTL of commit e20ccf6. Runs 05 and 06 are recorded in
+04-clock-tree-and-global-route.rst, and runs 07 and 08 in
+05-wide-channels.rst.

@@ -1,0 +1,186 @@
+.. ===========================================================================
+.. 05-wide-channels.rst  Wide channels, fences and tree leaves
+.. ===========================================================================
+
+=======================================================
+Runs 07 and 08: Wide Channels, Fences and Tree Leaves
+=======================================================
+
+Run 07 changes the floorplan after the global-route failures of runs 05 and
+06 (review findings F1 to F3). The outer macros now stand within one routing
+tile of the core's west and east edges, the channels are 124.2 um wide and
+the gap 39.9 um. Every run below is on the RTL of commit e20ccf6, at 7 or 8
+threads, with the core of 1,887.84 x 1,351.84 um and 48.18% starting
+utilization of the earlier runs.
+
+1. Floorplan
+============
+
+The floorplan stage printed:
+
+.. code-block:: text
+
+   floorplan: channels 124.2 um, gap 39.9 um, margins 6.38 and 3.16 um
+
+The margins lie inside the 5 um macro halo plus the 14 um minimum row, so
+they hold no rows. The first placement (run 07a, target density 0.70) took
+the gap's rows away and put a hard blockage over the gap. Global placement
+left the band at 72.2% and the channels at 40 to 48%, and detailed
+placement then failed on 38 port buffers of the ring pins, which the port
+buffering had put at the pins above the gap:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 38 instances:
+   [INFO DPL-0035]  wire13313
+   [INFO DPL-0035]  input12372
+
+2. Even Density
+===============
+
+Run 07b set the target density to 0.62, just above the 58.7% average
+utilization at global placement, and kept the gap's rows under a soft
+blockage. The channels then filled almost as densely as the band:
+
+==========================  ==========  ==========
+Region                      07a GP %    07b GP %
+==========================  ==========  ==========
+Band                        72.2        67.6
+Channel, lines 0-1, north   47.9        70.3
+Channel, lines 0-1, south   43.2        62.6
+Channel, lines 2-3, north   45.5        60.1
+Channel, lines 2-3, south   40.1        59.4
+==========================  ==========  ==========
+
+Densities count every cell over the rows of each region. Detailed placement
+of run 07b passed with the band at 67.25% and +0.063 ns of setup slack. A
+global-route probe on that database (30 congestion iterations, congestion
+allowed) still left 7,765 overflowing tiles, almost all over the macros:
+
+.. code-block:: text
+
+   met1   133948   95366   71.20%   4060
+   met2   178512  135313   75.80%   3209
+   met3   189834  108140   56.97%    484
+   met4   120091   40771   33.95%    347
+
+A count of the nets whose pins lie in two different columns above or below
+the band, so that their wires must go down one mouth and up another, put
+the extra wire on four units:
+
+===============  ==============  =====
+Unit             Extra wire, mm  Nets
+===============  ==============  =====
+coef_path        48.2            109
+history_path     39.7            76
+scheduler        17.6            58
+ring_node        17.5            19
+===============  ==============  =====
+
+The placer had put the coefficient line selects at the top of the channel of
+lines 2 and 3 and the ring node at the same height, 430 um from the ring
+pins across a macro. These four units take words from all four lines, so a
+fence now holds them at the centre of the band, below the gap, during global
+placement.
+
+3. Fence and Gap
+================
+
+The placer counted the gap's soft blockages against the fence region as
+fixed area (38,534 um2 whatever the fence's size), which made the fence
+128% full:
+
+.. code-block:: text
+
+   [INFO GPL-0017] Fixed instances area:        38534.458 um^2
+   [ERROR GPL-0301] Utilization 128.182 % exceeds 100%.
+
+The gap therefore keeps no rows and no blockage. The ring port buffers are
+moved into the band below their pins, the ``ring_clk`` root buffer is put
+there too, and every legalization may move a cell up to 500 um, so that a
+repair buffer left in the gap reaches the band.
+
+Run 07c placed the block with the centre fence (848.9 to 1,062.4 um, 2,863
+cells). The fenced units then had no wire across the macros, and detailed
+placement passed with the band at 67.56% and +0.053 ns of setup slack. The
+same global-route probe was worse, not better:
+
+.. code-block:: text
+
+   met1   136021  103762   76.28%   8169
+   met2   179068  149321   83.39%   7370
+   met3   190163  115098   60.53%   1264
+   met4   120095   52107   43.39%    756
+   tiles 14150 overflow 17559, total wirelength 4,205,453 um
+
+The worst nets were chains of repair buffers between the two channels of a
+row, placed along the straight line over the macros:
+
+.. code-block:: text
+
+   net14571   receive_buffer[1] sample flop (523, 1274) to the scan input
+              of residual_stage/result_hold[75] (1384, 1253)
+   residual_stage/net14509   result_hold[279] (521, 151) to a residual
+              multiplexer (1463, 146)
+
+Twenty-four scan links joined two channels over the macros, because each
+chain was walked in stripes across the whole width, and the residual stage
+had spread into the far ends of all four channels (20,601 um2 in the north
+channel of lines 2 and 3 alone). Run 08 walks the chains strip by strip
+between the macros' vertical edges (no link joins two channels on the run
+07c placement) and fences the residual stage at the east end of the band.
+
+4. Second Fence
+===============
+
+With both fences, global placement's repair inserted 6,739 buffers (4,696
+in run 07c), and detailed placement ended at 655,919 um2 of cells, 69.03%
+in the band, with +0.501 ns of setup slack. The residual stage now took
+every lane's result across the band, and the probe found the longest wiring
+of all the runs:
+
+.. code-block:: text
+
+   met1   135918  128097   94.25%  23006
+   met2   179068  164420   91.82%  13544
+   met3   190163  147986   77.82%  11373
+   met4   120095   63509   52.88%   2189
+   total overflow 50112, total wirelength 5,029,561 um
+
+==========  ================================  ==============  ==========
+Run         Placement                         Wirelength, m   Overflow
+==========  ================================  ==============  ==========
+07b         even density, no fence            3.77            8,100
+07c         centre fence                      4.21            17,559
+08          centre and east fences            5.03            50,112
+==========  ================================  ==============  ==========
+
+The fences cost more wire than the crossings that they removed, so both were
+dropped. Run 09 goes back to the placement of run 07b, with its soft
+blockage over the gap and no fence, and keeps the scan chains walked strip
+by strip.
+
+5. Clock Tree
+==============
+
+The tree builder left about one register at each branch of the upper tree,
+on nets that drive a dozen leaf buffers, and those registers gave the
+clock-pin slew misses at tt of run 06. The clock-tree stage now moves each
+of them to the nearest leaf net of its own tree (40 registers in run 07b).
+Clusters of 20 sinks within 50 um were tried beside the clusters of 12
+within 40 um on the same placement:
+
+==========================  ==========  ==========
+Figure (run 07b)            12, 40 um   20, 50 um
+==========================  ==========  ==========
+Tree buffers                1,190       888
+Dummy loads                 822         643
+Hold buffers                131         83
+Cell area after repair      666,779     657,611
+Clock-pin slew, tt, worst   0.092 ns    0.127 ns
+Port register skew, ss      0.294 ns    0.190 ns
+Setup slack, ss             +0.089 ns   +0.079 ns
+==========================  ==========  ==========
+
+Slew and skew come from the project's clock report with placement
+parasitics. The flow now uses clusters of 20 within 50 um.
