@@ -160,28 +160,29 @@ one does not appear within 20,000 cycles is shifted again on both clocks, and
 fails as mixing clocks if it then shifts, or as broken or too long if it does
 not.
 
-The chains of the block after clock-tree repair are listed in the following
-table. All 8,809 flops are in a chain and take SCE from ``scan_en``, no chain
-mixes the clocks. The name and the structure each find the same six
-synchronizer first stages, and each of them shifts into its own second stage,
-so none ends a chain. A run takes about 100 s, of which the Verilator build is
-70 s and the simulation 21 s.
+The chains of the block of run 09 after clock-tree repair are listed in the
+following table. All 8,809 flops are in a chain and take SCE from
+``scan_en``, no chain mixes the clocks. The name and the structure each find
+the same six synchronizer first stages, and each of them shifts into its own
+second stage, so none ends a chain. A run took 107 s, of which the Verilator
+build was 72 s and the simulation 27 s.
 
 =======  ============  =====  ==============================================
 Chain    Clock         Flops  Last flop
 =======  ============  =====  ==============================================
-0        ``clk``       1,208  ``correlator/gen_lane[0].partial_sum[7]``
-1        ``clk``       1,208  ``correlator/gen_lane[0].product[16]``
-2        ``clk``       1,208  ``residual_stage/res_data[6]``
-3        ``clk``       1,209  ``residual_stage/skid_data[5]``
-4        ``clk``       1,208  ``residual_stage/order_count[1]``
-5        ``clk``       1,208  ``residual_stage/buffer[750]``
-6        ``clk``       1,209  ``correlator/coef_data[30]``
-7        ``ring_clk``    351  ``ring_node/answer_low``
+0        ``clk``       1,209  ``gen_line_buffer[2].receive_buffer/sample[1][10]``
+1        ``clk``       1,208  ``gen_lane[12].mac_lane/accumulator[8]``
+2        ``clk``       1,208  ``gen_lane[11].mac_lane/partial_sum[4]``
+3        ``clk``       1,208  ``scheduler/shadow_issued[1]``
+4        ``clk``       1,209  ``gen_lane[5].mac_lane/product[13]``
+5        ``clk``       1,208  ``correlator/gen_lane[1].partial_sum[19]``
+6        ``clk``       1,208  ``correlator/gen_lane[0].partial_sum[16]``
+7        ``ring_clk``    351  ``ring_node/ring_out_data[10]``
 =======  ============  =====  ==============================================
 
-On that netlist every chain shifted, but the trace failed, because each
-``scan_out`` bit had two drivers. The stitching step connected the port to
+The check was first run on the block of run 06, whose chains were walked in
+stripes across the whole width. On that netlist every chain shifted, but
+the trace failed, because each ``scan_out`` bit had two drivers. The stitching step connected the port to
 the chain's last flop and left the RTL's tie-low and its output buffer in
 place, still driving a net named like the port bit, which ``write_verilog``
 joined to the port. Verilator resolved the conflict silently, so only the
@@ -210,10 +211,14 @@ estimate of 39,000. It failed as expected on a netlist written twice over
 
 ``scripts/check_floorplan.py`` reads the placed database and the flow's
 settings and checks starting utilization, aspect, macro rows, order,
-orientation, channels, gap, edge offsets and halos, band density, the
-distance of each SRAM read register from its data pin, pin sides, the ring
-pins in the gap, signal and supply layers and the scan chains. It failed on
-the placed block of run 04 on two items, which stay listed as open.
+orientation, the margins beside the outer macros, channels, gap, edge
+offsets and halos, the band's density against the channels', the distance
+of each SRAM read register from its data pin, pin sides, the ring pins in
+the gap, signal and supply layers and the scan chains. It failed on the
+placed block of run 04 on two items. The side-margin and density items
+failed as expected on the placed block of run 06a (margins of 27 and 31 um,
+band at 75.1% against channels at 29.7%), and the whole check passed on the
+placed block of run 09.
 ``scripts/check_no_withdrawn_sram.sh`` searches the synthesized netlist, the
 run-time view list and every database for the 32x512 macro. It failed as
 expected on a view list with the 32x512 LEF added.

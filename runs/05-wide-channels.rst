@@ -2,9 +2,9 @@
 .. 05-wide-channels.rst  Wide channels, fences and tree leaves
 .. ===========================================================================
 
-=======================================================
-Runs 07 and 08: Wide Channels, Fences and Tree Leaves
-=======================================================
+======================================================
+Runs 07 to 09: Wide Channels, Fences and Tree Leaves
+======================================================
 
 Run 07 changes the floorplan after the global-route failures of runs 05 and
 06 (review findings F1 to F3). The outer macros now stand within one routing
@@ -184,3 +184,41 @@ Setup slack, ss             +0.089 ns   +0.079 ns
 
 Slew and skew come from the project's clock report with placement
 parasitics. The flow now uses clusters of 20 within 50 um.
+
+6. Run 09
+=========
+
+Run 09 placed the block as run 07b did, with the same global placement
+(band 67.6%, channels 59 to 70%), and walked the scan chains strip by strip.
+Detailed placement gave 625,516 um2 of cells, the band at 67.27% against
+63.9% in the channels, and +0.061 ns of setup slack. The clock tree moved
+24 registers off the upper tree nets, and repair ended at 657,446 um2 with
++0.094 ns of setup slack at ss and +0.052 ns of hold slack at ff. The
+project's clock report passed at ss, tt and ff in functional mode, with
+placement parasitics:
+
+==============================  =========  =========  =========
+Figure                          ss         tt         ff
+==============================  =========  =========  =========
+Port registers, clk, from mean  0.105 ns   0.086 ns   0.071 ns
+Clock-pin slew, clk, worst      0.193 ns   0.127 ns   0.100 ns
+Clock-pin slew, ring_clk        0.122 ns   0.080 ns   0.061 ns
+==============================  =========  =========  =========
+
+The probe on its detailed placement left less overflow than any run before:
+
+.. code-block:: text
+
+   met1   133985   95120   70.99%   3089
+   met2   178512  130909   73.33%   2504
+   met3   189834  110961   58.45%    290
+   met4   120091   39105   32.56%    265
+   total overflow 6148 in 5907 tiles, total wirelength 3,718,113 um
+
+Most of it lies over the coefficient SRAMs of lines 2 and 3 (1,256
+horizontal and 1,205 vertical tiles), on nets that join the channel of
+lines 2 and 3 to the other channel or the gap across a macro. The global
+routing stage itself, at 100 congestion iterations on the clock-tree
+database, had not finished when this record was written. What was not run:
+detailed routing, the GDS and the sign-off command on a layout.
+

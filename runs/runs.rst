@@ -29,6 +29,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 07b    density 0.62, soft gap         clock-tree repair  +0.089    0           +0.044    8,100 p   -      666,779 um2
 07c    centre fence, no gap rows      detailed place     +0.053    0           +0.050    17,559 p  -      632,900 um2
 08     centre and east fences         clock-tree repair  +0.479    0           +0.047    50,112 p  -      693,185 um2
+09     07b with scan strips           clock-tree repair  +0.094    0           +0.052    6,148 p   -      657,446 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -37,7 +38,7 @@ after clock-tree repair with propagated clocks and placement parasitics, and
 overflow is the sum over the tiles of the failed global route. An overflow
 marked p comes from a global-route probe on the detailed placement (30
 congestion iterations, congestion allowed, clock nets not yet built). Run
-07a's slack is at global placement, where it failed. Runs 03 to 08 are on
+07a's slack is at global placement, where it failed. Runs 03 to 09 are on
 the pipelined RTL of commit e20ccf6. Runs 05 and 06 are recorded in
-04-clock-tree-and-global-route.rst, and runs 07 and 08 in
+04-clock-tree-and-global-route.rst, and runs 07 to 09 in
 05-wide-channels.rst.

@@ -14,13 +14,13 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Block after clock-tree synthesis, run 06a](runs/pictures/run06a_cts.png)
+![Block after clock-tree synthesis, run 09](runs/pictures/run09_cts.png)
 
-The picture shows the block of run 06a after clock-tree synthesis (1,888 x
+The picture shows the block of run 09 after clock-tree synthesis (1,888 x
 1,352 um): coefficient SRAMs in the north row, history SRAMs in the south
-row, the data path in the band between them, and the read registers beside
-the SRAM data pins in the channels. Soft blockages keep the placer out of
-the far parts of the channels and the gap.
+row, the band between them and the two 124 um channels, which the placer
+fills about as densely as the band. The 40 um gap between lines 1 and 2
+carries the ring pins and is kept free of logic.
 
 ## Targets and results
 
@@ -33,22 +33,21 @@ figures. Each figure names the run that produced it.
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | bench `test=workload` |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | bench `test=latency` |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.520 ns after clock-tree repair (propagated clocks, placement parasitics) | run 06a |
-| Hold, ff | >= 0 | +0.047 ns after clock-tree repair | run 06a |
-| Port registers against the mean clock arrival | 500 ps | 0.414 ns at ss (clock report, placement parasitics) | run 06a |
-| Clock-pin slew at tt | 150 ps | 0.253 ns, 26 pins over (open) | run 06a |
-| Starting utilization | 48% | 48.18% | run 06a |
-| Band density at placement (review R7) | about 55% | 75.1% (open) | run 06a |
-| Read register to SRAM data pin (review R10) | about 100 um | 27 um | run 06a |
-| Global routing | no overflow | 9,476 overflowing tiles (open) | run 06b |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.094 ns after clock-tree repair (propagated clocks, placement parasitics) | run 09 |
+| Hold, ff | >= 0 | +0.052 ns after clock-tree repair | run 09 |
+| Port registers against the mean clock arrival | 500 ps | 0.105 ns at ss (clock report, placement parasitics) | run 09 |
+| Clock-pin slew at tt | 150 ps | 0.127 ns (clock report, placement parasitics) | run 09 |
+| Starting utilization | 48% | 48.18% | run 09 |
+| Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
+| Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
+| Global routing | no overflow | 6,148 overflow in 5,907 tiles, a 30-iteration probe on the detailed placement (open) | run 09 |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | not run | |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
-The run figures come from runs 06a and 06b of the run table (runs/runs.rst),
-built with the flow of commit b415d13 (CHANNEL_OPEN and GAP_OPEN of 160 um,
-and of 260 um in run 06b) on the RTL of commit e20ccf6. The bench figures come from the
-sign-off bench check on the same RTL.
+The run figures come from run 09 of the run table (runs/runs.rst), built
+with the flow of commit 856dd5d on the RTL of commit e20ccf6, at 8 threads.
+The bench figures come from the sign-off bench check on the same RTL.
 
 ## Status
 
@@ -66,14 +65,16 @@ CI; the constraints of both modes; the crossing entries of the sign-off
 configuration; the flow through clock tree synthesis with scan, and the
 routing, final, GDS and hand-off view stages written behind it; the own
 checks (X propagation, coefficient path, cell count, floorplan, withdrawn
-macro, scan shift on a database's netlist, clock report). The read registers
-lie within 27 um of their SRAM data pins (review R10).
+macro, scan shift on a database's netlist, clock report). The floorplan was
+changed after runs 05 and 06 (review findings F1 to F3): 124 um channels, a
+40 um gap without logic and no strips beside the outer macros. The clock
+report passes at every corner on the run 09 tree, with placement parasitics.
 
-Open, each listed in signoff/pending: the band density (R7) at placement;
-the locked cell limit, which states twice the specification's estimate;
-global-route overflow over the coefficient SRAM row; 26 register clock pins
-over 150 ps of slew at the typical corner. Not yet run: detailed routing, GDS, the hand-off views on a routed
-database, and `make signoff` from a clean checkout.
+Open, each listed in signoff/pending: global-route overflow, now spread over
+both macro rows and caused by nets that join two channels across the macros;
+the locked cell limit, which states twice the specification's estimate. Not
+yet run: detailed routing, GDS, the hand-off views on a routed database, and
+`make signoff` from a clean checkout to a verdict.
 
 ## Use
 
@@ -86,11 +87,12 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit 1b4eff2 it
-gave `9 passed, 0 failed` in 47 minutes, with the floorplan check open on
-the band density. Most of that time is global placement (25 minutes) and
-repair (14 minutes), over the 20-minute aim. The commits after 1b4eff2
-change only documents, run records and signoff/pending.
+signoff/pending is reported as open. On a clean clone of commit 856dd5d,
+with an empty HOME and 7 flow threads beside other runs, it gave `10 passed,
+0 failed` in 37 minutes. The flow through detailed placement took 33 of
+them, most of it global placement, so CI is over its 20-minute aim. The
+commits after 856dd5d change only documents, run records, the layout
+picture and signoff/pending.
 
     make signoff
 
