@@ -219,6 +219,20 @@ Most of it lies over the coefficient SRAMs of lines 2 and 3 (1,256
 horizontal and 1,205 vertical tiles), on nets that join the channel of
 lines 2 and 3 to the other channel or the gap across a macro. The global
 routing stage itself, at 100 congestion iterations on the clock-tree
-database, had not finished when this record was written. What was not run:
-detailed routing, the GDS and the sign-off command on a layout.
+database, failed after 45 minutes with about the same figure:
+
+.. code-block:: text
+
+   met1   134000   98638   73.61%   3386
+   met2   178512  137490   77.02%   2268
+   met3   189834  115343   60.76%    454
+   met4   120091   43358   36.10%    469
+   total overflow 6577, total wirelength 3,943,218 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The nets that cross the macros belong to the four units that take words
+from all four lines: ``coef_path`` (113 nets), ``history_path`` (78),
+``scheduler`` (58) and ``ring_node`` (18). The placer had put 20,000 um2 of
+them up the channels, 7,904 um2 of it the whole ring node in the north
+channel of lines 2 and 3.
 

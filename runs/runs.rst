@@ -29,7 +29,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 07b    density 0.62, soft gap         clock-tree repair  +0.089    0           +0.044    8,100 p   -      666,779 um2
 07c    centre fence, no gap rows      detailed place     +0.053    0           +0.050    17,559 p  -      632,900 um2
 08     centre and east fences         clock-tree repair  +0.479    0           +0.047    50,112 p  -      693,185 um2
-09     07b with scan strips           clock-tree repair  +0.094    0           +0.052    6,148 p   -      657,446 um2
+09     07b with scan strips           global route       +0.094    0           +0.052    6,577     -      657,446 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack

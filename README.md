@@ -40,7 +40,7 @@ figures. Each figure names the run that produced it.
 | Starting utilization | 48% | 48.18% | run 09 |
 | Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
 | Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
-| Global routing | no overflow | 6,148 overflow in 5,907 tiles, a 30-iteration probe on the detailed placement (open) | run 09 |
+| Global routing | no overflow | 6,577 overflow in 6,188 tiles, GRT-0116 after 100 congestion iterations (open) | run 09 |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | not run | |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
@@ -70,8 +70,9 @@ changed after runs 05 and 06 (review findings F1 to F3): 124 um channels, a
 40 um gap without logic and no strips beside the outer macros. The clock
 report passes at every corner on the run 09 tree, with placement parasitics.
 
-Open, each listed in signoff/pending: global-route overflow, now spread over
-both macro rows and caused by nets that join two channels across the macros;
+Open, each listed in signoff/pending: global-route overflow, mostly over the
+coefficient SRAMs of lines 2 and 3, on nets of the units that take words
+from all four lines and were placed up the channels;
 the locked cell limit, which states twice the specification's estimate. Not
 yet run: detailed routing, GDS, the hand-off views on a routed database, and
 `make signoff` from a clean checkout to a verdict.
