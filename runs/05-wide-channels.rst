@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================================
-Runs 07 to 09: Wide Channels, Fences and Tree Leaves
+Runs 07 to 10: Wide Channels, Fences and Tree Leaves
 ======================================================
 
 Run 07 changes the floorplan after the global-route failures of runs 05 and
@@ -235,4 +235,26 @@ from all four lines: ``coef_path`` (113 nets), ``history_path`` (78),
 ``scheduler`` (58) and ``ring_node`` (18). The placer had put 20,000 um2 of
 them up the channels, 7,904 um2 of it the whole ring node in the north
 channel of lines 2 and 3.
+
+7. Run 10
+=========
+
+Run 10 kept run 09's placement and, after global placement, moved the
+1,187 cells of those four units that stood in a channel into the band below
+it, at a quarter of their height over the band edge. No net of the four
+units crossed a macro any more, but detailed placement ended at -0.701 ns of
+setup slack on the correlator's ``rounded`` register, with 633,108 um2 of
+cells and the band at 70.11%, and the probe on it was far worse:
+
+.. code-block:: text
+
+   met1   134143  118361   88.23%  18495
+   met2   178512  162527   91.05%  19434
+   met3   189834  131186   69.11%   6680
+   met4   120091   57468   47.85%   4015
+   total overflow 48624, total wirelength 4,616,313 um
+
+The move was dropped. The flow stays at run 09. Not examined: why the
+wiring grew by 0.9 m when only 20,000 um2 of cells moved, and whether the
+timing repair that followed the move added the long buffer chains.
 
