@@ -67,15 +67,17 @@ routing, final, GDS and hand-off view stages written behind it; the own
 checks (X propagation, coefficient path, cell count, floorplan, withdrawn
 macro, scan shift on a database's netlist, clock report). The floorplan was
 changed after runs 05 and 06 (review findings F1 to F3): 124 um channels, a
-40 um gap without logic and no strips beside the outer macros. The clock
-report passes at every corner on the run 09 tree, with placement parasitics.
+40 um gap without logic and no strips beside the outer macros. On the run
+09 clock-tree database the clock report passes in functional mode at ss, tt
+and ff with placement parasitics (shift mode was not run), and the scan
+shift check passes on all eight chains.
 
 Open, each listed in signoff/pending: global-route overflow, mostly over the
 coefficient SRAMs of lines 2 and 3, on nets of the units that take words
-from all four lines and were placed up the channels;
-the locked cell limit, which states twice the specification's estimate. Not
-yet run: detailed routing, GDS, the hand-off views on a routed database, and
-`make signoff` from a clean checkout to a verdict.
+from all four lines and were placed up the channels; the locked cell limit,
+which states twice the specification's estimate. Not yet run: detailed
+routing, GDS, the hand-off views on a routed database, and `make signoff`
+from a clean checkout to a verdict.
 
 ## Use
 
