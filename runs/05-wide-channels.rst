@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================================
-Runs 07 to 10: Wide Channels, Fences and Tree Leaves
+Runs 07 to 11: Wide Channels, Fences and Tree Leaves
 ======================================================
 
 Run 07 changes the floorplan after the global-route failures of runs 05 and
@@ -236,8 +236,8 @@ from all four lines: ``coef_path`` (113 nets), ``history_path`` (78),
 them up the channels, 7,904 um2 of it the whole ring node in the north
 channel of lines 2 and 3.
 
-7. Run 10
-=========
+7. Runs 10 and 11
+=================
 
 Run 10 kept run 09's placement and, after global placement, moved the
 1,187 cells of those four units that stood in a channel into the band below
@@ -254,7 +254,25 @@ cells and the band at 70.11%, and the probe on it was far worse:
    met4   120091   57468   47.85%   4015
    total overflow 48624, total wirelength 4,616,313 um
 
-The move was dropped. The flow stays at run 09. Not examined: why the
-wiring grew by 0.9 m when only 20,000 um2 of cells moved, and whether the
-timing repair that followed the move added the long buffer chains.
+The move was dropped. Not examined: why the wiring grew by 0.9 m when only
+20,000 um2 of cells moved, and whether the timing repair that followed the
+move added the long buffer chains.
+
+Run 11 moved only the 199 channel cells of ``coef_path`` in the same way,
+from a scratch copy of the flow of commit 3f391e7. Detailed placement passed
+with +0.051 ns of setup slack, 627,237 um2 of cells and the band at 67.99%,
+but the probe was still worse than run 09's:
+
+.. code-block:: text
+
+   met1   134047   98656   73.60%   5345
+   met2   178512  135682   76.01%   3874
+   met3   189834  111423   58.69%    574
+   met4   120091   41659   34.69%    482
+   total overflow 10275, total wirelength 3,848,309 um
+
+Each move sends more wires through the channel mouths, whose vertical
+tracks are shared with the 140 data-edge nets, and the router then takes
+more nets across the macros. The mouths, not the placement of the four
+units alone, appear to bind. The flow stays at run 09.
 
