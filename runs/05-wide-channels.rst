@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================================
-Runs 07 to 11: Wide Channels, Fences and Tree Leaves
+Runs 07 to 12: Wide Channels, Fences and Tree Leaves
 ======================================================
 
 Run 07 changes the floorplan after the global-route failures of runs 05 and
@@ -275,4 +275,36 @@ Each move sends more wires through the channel mouths, whose vertical
 tracks are shared with the 140 data-edge nets, and the router then takes
 more nets across the macros. The mouths, not the placement of the four
 units alone, appear to bind. The flow stays at run 09.
+
+8. Run 12
+=========
+
+Run 12 tested that reading on a scratch copy of the flow of commit
+3f391e7, with three changes that are not part of the flow: channels of
+138.0 um, a gap of 12.3 um and the ring pins on the north edge above the
+channel of lines 2 and 3 instead of the gap. Each mouth then has about 330
+vertical tracks. Detailed placement passed with +0.169 ns of setup slack,
+622,319 um2 of cells and the band at 66.54%, and the probe dropped to a
+sixth of run 09's:
+
+.. code-block:: text
+
+   met1   134162   85989   64.09%    352
+   met2   178512  118205   66.22%    489
+   met3   189834  105478   55.56%     63
+   met4   120091   35982   29.96%     69
+   total overflow 973 in 957 tiles, total wirelength 3,429,576 um
+
+==========  =====================  ==============  ==========
+Run         Channels, gap, um      Wirelength, m   Overflow
+==========  =====================  ==============  ==========
+09          124.2, 39.9            3.72            6,148
+12          138.0, 12.3            3.43            973
+==========  =====================  ==============  ==========
+
+The clock tree, the full global route, the floorplan check (whose ring-pin
+item expects the pins over the gap) and CI were not run on it, so the
+change is not in the flow yet. It is the next floorplan to take through
+routing, with specification 6.2, 6.4 and the floorplan check changed to
+match.
 
