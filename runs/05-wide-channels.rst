@@ -302,9 +302,19 @@ Run         Channels, gap, um      Wirelength, m   Overflow
 12          138.0, 12.3            3.43            973
 ==========  =====================  ==============  ==========
 
-The clock tree, the full global route, the floorplan check (whose ring-pin
-item expects the pins over the gap) and CI were not run on it, so the
-change is not in the flow yet. It is the next floorplan to take through
+Its clock tree and the full global-route stage were then run from the same
+scratch copy. Global routing stopped with GRT-0116 after 100 congestion
+iterations at 1,218 overflow (6,577 for run 09) and 3,641,992 um of wire:
+
+.. code-block:: text
+
+   met1   134138   89276   66.56%    674
+   met2   178512  124174   69.56%    371
+   met3   189834  111795   58.89%     88
+   met4   120091   41154   34.27%     85
+
+The floorplan check (whose ring-pin item expects the pins over the gap) and
+CI were not run on it, so the change is not in the flow yet. It is the next floorplan to take through
 routing, with specification 6.2, 6.4 and the floorplan check changed to
 match.
 

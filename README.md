@@ -75,8 +75,9 @@ shift check passes on all eight chains.
 Open, each listed in signoff/pending: global-route overflow, mostly over the
 coefficient SRAMs of lines 2 and 3, on nets of the units that take words
 from all four lines and were placed up the channels (a placement with
-138 um channels and a 12 um gap, run 12, cut the probe overflow from 6,148
-to 973 and is the next floorplan to route); the locked cell limit,
+138 um channels and a 12 um gap, run 12, cut the global-route overflow
+from 6,577 to 1,218 and is the next floorplan to route); the locked cell
+limit,
 which states twice the specification's estimate. Not yet run: detailed
 routing, GDS, the hand-off views on a routed database, and `make signoff`
 from a clean checkout to a verdict.
