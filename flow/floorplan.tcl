@@ -155,10 +155,16 @@ set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] \
 set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST)] \
     -region right:[expr {$band_y0 + $inset}]-[expr {$band_y1 - $inset}]
 
-# Ring pins across the gap between lines 1 and 2
-set gap_x0 [expr {$left(1) + $macro_w + 1}]
-set gap_x1 [expr {$left(2) - 1}]
-set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] -region top:$gap_x0-$gap_x1
+# North pins over the span between the macros of two neighbouring lines: the
+# channel of lines 2 and 3, whose mouth is as wide as the channel, takes the
+# ring pins better than the narrow gap between lines 1 and 2.
+lassign $::env(PINS_NORTH_SPAN) west_line east_line
+if {$east_line != $west_line + 1 || $west_line < 0 || $east_line > 3} {
+    error "floorplan: PINS_NORTH_SPAN must name two neighbouring lines, not $::env(PINS_NORTH_SPAN)"
+}
+set span_x0 [expr {$left($west_line) + $macro_w + 1}]
+set span_x1 [expr {$left($east_line) - 1}]
+set_io_pin_constraint -pin_names [port_names $::env(PINS_NORTH)] -region top:$span_x0-$span_x1
 
 place_pins -hor_layers met3 -ver_layers met2
 

@@ -20,8 +20,8 @@ GCELL               = 6.9
 
 MACRO_NORTH         = coef
 MACRO_SOUTH         = hist
-MACRO_CHANNEL       = 124.2
-MACRO_GAP           = 40
+MACRO_CHANNEL       = 138
+MACRO_GAP           = 12
 MACRO_HALO          = 5.0
 MACRO_EDGE_COVER    = 0.8
 
@@ -32,6 +32,8 @@ MACRO_EDGE_COVER    = 0.8
 PINS_WEST           = clk rst_n tx_* rx_* test_mode scan_en scan_in*
 PINS_EAST           = res_* scan_out*
 PINS_NORTH          = ring_*
+# The north pins stand over the span between the macros of these two lines
+PINS_NORTH_SPAN     = 2 3
 
 # =============================================================================
 # Rows, taps and grid

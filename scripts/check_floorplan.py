@@ -335,17 +335,19 @@ def main():
           + (f"; {len(wrong)} wrong, e.g. {wrong[0]}" if wrong else "") + (f"; {len(unplaced)} unplaced" if unplaced else ""))
 
     if len(placed) == 8:
-        gap_x0 = box_um(placed["north", 1].getBBox())[2]
-        gap_x1 = box_um(placed["north", 2].getBBox())[0]
+        west_line, east_line = (int(line) for line in settings["PINS_NORTH_SPAN"].split())
+        span_x0 = box_um(placed["north", west_line].getBBox())[2]
+        span_x1 = box_um(placed["north", east_line].getBBox())[0]
         outside = []
         for term in block.getBTerms():
             if not fnmatch.fnmatchcase(term.getName(), "ring_*"):
                 continue
             for pin in term.getBPins():
                 x0, _, x1, _ = box_um(pin.getBBox())
-                if not gap_x0 <= (x0 + x1) / 2 <= gap_x1:
+                if not span_x0 <= (x0 + x1) / 2 <= span_x1:
                     outside.append(term.getName())
-        check("ring pins in the gap", not outside, f"between {gap_x0:.1f} and {gap_x1:.1f} um"
+        check("ring pins over the span", not outside,
+              f"between lines {west_line} and {east_line}, {span_x0:.1f} to {span_x1:.1f} um"
               + (f"; outside: {', '.join(outside[:4])}" if outside else ""))
 
     # Layers

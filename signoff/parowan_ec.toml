@@ -27,8 +27,11 @@ sdc  = ["constraints/shift.sdc"]
 # Memories
 # -----------------------------------------------------------------------------
 
+# The layout is made with the run-time copy of the LEF that gives each input
+# an antenna gate area, which the kit's LEF lacks.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/patched/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # -----------------------------------------------------------------------------
