@@ -39,14 +39,16 @@ R5     An asynchronous reset of one side clears    high      The held data regis
 R6     A reset of one side alone leaves the two    medium    The bridge sends the whole configuration    ``test=reset_core``,
        copies of the configuration out of step.              again after either reset, and a core reset  ``test=reset_ring``
                                                              sets a sticky status bit.
-R7     The band holds about 70% of the cells, too  medium    Receive buffers, correlator and ring bridge ``make check-floorplan`` (band
-       dense to route.                                       are placed in the channels and the gap.     density at placement)
+R7     The band holds about 70% of the cells, too  medium    Receive buffers, correlator and ring        ``make check-floorplan`` (band
+       dense to route.                                       bridge are placed in the channels and the   density at placement)
+                                                             gap.
 R8     The ring pins and ring node do not fit in   medium    Channels narrowed to about 70 um, gap       ``make check-floorplan`` (pin
        the north gap.                                        widened to about 100 um, ring narrowed to   sides), global-route overflow
                                                              16-bit words, 38 ports.
 R9     A registered ``res_ready`` halves the       medium    ``res_ready`` enables the residual output   ``test=backpressure`` (one residual
        residual stream, and the latency row                  registers through one gate level. The       per cycle), ``test=latency``
-       missed several terms.                                 latency budget is corrected to about 1,067.
+       missed several terms.                                 latency budget is corrected to about
+                                                             1,067.
 R10    Long wires on the SRAM data pins exceed     medium    Each read register is placed within about   sign-off electrical check on the
        the macro's 27.56 fF load limit.                      100 um of wire from its data pins.          routed layout (not yet run)
 =====  ==========================================  ========  ==========================================  ===================================
@@ -89,10 +91,10 @@ differ.
 =====  ==========================================  ========  ==========================================  ===================================
 No.    Failing case                                Severity  Fix                                         Covered by
 =====  ==========================================  ========  ==========================================  ===================================
-F1     A 70 um channel mouth has about 167         high      Channels widened to about 124 um (about     Global-route overflow of run 09
-       vertical tracks after the router's                    296 tracks). The gap takes the rest of the
-       adjustments, less the met4 stripes, for               width, about 40 um, and keeps the ring
-       the 140 data-edge nets of two macros and              pins.
+F1     A 70 um channel mouth has about 167         high      Channels widened to about 138 um (about     Global-route overflow of run 13
+       vertical tracks after the router's                    382 tracks at the adjustments of F4). The
+       adjustments, less the met4 stripes, for               gap takes the rest of the width, about
+       the 140 data-edge nets of two macros and              12 um.
        every other wire that leaves the channel.
 F2     The 27 um and 31 um strips between the      high      The outer macros stand within one routing   ``make check-floorplan`` (side
        outer macros and the core edges took                  tile of the core edges, so the strips have  margins), global-route overflow of
@@ -103,4 +105,9 @@ F3     Cells in the gap reach the band only        medium    A soft blockage kee
        coefficient line selects there because
        it sees the straight line over the macros
        (run 05).
+F4     With the router keeping 35% of met2, the    high      The router keeps 20% of met2 and 5% of      Global-route overflow of run 13,
+       mouths of the channel of lines 2 and 3                met4. The ring pins stand over the          ``make check-floorplan`` (ring
+       overflowed and 43 nets were pushed across             channel of lines 2 and 3, whose mouth is    pins over the span)
+       the macros (run 12, 1,218 overflow).                  as wide as the channel, not over the
+                                                             12 um gap.
 =====  ==========================================  ========  ==========================================  ===================================

@@ -382,26 +382,27 @@ and it is placed turned a quarter turn, 397.50 um wide and 479.78 um high.
 The macros stand in two rows of four, each row flush with its core edge.
 Coefficient SRAMs form the north row and history SRAMs the south row, lines 0
 to 3 from west to east. Within each row the macros of lines 0 and 1 face each
-other across one shared channel of about 124 um, as do those of lines 2 and 3,
+other across one shared channel of about 138 um, as do those of lines 2 and 3,
 so that every port-0 data edge opens onto a channel and every address edge
 onto the band between the rows. The outer macros stand within one routing
 tile of the core's west and east edges. The gap between lines 1 and 2 takes
-the rest of the width, about 40 um, and carries the ring pins on the north
-edge.
+the rest of the width, about 12 um.
 
 The channel width follows from the data edges. Each macro has 70 pins on its
 data edge (``din0``, ``dout0``, ``wmask0``, ``clk0`` and ``addr0[0]``), so a
 channel's mouth onto the band passes at least 140 nets. Vertical routing in a
 mouth of width w has w/0.46 met2 tracks and w/0.92 met4 tracks, of which the
-global router keeps 65% and 90%:
+global router keeps 80% and 95%:
 
 .. code-block:: text
 
-   tracks(w) = 0.65 w / 0.46 + 0.90 w / 0.92 = 2.39 w per um
+   tracks(w) = 0.80 w / 0.46 + 0.95 w / 0.92 = 2.77 w per um
 
-A 70 um channel gives about 167 tracks, less the met4 supply stripes, for the
-140 data nets and every other wire that leaves the channel. A 124 um channel
-gives about 296.
+A 70 um channel gives about 194 tracks, less the met4 supply stripes, for the
+140 data nets and every other wire that leaves the channel. A 138 um channel
+gives about 382. The mouths of the channel of lines 2 and 3 also pass the
+ring's wires, and they are where global routing overflowed while the router
+kept 35% of met2.
 
 6.3 Band and channels
 ---------------------
@@ -411,8 +412,8 @@ orders it from the stream inputs on the west edge to the residual outputs on
 the east edge. The channels are open to the placer, so that the band and the
 channels fill to about the same density. A soft blockage keeps the placer
 out of the gap, because its cells could reach the rest only through its
-mouth or across the macros. Legalization may still put the ring pins'
-buffers there. Each macro's read register is placed within about 100 um of
+mouth or across the macros. At 12 um the gap is also narrower than the
+shortest row that the macro halos leave room for, so it has no rows. Each macro's read register is placed within about 100 um of
 wire from its data pins, because the macro's output load limit is 27.56 fF.
 
 Scan chains are walked strip by strip between the macros' vertical edges, so
@@ -423,7 +424,8 @@ that no link between two flops crosses a macro.
 
 Transmit and receive streams, ``clk``, ``rst_n`` and the test inputs are on the
 west edge. The residual stream and ``scan_out`` are on the east edge. The ring
-ports are on the north edge, across the gap between lines 1 and 2.
+ports are on the north edge, over the channel of lines 2 and 3, whose mouth
+is as wide as the channel; the gap's mouth is 12 um.
 
 6.5 Power grid
 --------------

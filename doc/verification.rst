@@ -213,8 +213,10 @@ estimate of 39,000. It failed as expected on a netlist written twice over
 settings and checks starting utilization, aspect, macro rows, order,
 orientation, the margins beside the outer macros, channels, gap, edge
 offsets and halos, the band's density against the channels', the distance
-of each SRAM read register from its data pin, pin sides, the ring pins in
-the gap, signal and supply layers and the scan chains. It failed on the
+of each SRAM read register from its data pin, pin sides, the ring pins
+over the span that the settings name, signal and supply layers and the scan
+chains. The ring-pin item failed as expected on the placed block of run 12
+when the span was set to the gap between lines 1 and 2. It failed on the
 placed block of run 04 on two items. The side-margin and density items
 failed as expected on the placed block of run 06a (margins of 27 and 31 um,
 band at 75.1% against channels at 29.7%), and the whole check passed on the

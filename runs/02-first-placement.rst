@@ -2,9 +2,9 @@
 .. 02-first-placement.rst  Placement of the delay-mapped netlist
 .. ===========================================================================
 
-=========================================
+============================================
 Run 02: Placement of the 88,000-Cell Netlist
-=========================================
+============================================
 
 The first complete pass of the project's own stages (floorplan, taps, power
 grid, scan, timing-driven global placement, chain stitching and resizing) ran
