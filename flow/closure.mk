@@ -25,8 +25,9 @@ HOLD_MARGIN          = 0.05
 # =============================================================================
 
 # Share of each layer's tracks kept from the global router. The channel
-# mouths bind on vertical tracks, so met2 keeps less back than met1.
-GRT_ADJUSTMENTS      = met1 0.45 met2 0.20 met3 0.10 met4 0.05
+# mouths bind on vertical tracks, so met2 keeps less back than met1, and met4,
+# the least used layer, keeps none.
+GRT_ADJUSTMENTS      = met1 0.45 met2 0.20 met3 0.05 met4 0.00
 GRT_SLEW_MARGIN      = 10
 ANTENNA_MARGIN       = 30
 FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

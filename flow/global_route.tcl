@@ -28,12 +28,69 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $conges
 # Repair on routed parasitics
 # =============================================================================
 
+# The router also uses the die margins above and below the macro rows, where
+# there are no rows. repair_design legalizes the buffers that it adds as it
+# goes, and one that it puts on such a route has no row within the
+# legalizer's reach (DPL-0036). Such buffers are moved to the nearest row
+# and the repair runs again. Timing repair is wrapped the same way.
+proc nearest_row_location {inst} {
+    set box   [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        set area [$row getBBox]
+        if {[$area xMax] - [$area xMin] < $width} continue
+        set x [expr {min(max([$box xMin], [$area xMin]), [$area xMax] - $width)}]
+        set y [$area yMin]
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+proc off_row_cells {} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] { lappend rows [$row getBBox] }
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+        set box [$inst getBBox]
+        set inside 0
+        foreach area $rows {
+            if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
+                && [$box yMin] >= [$area yMin] && [$box yMin] < [$area yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { lappend found $inst }
+    }
+    return $found
+}
+
+proc in_rows {args} {
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![catch {{*}$args} message]} return
+        if {![string match *DPL-0036* $message]} { error $message }
+        set cells [off_row_cells]
+        foreach inst $cells {
+            lassign [nearest_row_location $inst] x y
+            $inst setLocation $x $y
+        }
+        puts "global_route: [lindex $args 0] round $round moved [llength $cells] cells from outside the rows"
+        detailed_placement
+    }
+    error "global_route: [lindex $args 0] left cells outside the rows after three rounds"
+}
+
 # The test inputs are freed for the electrical repair, as at placement, and
 # scan_en again for hold, so that the shift paths are repaired too.
 set test_ports [get_ports {test_mode scan_en}]
 estimate_parasitics -global_routing
 unset_case_analysis $test_ports
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+in_rows repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 set_case_analysis 0 $test_ports
 
 global_route -start_incremental
@@ -41,10 +98,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+in_rows repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10
+in_rows repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental

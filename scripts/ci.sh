@@ -10,8 +10,12 @@ mkdir -p "build/$suite"
 
 passed=0
 failed=0
+# A step's status for a verdict that is open. Make itself exits with 2 when a
+# recipe fails, so the open status must differ from it.
+OPEN_STATUS=10
 failures=""
 opened=""
+layout_failed=""
 
 # True when the step's log has failed items and every one of them is listed in
 # signoff/pending as STEP/ITEM. A crash or a missing report prints no such
@@ -37,7 +41,7 @@ step() {
     if [ $status -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS $name ($((SECONDS - start)) s)"
-    elif [ $status -eq 2 ] || only_pending "$name"; then
+    elif [ $status -eq $OPEN_STATUS ] || only_pending "$name"; then
         # A known miss stays open, as the sign-off command treats its own
         # pending rows, and is printed with its reason.
         opened="$opened $name"
@@ -52,6 +56,20 @@ step() {
     tail -n 15 "build/$suite/$name.log" | sed 's/^/    | /'
 }
 
+# A step that needs the layout fails without running when the layout step
+# failed, so that each such step does not start the failed stage again.
+layout_step() {
+    local name=$1
+    if [ -n "$layout_failed" ]; then
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name"
+        echo "FAIL $name (not run: the gds step failed)"
+        return
+    fi
+    step "$@"
+}
+
 # The sign-off command's verdict: OPEN when all that failed is pending
 verdict() {
     "$@"
@@ -59,7 +77,7 @@ verdict() {
     verdict=$(grep -o 'SIGNOFF [A-Z]*' "build/$suite/$name.log" | tail -1)
     case $verdict in
         "SIGNOFF PASS") return 0 ;;
-        "SIGNOFF OPEN") return 2 ;;
+        "SIGNOFF OPEN") return $OPEN_STATUS ;;
         *)              return 1 ;;
     esac
 }
@@ -87,7 +105,8 @@ ci)
 signoff)
     # Layout to GDS and the hand-off views
     step gds          make gds
-    step views        make views
+    case " $failures " in *" gds "*) layout_failed=1 ;; esac
+    layout_step views make views
 
     # Own checks on the RTL and the layout
     step model        make model-test
@@ -96,11 +115,11 @@ signoff)
     step cells        make check-cells
     step floorplan    make check-floorplan
     step sram         make check-withdrawn-sram
-    step scan-shift   make check-scan-shift
-    step clocks       make report-clocks
+    layout_step scan-shift make check-scan-shift
+    layout_step clocks     make report-clocks
 
     # The sign-off command, every group, mode and corner
-    step signoff      verdict make signoff-run
+    layout_step signoff    verdict make signoff-run
     ;;
 *)
     echo "unknown suite $suite"
