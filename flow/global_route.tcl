@@ -29,10 +29,11 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $conges
 # =============================================================================
 
 # The router also uses the die margins above and below the macro rows, where
-# there are no rows. repair_design legalizes the buffers that it adds as it
-# goes, and one that it puts on such a route has no row within the
-# legalizer's reach (DPL-0036). Such buffers are moved to the nearest row
-# and the repair runs again. Timing repair is wrapped the same way.
+# there are no rows. repair_design and repair_timing legalize the buffers
+# that they add as they go, and one that they put on such a route has no row
+# within the legalizer's reach (DPL-0036), which leaves the estimated
+# parasitics unusable. Such cells are moved to the nearest row, the block is
+# legalized and routed again, and the repair runs again.
 proc nearest_row_location {inst} {
     set box   [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
@@ -50,19 +51,25 @@ proc nearest_row_location {inst} {
     return [lrange $best 1 2]
 }
 
+# Cells whose lower edge is on no row's lower edge, or outside that row
 proc off_row_cells {} {
-    set rows {}
-    foreach row [[ord::get_db_block] getRows] { lappend rows [$row getBBox] }
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        lappend spans([$area yMin]) [list [$area xMin] [$area xMax]]
+    }
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
         set box [$inst getBBox]
         set inside 0
-        foreach area $rows {
-            if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
-                && [$box yMin] >= [$area yMin] && [$box yMin] < [$area yMax]} {
-                set inside 1
-                break
+        if {[info exists spans([$box yMin])]} {
+            foreach span $spans([$box yMin]) {
+                lassign $span x0 x1
+                if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+                    set inside 1
+                    break
+                }
             }
         }
         if {!$inside} { lappend found $inst }
@@ -71,7 +78,8 @@ proc off_row_cells {} {
 }
 
 proc in_rows {args} {
-    for {set round 1} {$round <= 3} {incr round} {
+    global congestion
+    for {set round 1} {$round <= 6} {incr round} {
         if {![catch {{*}$args} message]} return
         if {![string match *DPL-0036* $message]} { error $message }
         set cells [off_row_cells]
@@ -81,8 +89,10 @@ proc in_rows {args} {
         }
         puts "global_route: [lindex $args 0] round $round moved [llength $cells] cells from outside the rows"
         detailed_placement
+        global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion
+        estimate_parasitics -global_routing
     }
-    error "global_route: [lindex $args 0] left cells outside the rows after three rounds"
+    error "global_route: [lindex $args 0] left cells outside the rows after six rounds"
 }
 
 # The test inputs are freed for the electrical repair, as at placement, and
