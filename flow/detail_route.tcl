@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/rows.tcl
 
 set ::clock_tree_built 1
 open_stage 5_1_global_route.odb
@@ -27,7 +28,7 @@ set round 0
 while {[check_antennas -report_file $reports/5_2_antennas.rpt] && $round < $::env(ANTENNA_ROUNDS)} {
     incr round
     remove_fillers
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+    repair_antennas_in_rows sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route {*}$route_args

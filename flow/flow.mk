@@ -185,7 +185,7 @@ GRT_ODB := $(FLOW_RESULTS)/5_1_global_route.odb
 global-route: $(GRT_ODB)
 
 $(FLOW_RESULTS)/5_1_global_route.inputs: flow-force | $(CTS_ODB)
-	$(call flow_stamp,$(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(CLOSURE_COMMON))
+	$(call flow_stamp,$(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/rows.tcl $(CLOSURE_COMMON))
 $(GRT_ODB): $(FLOW_RESULTS)/5_1_global_route.inputs
 	$(call flow_stage,5_1_global_route,global_route)
 
@@ -195,7 +195,7 @@ DRT_ODB := $(FLOW_RESULTS)/5_2_detail_route.odb
 detail-route: $(DRT_ODB)
 
 $(FLOW_RESULTS)/5_2_detail_route.inputs: flow-force | $(GRT_ODB)
-	$(call flow_stamp,$(GRT_ODB) $(FLOW_DIR)/detail_route.tcl $(CLOSURE_COMMON))
+	$(call flow_stamp,$(GRT_ODB) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/rows.tcl $(CLOSURE_COMMON))
 $(DRT_ODB): $(FLOW_RESULTS)/5_2_detail_route.inputs
 	$(call flow_stage,5_2_detail_route,detail_route)
 
