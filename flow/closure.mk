@@ -36,4 +36,4 @@ FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130
 # Detailed routing
 # =============================================================================
 
-ANTENNA_ROUNDS       = 2
+ANTENNA_ROUNDS       = 1

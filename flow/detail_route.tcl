@@ -10,7 +10,6 @@ open_stage 5_1_global_route.odb
 
 lassign $::env(SIGNAL_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock met3-$top
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set reports $::env(FLOW_RESULTS)/reports
 set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
@@ -28,8 +27,10 @@ set round 0
 while {[check_antennas -report_file $reports/5_2_antennas.rpt] && $round < $::env(ANTENNA_ROUNDS)} {
     incr round
     remove_fillers
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     repair_antennas_in_rows sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
     filler_placement $::env(FILL_CELLS)
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     global_connect
     detailed_route {*}$route_args
 }

@@ -157,7 +157,10 @@ check_antennas -report_file $::env(FLOW_RESULTS)/reports/5_1_antennas.rpt
 
 # Fill and decap go in before detailed routing, so that the router sees
 # their rails and no cell is added beside a finished wire.
+# The fill may stand in the free site beside a tie cell that the padding
+# kept from logic cells, so the padding is dropped before the check.
 filler_placement $::env(FILL_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 global_connect
 check_placement -verbose
 
