@@ -12,8 +12,8 @@ lassign $::env(SIGNAL_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock met3-$top
 
 set reports $::env(FLOW_RESULTS)/reports
-set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+# The layers come from set_routing_layers above.
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 
 detailed_route {*}$route_args
 
