@@ -32,7 +32,10 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 09     07b with scan strips           global route       +0.094    0           +0.052    6,577     -      657,446 um2
 10     09, units moved into band      detailed place     -0.701    -1.518      +0.050    48,624 p  -      633,108 um2
 11     09, coef_path into band        detailed place     +0.051    0           +0.050    10,275 p  -      627,237 um2
-12     138 um channels, 12 um gap     detailed place     +0.169    0           +0.050    973 p     -      622,319 um2
+12     138 um channels, 12 um gap     global route       +0.169    0           +0.050    1,218     -      622,319 um2
+12a    12, router adjustments         global route       -         -           -         0 p       -      -
+13     12a in the flow, clean clone   global route       +0.096    0           +0.051    9         -      653,708 um2
+14     met4 open, margin nets kept    detailed route     +0.019    0           -0.002    0         -      653,708 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -41,7 +44,11 @@ after clock-tree repair with propagated clocks and placement parasitics, and
 overflow is the sum over the tiles of the failed global route. An overflow
 marked p comes from a global-route probe on the detailed placement (30
 congestion iterations, congestion allowed, clock nets not yet built). Run
-07a's slack is at global placement, where it failed. Runs 03 to 12 are on
+07a's slack is at global placement, where it failed. Runs 03 to 14 are on
 the pipelined RTL of commit e20ccf6. Runs 05 and 06 are recorded in
-04-clock-tree-and-global-route.rst, and runs 07 to 12 in
-05-wide-channels.rst.
+04-clock-tree-and-global-route.rst, runs 07 to 12 in 05-wide-channels.rst,
+and runs 12a to 14 in 06-routing.rst. Run 12's slack is at detailed
+placement and its overflow is that of its full global-route stage. Run 14's
+slack is the global-route stage's own report after fill, on global-route
+parasitics, and its area is that of run 13's clock-tree repair, which it
+shares.

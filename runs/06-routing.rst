@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. 06-routing.rst  Global-route adjustments and the first routed layout
+.. ===========================================================================
+
+=================================================
+Runs 12a and 13: Router Adjustments and Layout
+=================================================
+
+1. Run 12a: where run 12 overflowed
+===================================
+
+Run 12's global route (05-wide-channels.rst) stopped with GRT-0116 at 1,218
+overflow. Its congestion report was read tile by tile against the macro
+outlines of that floorplan:
+
+- 1,037 of the 1,191 overflowing tiles have no capacity at all: they lie
+  over the macros, and each is crossed by one net. They belong to 43 nets,
+  11 of which cross 57 to 65 such tiles, about one macro's width. The longest
+  are coef_path and history_path nets from a driver in the channel of lines
+  0 and 1 (for example ``history_path/place11234`` at x = 540 um) to mux4
+  loads in the channel of lines 2 and 3 (x = 1,375 to 1,416 um), and
+  ``coef_access_data`` bits from the scheduler in the channel of lines 2 and
+  3 to coef_port buffers at the band's north edge (x = 975 um).
+- The other 152 tiles have capacity and overflow by 1 or 2, all vertical and
+  all inside the channel of lines 2 and 3, just below its north mouth
+  (y = 883 to 1,000 um) and just above its south mouth (y = 435 to 483 um).
+
+So the channel of lines 2 and 3, which also carries the ring pins in run
+12, ran out of vertical tracks at both mouths, and the router then sent the
+rest straight over the macros. Met4 was only 34% used over the whole block,
+met2 70%, with 35% of met2's tracks kept back from the router.
+
+Probes of 30 congestion iterations with congestion allowed were run on run
+12's clock-tree database at 7 threads, changing only the share of each
+layer that the router keeps back (met1 0.45 and met3 0.10 throughout):
+
+==========  ==========  ===========  ==============  ==========
+Probe       met2        met4         Wirelength, m   Overflow
+==========  ==========  ===========  ==============  ==========
+run 12      0.35        0.10         3.64            1,218
+a           0.20        0.10         3.39            0
+b           0.25        0.00         3.37            0
+c           0.30        0.00         3.45            29
+d           0.25        0.05         3.46            35
+e           0.20        0.05         3.39            0
+f           0.20        0.00         3.35            0
+==========  ==========  ===========  ==============  ==========
+
+(Run 12's own row is its full global-route stage of 100 iterations.) Every
+probe with met2 at 0.20 ended without overflow, in 25 to 38 s. Met4 at 0.00
+gives the router about 18% more met4 capacity than at 0.05 or 0.10 (142,511
+against 120,289 and 120,091 tracks by tile), which at 0.25 on met2 decided
+between zero and 35. The flow takes probe e, 0.20 on met2 and 0.05 on met4,
+which leaves the detailed router a margin on every layer.
+
+Region adjustments over the channels alone were tried first. They lower a
+region's capacity on top of the layer's own adjustment, so they cannot give
+the mouths more tracks than the rest. A first probe whose regions overlapped
+the macros' tiles by 0.1 um printed GRT-0114 (underflow in reduce) and then
+counted more met4 capacity than exists (176,679 of 141,647); it was stopped
+and not used.
+
+2. First clean run of that floorplan
+====================================
+
+The floorplan of run 12 and the adjustments of probe e (commit 2c247c8) were
+then built by ``make signoff`` on a clean clone at 8 threads. Through the
+clock tree it repeated run 12: global placement 1,593 s, resizing 579 s,
+setup +0.096 ns and hold +0.051 ns after clock-tree repair, 653,708 um2 of
+cells. Its global route stopped with GRT-0116 after 100 iterations at 9
+overflow (met3 7, met4 2), again at the north mouth of the channel of lines
+2 and 3. The stage differs from the probes in two ways that cost capacity:
+the SDC is loaded, so the 890 clock nets are routed on met3 and met4 only
+and with the tree's non-default rules, and timing-critical nets are
+weighted.
+
+Two further global routes of the same clock-tree database at 7 threads
+reached zero overflow after 16 and 17 iterations: met2 at 0.15 (met3 0.10,
+met4 0.05), and met3 at 0.05 with met4 at 0.00 (met2 0.20). The flow takes
+the second, which opens the least used layer rather than the most used one.
+
+Both then stopped in repair_design with DPL-0036: it had put three
+``wire`` buffers at the core's north edge (y = 1,362.72 um, x = 818.8,
+1,133.4 and 1,887.8 um), on routes that the router had taken through the
+die margin above the coefficient row, where there are no rows and the
+nearest row lies about 485 um away. Moving such buffers to the nearest row
+and repairing again (commit a54a9cb) did not serve: after the second
+failure the estimator reported EST-0165 and then EST-0104 (inconsistent
+parasitics state), also after the block was routed again.
+
+The first route's guides showed 147 signal nets with a segment in the die
+margins above and below the macro rows, beside the outer macros or in the
+gap between lines 1 and 2, mostly of history_path (36) and coef_path (32).
+With those nets kept from the repairs by dont_touch (commit e947908), the
+repairs passed on the same database: 864 slew misses mended with 357
+buffers and 696 resized cells, setup +0.052 ns after 4 buffers, hold
++0.051 ns after 25 hold buffers. The antenna repair then stopped with
+DPL-0036 on 11 diodes. check_antennas on the first route found 351
+violating nets, most of them long nets into buffers, flops and multiplexers,
+and 31 of them ties into the macros' port-1 pins (addr1, csb1, clk1) on the
+far and outer edges, whose diodes go beside the pin where there is no row.
+The flow now removes diodes that land outside the rows and lets
+check_antennas list those nets.
+
+3. Run 14: second clean run
+===========================
+
+Run 14 is ``make signoff`` on a second clean clone at 8 threads. The clone
+was made at commit a54a9cb and built from an empty build folder; the later
+fixes of the routing stages (commits e947908, b5936bf and 5c95e9c) were
+pulled into it before the stages that they change ran, and each restart of
+``make signoff`` reran only the stages whose inputs had changed. Its stages
+through placement had the same inputs as run 13 and gave the same figures.
+The clock-tree stages ran again at b5936bf, whose only change to their
+inputs is the antenna-round setting, with the same results as run 13.
+
+Global route, 933 s:
+
+.. code-block:: text
+
+   global_route: 147 nets routed through the die margins or the gap are kept from the repairs
+   [INFO RSZ-0034] Found 864 slew violations.
+   [INFO RSZ-0038] Inserted 357 buffers in 437 nets.
+   [INFO RSZ-0094] Found 7 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 25 hold buffers.
+   [INFO GRT-0012] Found 641 antenna violations.
+   [INFO GRT-0302] Inserted 116 jumpers for 112 nets.
+   [INFO GRT-0012] Found 546 antenna violations.
+   rows: removed 11 diodes that had no row beside their pins
+   [INFO ANT-0002] Found 186 net violations.
+   Total           691941        358280           51.78%             0 /  0 /  0
+
+The first route and the route after the diodes were removed both ended
+without overflow (3.36 m and 3.54 m of wire). After fill the stage reported
+setup +0.019 ns at ss and hold -0.002 ns at ff on global-route parasitics.
+The 186 nets that still break the antenna rules go to detailed routing,
+whose single round of repair meets the same limit for diodes beside pins
+without rows.

@@ -40,14 +40,19 @@ figures. Each figure names the run that produced it.
 | Starting utilization | 48% | 48.18% | run 09 |
 | Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
 | Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
-| Global routing | no overflow | 6,577 overflow in 6,188 tiles, GRT-0116 after 100 congestion iterations (open) | run 09 |
+| Global routing | no overflow | 0, after 17 congestion iterations (3.54 m of wire after the repairs) | run 14 |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | not run | |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 The run figures come from run 09 of the run table (runs/runs.rst), built
-with the flow of commit 856dd5d on the RTL of commit e20ccf6, at 8 threads.
-The bench figures come from the sign-off bench check on the same RTL.
+with the flow of commit 856dd5d on the RTL of commit e20ccf6, at 8 threads,
+except the global-routing row, which comes from run 14 (flow of commit
+5c95e9c, same RTL; runs/06-routing.rst says how that run was made). Run 14
+has the floorplan of specification 6.2 (138 um channels), so its placement
+figures differ from run 09's: setup +0.096 ns and hold +0.051 ns after
+clock-tree repair, 653,708 um2. The bench figures come from the sign-off
+bench check on the same RTL.
 
 ## Status
 
@@ -55,8 +60,9 @@ The design is not signed off. The RTL is frozen at commit e20ccf6, the last
 commit that changed `rtl/`; any later RTL change must give, in its commit
 message, the report, review finding or failing test that calls for it. The
 full-size block is synthesized, scanned, placed and given its clock trees at
-the specification's clock. Global routing does not yet finish without
-overflow, so no routed database, GDS or full sign-off verdict exists yet.
+the specification's clock, and global routing finishes without overflow
+(run 14). Detailed routing, the GDS and a full sign-off verdict were not
+finished when this was written.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
@@ -66,21 +72,21 @@ configuration; the flow through clock tree synthesis with scan, and the
 routing, final, GDS and hand-off view stages written behind it; the own
 checks (X propagation, coefficient path, cell count, floorplan, withdrawn
 macro, scan shift on a database's netlist, clock report). The floorplan was
-changed after runs 05 and 06 (review findings F1 to F3): 124 um channels, a
-40 um gap without logic and no strips beside the outer macros. On the run
+changed after runs 05, 06 and 12 (review findings F1 to F4): 138 um
+channels, a 12 um gap without rows, the ring pins over the channel of lines
+2 and 3 and no strips beside the outer macros, with the global router
+keeping back 20% of met2 and none of met4. On the run
 09 clock-tree database the clock report passes in functional mode at ss, tt
 and ff with placement parasitics (shift mode was not run), and the scan
 shift check passes on all eight chains.
 
-Open, each listed in signoff/pending: global-route overflow, mostly over the
-coefficient SRAMs of lines 2 and 3, on nets of the units that take words
-from all four lines and were placed up the channels (a placement with
-138 um channels and a 12 um gap, run 12, cut the global-route overflow
-from 6,577 to 1,218 and is the next floorplan to route); the locked cell
-limit,
-which states twice the specification's estimate. Not yet run: detailed
-routing, GDS, the hand-off views on a routed database, and `make signoff`
-from a clean checkout to a verdict.
+Open, each listed in signoff/pending: the locked cell limit, which states
+twice the specification's estimate; 186 nets that break the antenna rules
+after the global route's repair, 31 of them ties into the macros' unused
+port-1 pins on edges without rows, where no diode can be placed beside the
+pin; 147 nets that the router takes through the die margins or the gap and
+that the repairs leave alone. Not yet finished: detailed routing, GDS, the
+hand-off views on a routed database, and `make signoff` to a verdict.
 
 ## Use
 
@@ -93,12 +99,12 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit 856dd5d,
-with an empty HOME and 7 flow threads beside other runs, it gave `10 passed,
-0 failed` in 37 minutes. The flow through detailed placement took 33 of
-them, most of it global placement, so CI is over its 20-minute aim. The
-commits after 856dd5d change only documents, run records, the layout
-picture and signoff/pending.
+signoff/pending is reported as open. On a clean clone of commit e947908,
+with an empty HOME and 7 flow threads beside an 8-thread run, it gave `10
+passed, 0 failed` in 49 minutes; the flow through detailed placement took
+44 of them, most of it global placement, so CI is over its 20-minute aim.
+The commits after e947908 change only the routing stages, which CI does not
+run, the sign-off suite of scripts/ci.sh, documents and run records.
 
     make signoff
 
@@ -107,9 +113,9 @@ writes the hand-off views (`make views`, described in doc/integration.rst),
 runs the own checks (model, X check, coefficient path, cell count,
 floorplan, withdrawn macro, scan shift on the final netlist, clock report)
 and then the sign-off command on every group, mode and corner. It takes
-hours and runs outside CI. Until global routing finishes without overflow it
-stops at the `gds` step, and the sign-off command has not been run on a
-layout. The design is one level, so there is no flat-timing script.
+hours and runs outside CI. When the `gds` step fails, the steps that need
+the layout are reported as failed without running. The design is one level,
+so there is no flat-timing script.
 
 `make vectors` rewrites the vector sets from the reference model. Each flow
 stage is a make target (`place`, `cts`, `global-route`, `detail-route`,
