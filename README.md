@@ -80,8 +80,8 @@ keeping back 20% of met2 and none of met4. On the run
 and ff with placement parasitics (shift mode was not run), and the scan
 shift check passes on all eight chains.
 
-Open, each listed in signoff/pending: the locked cell limit, which states
-twice the specification's estimate; 186 nets that break the antenna rules
+Open: the locked cell limit, which states twice the specification's
+estimate (listed in signoff/pending); 186 nets that break the antenna rules
 after the global route's repair, 31 of them ties into the macros' unused
 port-1 pins on edges without rows, where no diode can be placed beside the
 pin; 147 nets that the router takes through the die margins or the gap and
