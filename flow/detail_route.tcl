@@ -13,7 +13,8 @@ set_routing_layers -signal $bottom-$top -clock met3-$top
 
 set reports $::env(FLOW_RESULTS)/reports
 # The layers come from set_routing_layers above.
-set route_args [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter $::env(DRT_END_ITERATION)]
 
 detailed_route {*}$route_args
 

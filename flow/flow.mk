@@ -14,9 +14,11 @@ RTL_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
 include $(FLOW_DIR)/settings.mk
 include $(FLOW_DIR)/closure.mk
+include $(FLOW_DIR)/route.mk
 PLACE_SETTINGS   := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.mk)
 CLOSURE_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/closure.mk)
-FLOW_SETTINGS    := $(PLACE_SETTINGS) $(CLOSURE_SETTINGS)
+ROUTE_SETTINGS   := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/route.mk)
+FLOW_SETTINGS    := $(PLACE_SETTINGS) $(CLOSURE_SETTINGS) $(ROUTE_SETTINGS)
 
 # =============================================================================
 # Databases
@@ -44,7 +46,8 @@ CLOSURE_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/closure.mk
 # reruns it too. The file is rewritten only when its content differs, so
 # make's dates then follow content.
 flow_values = $(if $(findstring settings.mk,$(1)),$(foreach name,$(PLACE_SETTINGS),$(name)=$($(name)))) \
-              $(if $(findstring closure.mk,$(1)),$(foreach name,$(CLOSURE_SETTINGS),$(name)=$($(name))))
+              $(if $(findstring closure.mk,$(1)),$(foreach name,$(CLOSURE_SETTINGS),$(name)=$($(name)))) \
+              $(if $(findstring route.mk,$(1)),$(foreach name,$(ROUTE_SETTINGS),$(name)=$($(name))))
 
 define flow_stamp
 	@mkdir -p $(dir $@)
@@ -195,7 +198,7 @@ DRT_ODB := $(FLOW_RESULTS)/5_2_detail_route.odb
 detail-route: $(DRT_ODB)
 
 $(FLOW_RESULTS)/5_2_detail_route.inputs: flow-force | $(GRT_ODB)
-	$(call flow_stamp,$(GRT_ODB) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/rows.tcl $(CLOSURE_COMMON))
+	$(call flow_stamp,$(GRT_ODB) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/rows.tcl $(CLOSURE_COMMON) $(FLOW_DIR)/route.mk)
 $(DRT_ODB): $(FLOW_RESULTS)/5_2_detail_route.inputs
 	$(call flow_stage,5_2_detail_route,detail_route)
 
