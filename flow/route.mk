@@ -8,4 +8,4 @@
 # Last search-and-repair iteration of the detailed router. The router's own
 # default is 64. The first full run takes the layout through to GDS and a
 # verdict with what is left after this many.
-DRT_END_ITERATION    = 10
+DRT_END_ITERATION    = 8
