@@ -230,10 +230,10 @@ $(FINAL_GDS): $(FINAL_ODB)
 	    --reference-dir $(FLOW_FINAL)
 	cd $(FLOW_FINAL) && klayout -zz -rd design_name=parowan_ec -rd in_def=parowan_ec.def \
 	    -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(FLOW_VIEWS)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds" \
-	    -rd seal_file="" -rd out_file=parowan_ec.gds.new -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -rd seal_file="" -rd out_file=parowan_ec.new.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_RESULTS)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(FLOW_RESULTS)/logs/6_gds.log; exit 1; }
-	mv $(FLOW_FINAL)/parowan_ec.gds.new $@
+	mv $(FLOW_FINAL)/parowan_ec.new.gds $@
 
 # =============================================================================
 # Checks

@@ -136,3 +136,22 @@ setup +0.019 ns at ss and hold -0.002 ns at ff on global-route parasitics.
 The 186 nets that still break the antenna rules go to detailed routing,
 whose single round of repair meets the same limit for diodes beside pins
 without rows.
+
+Detailed route. At the router's default of 64 iterations the stage did not
+fit the session: at 8 threads the first three iterations took about 8
+minutes each and left 37,232, 17,136 and 15,533 violations, most of them on
+met1:
+
+.. code-block:: text
+
+   Viol/Layer        mcon   met1   met2   via2   met3   met4
+   Cut Spacing          8      0      0      1      0      0
+   Metal Spacing        0   3067    719      0    661     50
+   NS Metal             0      0      0      0      0    592
+   Short                0   8369   1311      0    677     78
+
+That route was stopped, and the stage was given a last iteration
+(DRT_END_ITERATION in route.mk, eight) and no antenna round while the router
+leaves violations (commits bda3768 and 69d94f9), so that the first full
+pass reaches GDS and a verdict. It was restarted at 12 threads from the same
+global-route database.
