@@ -155,3 +155,25 @@ That route was stopped, and the stage was given a last iteration
 leaves violations (commits bda3768 and 69d94f9), so that the first full
 pass reaches GDS and a verdict. It was restarted at 12 threads from the same
 global-route database.
+
+The capped route took 3,094 s at 12 threads beside a 4-thread CI run. Its
+violations fell from 37,232 after the first iteration to 17,136, 3,210,
+1,032, 769 and 742, and 640 were left after the eighth:
+
+.. code-block:: text
+
+   Viol/Layer        met1   met2   met4
+   Metal Spacing       24      8      9
+   NS Metal             0      0    573
+   Short               15     11      0
+
+The 573 NS Metal markers lie on met4 at the SRAMs' data edges (x = 400 to
+414, 552, 1,359 and 1,497 um, within the macro rows), on nets of the
+coefficient and history ports of all four lines; the others are scattered
+in the band. With routing violations left the antenna round was skipped,
+and check_antennas found 229 violating nets. The final stage, on the
+platform's nominal extraction rules, reported setup -0.049 ns at ss and hold
+-0.012 ns at ff. The first GDS step stopped because KLayout takes the
+stream format from the file name (``parowan_ec.gds.new``); with the name
+fixed (commit e3bc2a6) the layout was streamed with all cells matched.
+The picture runs/pictures/run14_routed.png is drawn from the final DEF.

@@ -35,7 +35,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 12     138 um channels, 12 um gap     global route       +0.169    0           +0.050    1,218     -      622,319 um2
 12a    12, router adjustments         global route       -         -           -         0 p       -      -
 13     12a in the flow, clean clone   global route       +0.096    0           +0.051    9         -      653,708 um2
-14     met4 open, margin nets kept    detailed route     +0.019    0           -0.002    0         -      653,708 um2
+14     met4 open, margin nets kept    GDS                -0.049    -0.049      -0.012    0         640    653,708 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -49,6 +49,6 @@ the pipelined RTL of commit e20ccf6. Runs 05 and 06 are recorded in
 04-clock-tree-and-global-route.rst, runs 07 to 12 in 05-wide-channels.rst,
 and runs 12a to 14 in 06-routing.rst. Run 12's slack is at detailed
 placement and its overflow is that of its full global-route stage. Run 14's
-slack is the global-route stage's own report after fill, on global-route
-parasitics, and its area is that of run 13's clock-tree repair, which it
-shares.
+slack is the final stage's report on the platform's nominal extraction,
+its DRC count the detailed router's markers after eight iterations, and its
+area that of run 13's clock-tree repair, which it shares.

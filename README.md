@@ -14,13 +14,15 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Block after clock-tree synthesis, run 09](runs/pictures/run09_cts.png)
+![Block after detailed routing, run 14](runs/pictures/run14_routed.png)
 
-The picture shows the block of run 09 after clock-tree synthesis (1,888 x
-1,352 um): coefficient SRAMs in the north row, history SRAMs in the south
-row, the band between them and the two 124 um channels, which the placer
-fills about as densely as the band. The 40 um gap between lines 1 and 2
-carries the ring pins and is kept free of logic.
+The picture shows the block of run 14 after detailed routing (1,888 x
+1,352 um, drawn by scripts/layout_picture.py from the final DEF without the
+supply straps): coefficient SRAMs in the north row, history SRAMs in the
+south row, the band between them and the two 138 um channels, which the
+placer fills about as densely as the band. The 12 um gap between lines 1
+and 2 has no rows, and the ring pins stand over the channel of lines 2
+and 3.
 
 ## Targets and results
 
@@ -41,6 +43,8 @@ figures. Each figure names the run that produced it.
 | Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
 | Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
 | Global routing | no overflow | 0, after 17 congestion iterations (3.54 m of wire after the repairs) | run 14 |
+| Detailed routing | no violation | 640 after 8 iterations (573 NS Metal on met4 at SRAM pins) | run 14 |
+| Setup and hold after routing, flow's nominal extraction | >= 0 | setup -0.049 ns (ss), hold -0.012 ns (ff) | run 14 |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | not run | |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
@@ -59,34 +63,48 @@ bench check on the same RTL.
 The design is not signed off. The RTL is frozen at commit e20ccf6, the last
 commit that changed `rtl/`; any later RTL change must give, in its commit
 message, the report, review finding or failing test that calls for it. The
-full-size block is synthesized, scanned, placed and given its clock trees at
-the specification's clock, and global routing finishes without overflow
-(run 14). Detailed routing, the GDS and a full sign-off verdict were not
-finished when this was written.
+full-size block is synthesized, scanned, placed, given its clock trees,
+routed globally without overflow and routed in detail to a GDS (run 14,
+flow of commit e3bc2a6). That first full pass is dirty: the detailed router
+was stopped after eight iterations with 640 violations left, and the final
+timing misses by 0.049 ns (setup, ss) and 0.012 ns (hold, ff) on the flow's
+own extraction. The hand-off views and the sign-off command were still
+running on it when this was written; their verdict is not recorded yet.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
 coefficient path; the self-checking testbench, with coverage and mutants in
 CI; the constraints of both modes; the crossing entries of the sign-off
-configuration; the flow through clock tree synthesis with scan, and the
-routing, final, GDS and hand-off view stages written behind it; the own
-checks (X propagation, coefficient path, cell count, floorplan, withdrawn
-macro, scan shift on a database's netlist, clock report). The floorplan was
-changed after runs 05, 06 and 12 (review findings F1 to F4): 138 um
-channels, a 12 um gap without rows, the ring pins over the channel of lines
-2 and 3 and no strips beside the outer macros, with the global router
-keeping back 20% of met2 and none of met4. On the run
-09 clock-tree database the clock report passes in functional mode at ss, tt
-and ff with placement parasitics (shift mode was not run), and the scan
-shift check passes on all eight chains.
+configuration; the flow from synthesis to GDS with scan, clock trees,
+repairs and fill; the own checks (X propagation, coefficient path, cell
+count, floorplan, withdrawn macro, scan shift on a database's netlist,
+clock report). The floorplan was changed after runs 05, 06 and 12 (review
+findings F1 to F4): 138 um channels, a 12 um gap without rows, the ring
+pins over the channel of lines 2 and 3 and no strips beside the outer
+macros, with the global router keeping back 20% of met2 and none of met4.
+On the run 09 clock-tree database the clock report passes in functional
+mode at ss, tt and ff with placement parasitics (shift mode was not run),
+and the scan shift check passes on all eight chains.
 
-Open: the locked cell limit, which states twice the specification's
-estimate (listed in signoff/pending); 186 nets that break the antenna rules
-after the global route's repair, 31 of them ties into the macros' unused
-port-1 pins on edges without rows, where no diode can be placed beside the
-pin; 147 nets that the router takes through the die margins or the gap and
-that the repairs leave alone. Not yet finished: detailed routing, GDS, the
-hand-off views on a routed database, and `make signoff` to a verdict.
+Open:
+- Detailed routing: 640 violations after eight iterations of run 14, 573
+  of them NS Metal on met4 at the SRAMs' data-edge pins, and 67 spacing and
+  short markers on met1, met2 and met4. The router's default of 64
+  iterations did not fit the session.
+- Antennas: 229 nets break the rules after detailed routing (186 after the
+  global route's repair). The global route's repair stops at the first
+  diode that it puts beside a macro pin on an edge without rows (the ties
+  into the unused port-1 pins), so its later iterations never ran; the
+  detailed route's round is skipped while routing violations are left.
+- 147 nets that the router takes through the die margins or the gap are
+  kept from the repairs (reports/5_1_margin_nets.txt of the build).
+- Timing after routing: setup -0.049 ns and hold -0.012 ns on the flow's
+  nominal extraction; no ECO stage has run.
+- The locked cell limit, which states twice the specification's estimate
+  (listed in signoff/pending).
+- A run of `make signoff` from a clean checkout without mid-run changes:
+  run 14 started from an empty build on a clean clone, but the routing
+  stages' fixes were pulled into it as they were made.
 
 ## Use
 
