@@ -49,8 +49,25 @@ clock_tree_synthesis \
     -obstruction_aware \
     -repair_clock_nets
 
+# The net at the root of a clock net's tree: buffers and inverters are
+# followed back to the port or to the first other driver.
+proc tree_root {net} {
+    while 1 {
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq {} || ![regexp {__(clkbuf|buf|clkinv|inv)_} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # Each SRAM clock pin joins the leaf net, of the tree that its clock had,
-# whose buffer lies nearest to it.
+# whose buffer lies nearest to it. The tree is found from the leaf's root,
+# since a name pattern for clk also matched the ring_clk leaves and put a
+# coefficient SRAM of line 2 on ring_clk.
 foreach {term name} $sram_clocks {
     set box  [$term getBBox]
     set px   [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -60,7 +77,7 @@ foreach {term name} $sram_clocks {
     foreach inst [$block getInsts] {
         if {![string match clkbuf_leaf_* [$inst getName]]} continue
         set out [[$inst findITerm X] getNet]
-        if {$out eq "NULL" || ![string match *_${name}_regs [$out getName]] && ![string match *_${name} [$out getName]]} continue
+        if {$out eq "NULL" || [tree_root $out] ne $name} continue
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$distance < $least} { set least $distance; set best $out }
@@ -95,19 +112,6 @@ repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 # on a net that also drives a dozen leaf buffers, and those registers saw
 # up to 230 ps of slew at tt. Each one moves to the nearest leaf net of its
 # own tree, which also puts it level with the other registers.
-proc tree_root {net} {
-    while 1 {
-        set driver {}
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver [$term getInst] }
-        }
-        if {$driver eq {} || ![regexp {__(clkbuf|buf|clkinv|inv)_} [[$driver getMaster] getName]]} {
-            return [$net getName]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_* [$inst getName]]} {
