@@ -177,3 +177,47 @@ platform's nominal extraction rules, reported setup -0.049 ns at ss and hold
 stream format from the file name (``parowan_ec.gds.new``); with the name
 fixed (commit e3bc2a6) the layout was streamed with all cells matched.
 The picture runs/pictures/run14_routed.png is drawn from the final DEF.
+
+Hand-off views (262 s), the scan shift check on the final netlist (8,809
+flops in 8 passing chains) and the clock report passed. The clock report
+ran in both modes at ss, tt and ff on extracted parasitics, all 28 items
+passing: port-register skew 0.206 ns from the mean at ss (bar 0.500 ns),
+clock-pin slew 0.218 ns at ss and 0.136 ns at tt (typical bar 0.150 ns).
+
+The sign-off command was stopped after the groups below, once equiv and rtl
+had shown a layout fault; it gave no verdict and wrote no report.json:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed     229 nets break an antenna rule
+   FAIL  crossings    8 of 9 items passed     78 crossings with no [[crossing]] entry:
+                                              gen_memory[2].coef_port (clk) to gen_memory[2].coef_sram.macro (ring_clk)
+   FAIL  electrical   11 of 19 items passed   slew/func/ss: 1007 pins over, worst 5.165 ns at history_path/_598_/A1
+   FAIL  slack        41 of 45 items passed   setup/func/ss: -0.562 ns, ring_bridge/core_cmd_data[23] to
+                                              gen_memory[0].coef_port/write_data[23], 5 endpoints;
+                                              hold/func/ff: -0.002 ns, 1 endpoint
+   FAIL  gatesim      11 of 22 items passed   every final-netlist test: wrong residuals on line 2
+   FAIL  equiv        5 of 6 items passed     gen_memory[2].coef_sram.macro/clk0 differs from the synthesised netlist
+   ERROR power, ir                            the workload test fails on the final netlist
+   FAIL  routing      4 of 11 items passed    573 NS Metal on met4, 22 + 7 + 9 spacing, 15 + 11 shorts
+   FAIL  rtl          5 of 6 items passed     gen_memory[2].coef_sram.macro/clk0 differs from the RTL
+
+design, size, bench, grid, structure, macros, placement, coverage,
+parasitics, corners, clocks, exceptions, constrained, sdc and mutants
+passed; drc, lvs, levels, goals, faults and record had not run.
+
+The clock fault: the clock-tree stage joins each SRAM clock pin to the
+nearest leaf of its clock's tree, and it chose the leaves by the pattern
+``*_clk``, which the ring_clk leaves (``clknet_leaf_N_ring_clk``) also
+match. With the ring pins over the channel of lines 2 and 3, a ring_clk leaf
+was the nearest one to the coefficient SRAM of line 2
+(``cts: gen_memory[2].coef_sram/macro/clk0 on clknet_leaf_18_ring_clk``),
+so every gate-level test read wrong residuals on line 2. No project check
+before sign-off looks at the SRAM clock pins' trees. The stage now takes a
+leaf only if its tree's root net is the pin's own clock (commit acc37d5),
+and run 14 was started again from the clock tree.
+
+The slew misses come from the nets that the global route kept from the
+repairs: history_path/_598_/A1 and the diode beside it are on one of the
+147 margin nets. The setup miss runs from the ring bridge to the
+coefficient port of line 0, across the block.

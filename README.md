@@ -68,8 +68,14 @@ routed globally without overflow and routed in detail to a GDS (run 14,
 flow of commit e3bc2a6). That first full pass is dirty: the detailed router
 was stopped after eight iterations with 640 violations left, and the final
 timing misses by 0.049 ns (setup, ss) and 0.012 ns (hold, ff) on the flow's
-own extraction. The hand-off views and the sign-off command were still
-running on it when this was written; their verdict is not recorded yet.
+own extraction. The hand-off views, the scan shift check and the clock
+report passed on it. The sign-off command was stopped before its verdict,
+once equiv and rtl showed that the clock-tree stage had put the
+coefficient SRAM of line 2 on a ring_clk leaf (the gate-level bench then
+failed on line 2); its other misses are antenna, electrical (slew on the
+nets kept from the repairs), slack (-0.562 ns setup at ss), crossings and
+routing. The clock-tree fault is fixed in commit acc37d5, and the layout is
+being rebuilt from the clock tree; runs/06-routing.rst has the details.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
@@ -99,7 +105,14 @@ Open:
 - 147 nets that the router takes through the die margins or the gap are
   kept from the repairs (reports/5_1_margin_nets.txt of the build).
 - Timing after routing: setup -0.049 ns and hold -0.012 ns on the flow's
-  nominal extraction; no ECO stage has run.
+  nominal extraction, -0.562 ns and -0.002 ns in the sign-off command's
+  slack check; no ECO stage has run.
+- Electrical: 1,007 pins over the 0.5 ns slew limit at ss, worst 5.2 ns,
+  on the nets kept from the repairs.
+- The gate-level bench, equiv, rtl and crossings on run 14's layout, from
+  the SRAM clock pin on the wrong tree (fixed in the flow, not yet rebuilt).
+- The sign-off command's verdict on a layout: the run on run 14 was stopped
+  before drc, lvs, levels, goals and faults had run.
 - The locked cell limit, which states twice the specification's estimate
   (listed in signoff/pending).
 - A run of `make signoff` from a clean checkout without mid-run changes:
