@@ -221,3 +221,37 @@ The slew misses come from the nets that the global route kept from the
 repairs: history_path/_598_/A1 and the diode beside it are on one of the
 147 margin nets. The setup miss runs from the ring bridge to the
 coefficient port of line 0, across the block.
+
+4. Run 15: run 14 from the clock tree
+=====================================
+
+Run 15 is run 14's clone again, with commit acc37d5 pulled in and
+``make signoff`` restarted at 14 threads, so that the stages from the
+clock tree on ran again. Every SRAM clock pin now sits on a clk leaf
+(``cts: gen_memory\[2\].coef_sram/macro/clk0 on clknet_leaf_222_clk_regs,
+43 um``); clock-tree repair gave the same figures as run 13. Global route
+(804 s): zero overflow on both routes (3.38 m and 3.53 m of wire), one
+diode removed, 199 nets left for check_antennas. Detailed route (2,283 s,
+eight iterations): 623 violations left, 569 of them NS Metal on met4 at the
+SRAMs' data-edge pins, 38 spacing and 26 shorts on met1, met2 and met4;
+check_antennas found 254 nets. The final stage reported setup +0.123 ns at
+ss and hold -0.048 ns at ff on nominal extraction. The GDS was streamed,
+and the hand-off views (229 s), the scan shift check (144 s), the clock
+report (192 s) and the other own checks passed.
+
+The sign-off command's groups on run 15:
+
+.. code-block:: text
+
+   PASS  design, size, bench, structure, grid, macros, parasitics, placement,
+         crossings, corners, coverage, equiv, constrained, clocks, exceptions,
+         sdc, gatesim (22 of 22), mutants, power, rtl, ir
+   FAIL  antenna      254 nets break an antenna rule (worst ratio 1,208 on clear_active)
+   FAIL  electrical   slew/func/ss: 1,073 pins over 0.5 ns, worst 2.562 ns at coef_path/_112_/A0;
+                      capacitance/func/ss: 2 drivers over
+   FAIL  slack        hold/func/ff: -0.037 ns, 12 endpoints; hold/func/tt: -0.026 ns, 9 endpoints
+                      (gen_memory[0].coef_port/read_data[10] to a receive-buffer scan input)
+   FAIL  routing      569 NS Metal on met4, 14 + 7 + 7 spacing, 22 + 2 shorts, 11 shorts by trace
+
+Setup passes at every corner in both modes. The gate-level bench, equiv,
+rtl and crossings, which failed on run 14, pass.

@@ -42,20 +42,20 @@ figures. Each figure names the run that produced it.
 | Starting utilization | 48% | 48.18% | run 09 |
 | Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
 | Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
-| Global routing | no overflow | 0, after 17 congestion iterations (3.54 m of wire after the repairs) | run 14 |
-| Detailed routing | no violation | 640 after 8 iterations (573 NS Metal on met4 at SRAM pins) | run 14 |
-| Setup and hold after routing, flow's nominal extraction | >= 0 | setup -0.049 ns (ss), hold -0.012 ns (ff) | run 14 |
+| Global routing | no overflow | 0 (3.53 m of wire after the repairs) | run 15 |
+| Detailed routing | no violation | 623 after 8 iterations (569 NS Metal on met4 at SRAM pins) | run 15 |
+| Setup and hold after routing, sign-off slack check | >= 0 | setup passes at every corner; hold -0.037 ns (ff) | run 15 |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | not run | |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 The run figures come from run 09 of the run table (runs/runs.rst), built
 with the flow of commit 856dd5d on the RTL of commit e20ccf6, at 8 threads,
-except the global-routing row, which comes from run 14 (flow of commit
-5c95e9c, same RTL; runs/06-routing.rst says how that run was made). Run 14
-has the floorplan of specification 6.2 (138 um channels), so its placement
-figures differ from run 09's: setup +0.096 ns and hold +0.051 ns after
-clock-tree repair, 653,708 um2. The bench figures come from the sign-off
+except the routing rows, which come from run 15 (flow of commit acc37d5,
+same RTL; runs/06-routing.rst says how that run was made). Run 15 has the
+floorplan of specification 6.2 (138 um channels), so its placement figures
+differ from run 09's: setup +0.096 ns and hold +0.051 ns after clock-tree
+repair, 653,708 um2. The bench figures come from the sign-off
 bench check on the same RTL.
 
 ## Status
@@ -64,59 +64,47 @@ The design is not signed off. The RTL is frozen at commit e20ccf6, the last
 commit that changed `rtl/`; any later RTL change must give, in its commit
 message, the report, review finding or failing test that calls for it. The
 full-size block is synthesized, scanned, placed, given its clock trees,
-routed globally without overflow and routed in detail to a GDS (run 14,
-flow of commit e3bc2a6). That first full pass is dirty: the detailed router
-was stopped after eight iterations with 640 violations left, and the final
-timing misses by 0.049 ns (setup, ss) and 0.012 ns (hold, ff) on the flow's
-own extraction. The hand-off views, the scan shift check and the clock
-report passed on it. The sign-off command was stopped before its verdict,
-once equiv and rtl showed that the clock-tree stage had put the
-coefficient SRAM of line 2 on a ring_clk leaf (the gate-level bench then
-failed on line 2); its other misses are antenna, electrical (slew on the
-nets kept from the repairs), slack (-0.562 ns setup at ss), crossings and
-routing. The clock-tree fault is fixed in commit acc37d5, and the layout is
-being rebuilt from the clock tree; runs/06-routing.rst has the details.
+routed globally without overflow and routed in detail to a GDS with its
+hand-off views (run 15, flow of commit acc37d5). That first full pass is
+dirty: the detailed router was stopped after eight iterations with 623
+violations left, 254 nets break antenna rules, 1,073 pins miss the slew
+limit at ss and hold misses by 0.037 ns at ff. Setup passes at every
+corner, and the gate-level bench, equivalence, crossings, power and IR
+drop pass on the layout. The scan shift check and the clock report (both
+modes, three corners, extracted) pass. runs/06-routing.rst has the details;
+each sign-off miss stands in signoff/pending with its figure.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
 coefficient path; the self-checking testbench, with coverage and mutants in
 CI; the constraints of both modes; the crossing entries of the sign-off
 configuration; the flow from synthesis to GDS with scan, clock trees,
-repairs and fill; the own checks (X propagation, coefficient path, cell
-count, floorplan, withdrawn macro, scan shift on a database's netlist,
-clock report). The floorplan was changed after runs 05, 06 and 12 (review
-findings F1 to F4): 138 um channels, a 12 um gap without rows, the ring
-pins over the channel of lines 2 and 3 and no strips beside the outer
-macros, with the global router keeping back 20% of met2 and none of met4.
-On the run 09 clock-tree database the clock report passes in functional
-mode at ss, tt and ff with placement parasitics (shift mode was not run),
-and the scan shift check passes on all eight chains.
+repairs and fill, and the hand-off views; the own checks (X propagation,
+coefficient path, cell count, floorplan, withdrawn macro, scan shift on the
+final netlist, clock report). The floorplan was changed after runs 05, 06
+and 12 (review findings F1 to F4): 138 um channels, a 12 um gap without
+rows, the ring pins over the channel of lines 2 and 3 and no strips beside
+the outer macros, with the global router keeping back 20% of met2 and none
+of met4.
 
-Open:
-- Detailed routing: 640 violations after eight iterations of run 14, 573
-  of them NS Metal on met4 at the SRAMs' data-edge pins, and 67 spacing and
-  short markers on met1, met2 and met4. The router's default of 64
-  iterations did not fit the session.
-- Antennas: 229 nets break the rules after detailed routing (186 after the
-  global route's repair). The global route's repair stops at the first
-  diode that it puts beside a macro pin on an edge without rows (the ties
-  into the unused port-1 pins), so its later iterations never ran; the
-  detailed route's round is skipped while routing violations are left.
-- 147 nets that the router takes through the die margins or the gap are
-  kept from the repairs (reports/5_1_margin_nets.txt of the build).
-- Timing after routing: setup -0.049 ns and hold -0.012 ns on the flow's
-  nominal extraction, -0.562 ns and -0.002 ns in the sign-off command's
-  slack check; no ECO stage has run.
-- Electrical: 1,007 pins over the 0.5 ns slew limit at ss, worst 5.2 ns,
-  on the nets kept from the repairs.
-- The gate-level bench, equiv, rtl and crossings on run 14's layout, from
-  the SRAM clock pin on the wrong tree (fixed in the flow, not yet rebuilt).
-- The sign-off command's verdict on a layout: the run on run 14 was stopped
-  before drc, lvs, levels, goals and faults had run.
-- The locked cell limit, which states twice the specification's estimate
-  (listed in signoff/pending).
-- A run of `make signoff` from a clean checkout without mid-run changes:
-  run 14 started from an empty build on a clean clone, but the routing
+Open, each listed in signoff/pending unless marked:
+- Detailed routing: 623 violations after eight iterations of run 15, 569
+  of them NS Metal on met4 at the SRAMs' data-edge pins. The router's
+  default of 64 iterations did not fit the session.
+- Antennas: 254 nets. The global route's repair stops at the first diode
+  that it puts beside a macro pin on an edge without rows (the ties into
+  the unused port-1 pins), so its later iterations never run; the detailed
+  route's round is skipped while routing violations are left.
+- Electrical: 1,073 pins over the 0.5 ns slew limit at ss, worst 2.6 ns, on
+  the nets that the router takes through the die margins or the gap and
+  that the repairs therefore leave alone.
+- Hold: -0.037 ns at ff on 12 endpoints; no ECO stage has run.
+- The locked cell limit, which states twice the specification's estimate.
+- Not in signoff/pending: the sign-off command's drc, lvs, levels, goals
+  and faults groups on run 15 had not finished when this was written, so
+  its verdict is not recorded.
+- Not in signoff/pending: a `make signoff` run from a clean checkout of one
+  commit. Run 15's build started empty on a clean clone, but the routing
   stages' fixes were pulled into it as they were made.
 
 ## Use
