@@ -252,6 +252,8 @@ The sign-off command's groups on run 15:
    FAIL  slack        hold/func/ff: -0.037 ns, 12 endpoints; hold/func/tt: -0.026 ns, 9 endpoints
                       (gen_memory[0].coef_port/read_data[10] to a receive-buffer scan input)
    FAIL  routing      569 NS Metal on met4, 14 + 7 + 7 spacing, 22 + 2 shorts, 11 shorts by trace
+   FAIL  lvs          9 of 10 items passed: 3 shorts (VGND with net13739 and a clock leaf
+                      in gen_lane[3].mac_lane, two in the scheduler)
 
 Setup passes at every corner in both modes. The gate-level bench, equiv,
 rtl and crossings, which failed on run 14, pass.

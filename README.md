@@ -99,10 +99,11 @@ Open, each listed in signoff/pending unless marked:
   the nets that the router takes through the die margins or the gap and
   that the repairs therefore leave alone.
 - Hold: -0.037 ns at ff on 12 endpoints; no ECO stage has run.
+- LVS: 3 shorts in the extracted layout, where the router left shorts.
 - The locked cell limit, which states twice the specification's estimate.
-- Not in signoff/pending: the sign-off command's drc, lvs, levels, goals
-  and faults groups on run 15 had not finished when this was written, so
-  its verdict is not recorded.
+- Not in signoff/pending: the sign-off command's drc, levels, goals and
+  faults groups on run 15 had not finished when this was written, so its
+  verdict is not recorded.
 - Not in signoff/pending: a `make signoff` run from a clean checkout of one
   commit. Run 15's build started empty on a clean clone, but the routing
   stages' fixes were pulled into it as they were made.
