@@ -255,5 +255,18 @@ The sign-off command's groups on run 15:
    FAIL  lvs          9 of 10 items passed: 3 shorts (VGND with net13739 and a clock leaf
                       in gen_lane[3].mac_lane, two in the scheduler)
 
-Setup passes at every corner in both modes. The gate-level bench, equiv,
-rtl and crossings, which failed on run 14, pass.
+   FAIL  drc          3 of 7 items passed: 1,138 m4.1 (met4 width), 10 m1.2, 7 m2.2, 7 m4.2
+   ERROR record       runs/signoff.csv has no row for parowan_ec
+   SIGNOFF FAIL parowan_ec (not signed off): 22 passed; failed: routing, antenna, drc,
+         lvs, slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The run took 1,246 s at 14 jobs, 1,234 s of it in drc. Its figures:
+setup slack +0.030 ns, hold slack -0.037 ns, 666,860 um2 of cells,
+2,488,910 um of wire, 132.28 mW. Setup passes at every corner in both
+modes. The gate-level bench, equiv, rtl and crossings, which failed on run
+14, pass. The lock group is not applicable here because the clone has no
+lock beside it; it is compared in the project's own checkout. The first m4.1
+markers listed lie on the edges of the macro of line 3 (x = 1,497.4 and
+1,894.7 um), where its pins are; they were not counted by place. The
+spacing markers are at the router's leftover violations.
+``make signoff`` ended with ``10 passed, 1 failed`` (the sign-off step).

@@ -71,8 +71,12 @@ violations left, 254 nets break antenna rules, 1,073 pins miss the slew
 limit at ss and hold misses by 0.037 ns at ff. Setup passes at every
 corner, and the gate-level bench, equivalence, crossings, power and IR
 drop pass on the layout. The scan shift check and the clock report (both
-modes, three corners, extracted) pass. runs/06-routing.rst has the details;
-each sign-off miss stands in signoff/pending with its figure.
+modes, three corners, extracted) pass. The sign-off command's verdict on run
+15 is `SIGNOFF FAIL parowan_ec (not signed off): 22 passed; failed: routing,
+antenna, drc, lvs, slack, electrical, record`; its figures: setup slack
++0.030 ns, hold slack -0.037 ns, 666,860 um2 of cells, 2.49 m of wire,
+132.3 mW. runs/06-routing.rst has the details; each sign-off miss stands in
+signoff/pending with its figure.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
@@ -101,9 +105,10 @@ Open, each listed in signoff/pending unless marked:
 - Hold: -0.037 ns at ff on 12 endpoints; no ECO stage has run.
 - LVS: 3 shorts in the extracted layout, where the router left shorts.
 - The locked cell limit, which states twice the specification's estimate.
-- Not in signoff/pending: the sign-off command's drc, levels, goals and
-  faults groups on run 15 had not finished when this was written, so its
-  verdict is not recorded.
+- DRC: 1,138 met4 width markers (m4.1), the first ones listed on the
+  edges of an SRAM where its pins are, and 24 spacing markers where the
+  router left its violations.
+- The sign-off record: runs/signoff.csv has no row yet.
 - Not in signoff/pending: a `make signoff` run from a clean checkout of one
   commit. Run 15's build started empty on a clean clone, but the routing
   stages' fixes were pulled into it as they were made.
