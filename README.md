@@ -124,12 +124,13 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit e947908,
-with an empty HOME and 7 flow threads beside an 8-thread run, it gave `10
-passed, 0 failed` in 49 minutes; the flow through detailed placement took
-44 of them, most of it global placement, so CI is over its 20-minute aim.
-The commits after e947908 change only the routing stages, which CI does not
-run, the sign-off suite of scripts/ci.sh, documents and run records.
+signoff/pending is reported as open. On a clean clone of commit bda3768,
+with an empty HOME and 4 flow threads beside a 12-thread run, it gave `10
+passed, 0 failed` in 54 minutes (49 minutes at 7 threads for e947908); the
+flow through detailed placement took most of it, mostly global placement,
+so CI is over its 20-minute aim. The commits after bda3768 change only the
+clock-tree and routing stages and the GDS recipe, which CI does not run,
+documents, run records and signoff/pending; CI was not run again on them.
 
     make signoff
 
