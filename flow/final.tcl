@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_2_detail_route.odb
+open_stage 5_3_eco.odb
 
 set final $::env(FLOW_FINAL)
 file mkdir $final
