@@ -14,9 +14,9 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Block after detailed routing, run 14](runs/pictures/run14_routed.png)
+![Block after detailed routing, run 16](runs/pictures/run16_routed.png)
 
-The picture shows the block of run 14 after detailed routing (1,888 x
+The picture shows the block of run 16 after detailed routing (1,888 x
 1,352 um, drawn by scripts/layout_picture.py from the final DEF without the
 supply straps): coefficient SRAMs in the north row, history SRAMs in the
 south row, the band between them and the two 138 um channels, which the
@@ -42,20 +42,21 @@ figures. Each figure names the run that produced it.
 | Starting utilization | 48% | 48.18% | run 09 |
 | Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
 | Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
-| Global routing | no overflow | 0 (3.53 m of wire after the repairs) | run 15 |
-| Detailed routing | no violation | 623 after 8 iterations (569 NS Metal on met4 at SRAM pins) | run 15 |
-| Setup and hold after routing, sign-off slack check | >= 0 | setup passes at every corner; hold -0.037 ns (ff) | run 15 |
+| Global routing | no overflow | 0 (3.53 m of wire after the repairs) | run 16 |
+| Detailed routing | no violation | 623 after 8 iterations (569 NS Metal on met4 at SRAM pins) | run 16 |
+| Setup and hold after routing, sign-off slack check | >= 0 | setup +0.030 ns (ss); hold -0.037 ns (ff) | run 16 |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
-| Static IR drop per rail | 3% | not run | |
+| Static IR drop per rail | 3% | 0.011% (sign-off ir check, the grid fed over all its top straps, the command's default) | run 16 |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 The run figures come from run 09 of the run table (runs/runs.rst), built
 with the flow of commit 856dd5d on the RTL of commit e20ccf6, at 8 threads,
-except the routing rows, which come from run 15 (flow of commit acc37d5,
-same RTL; runs/06-routing.rst says how that run was made). Run 15 has the
-floorplan of specification 6.2 (138 um channels), so its placement figures
-differ from run 09's: setup +0.096 ns and hold +0.051 ns after clock-tree
-repair, 653,708 um2. The bench figures come from the sign-off
+except the routing, slack and IR rows, which come from run 16: `make
+signoff` on a clean clone of commit be8ba5b (flow of commit acc37d5, same
+RTL) at 11 threads, recorded in runs/07-clean-run-and-eco.rst. Run 16 has
+the floorplan of specification 6.2 (138 um channels), so its placement
+figures differ from run 09's: setup +0.096 ns and hold +0.051 ns after
+clock-tree repair, 653,708 um2. The bench figures come from the sign-off
 bench check on the same RTL.
 
 ## Status
@@ -65,18 +66,26 @@ commit that changed `rtl/`; any later RTL change must give, in its commit
 message, the report, review finding or failing test that calls for it. The
 full-size block is synthesized, scanned, placed, given its clock trees,
 routed globally without overflow and routed in detail to a GDS with its
-hand-off views (run 15, flow of commit acc37d5). That first full pass is
-dirty: the detailed router was stopped after eight iterations with 623
-violations left, 254 nets break antenna rules, 1,073 pins miss the slew
-limit at ss and hold misses by 0.037 ns at ff. Setup passes at every
-corner, and the gate-level bench, equivalence, crossings, power and IR
-drop pass on the layout. The scan shift check and the clock report (both
-modes, three corners, extracted) pass. The sign-off command's verdict on run
-15 is `SIGNOFF FAIL parowan_ec (not signed off): 22 passed; failed: routing,
-antenna, drc, lvs, slack, electrical, record`; its figures: setup slack
-+0.030 ns, hold slack -0.037 ns, 666,860 um2 of cells, 2.49 m of wire,
-132.3 mW. runs/06-routing.rst has the details; each sign-off miss stands in
-signoff/pending with its figure.
+hand-off views. Run 16 is `make signoff` on a clean clone of one commit
+(be8ba5b, flow of acc37d5) with nothing changed while it ran: `10 passed, 0
+failed`, and the sign-off command's verdict in both modes at every corner
+is `SIGNOFF OPEN parowan_ec (not signed off): 22 passed; open: routing,
+antenna, drc, lvs, slack, electrical, record` (every failing item stands in
+signoff/pending). That layout is dirty: the detailed router was stopped
+after eight iterations with 623 violations left, 254 nets break antenna
+rules, 1,073 pins miss the slew limit at ss and hold misses by 0.037 ns at
+ff. Setup passes at every corner, and the gate-level bench, equivalence,
+crossings, power and IR drop pass on the layout, as do the scan shift check
+and the clock report (both modes, three corners, extracted). Its figures:
+setup slack +0.030 ns, hold slack -0.037 ns, 666,856 um2 of cells, 2.49 m of
+wire, 132.3 mW. runs/07-clean-run-and-eco.rst has the details.
+
+Commit e3e7868 adds an ECO stage on the routed database (repair on
+extracted parasitics, rerouting of the changed nets, ten more detailed-route
+iterations, and metal patches where the router's jogs meet the rotated
+SRAMs' pins). Its probes on run 15's database are recorded in
+runs/07-clean-run-and-eco.rst; no sign-off verdict on a layout through the
+ECO stage is recorded yet, so the figures above stand.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
@@ -91,27 +100,30 @@ rows, the ring pins over the channel of lines 2 and 3 and no strips beside
 the outer macros, with the global router keeping back 20% of met2 and none
 of met4.
 
-Open, each listed in signoff/pending unless marked:
-- Detailed routing: 623 violations after eight iterations of run 15, 569
-  of them NS Metal on met4 at the SRAMs' data-edge pins. The router's
-  default of 64 iterations did not fit the session.
+Open, each listed in signoff/pending unless marked (figures of run 16):
+- Detailed routing: 623 violations after eight iterations, 569 of them NS
+  Metal on met4 where the router's jogs meet the SRAMs' pins. The router's
+  default of 64 iterations did not fit the session; the ECO stage adds ten
+  and patches the NS Metal joints.
 - Antennas: 254 nets. The global route's repair stops at the first diode
   that it puts beside a macro pin on an edge without rows (the ties into
   the unused port-1 pins), so its later iterations never run; the detailed
-  route's round is skipped while routing violations are left.
-- Electrical: 1,073 pins over the 0.5 ns slew limit at ss, worst 2.6 ns, on
-  the nets that the router takes through the die margins or the gap and
-  that the repairs therefore leave alone.
-- Hold: -0.037 ns at ff on 12 endpoints; no ECO stage has run.
+  route's round is skipped while routing violations are left, and
+  repair_antennas on the routed database crashes (segmentation fault in
+  five probes).
+- Electrical: 1,073 pins over the 0.5 ns slew limit at ss, worst 2.6 ns:
+  nets that the global route keeps from its repairs, and nets that its
+  repairs buffer and that are then routed longer than the repair's
+  estimate.
+- Hold: -0.037 ns at ff on 12 endpoints.
 - LVS: 3 shorts in the extracted layout, where the router left shorts.
 - The locked cell limit, which states twice the specification's estimate.
-- DRC: 1,138 met4 width markers (m4.1), the first ones listed on the
-  edges of an SRAM where its pins are, and 24 spacing markers where the
-  router left its violations.
+- DRC: 1,138 met4 width markers (m4.1), two at each NS Metal joint, and 24
+  spacing markers where the router left its violations.
 - The sign-off record: runs/signoff.csv has no row yet.
-- Not in signoff/pending: a `make signoff` run from a clean checkout of one
-  commit. Run 15's build started empty on a clean clone, but the routing
-  stages' fixes were pulled into it as they were made.
+- Not in signoff/pending: the stage reports count the decap cells among the
+  cells after fill (78,835 cells and 88.6% utilization at the final stage of
+  run 16); the sign-off figures leave them out.
 
 ## Use
 
@@ -145,7 +157,7 @@ so there is no flat-timing script.
 
 `make vectors` rewrites the vector sets from the reference model. Each flow
 stage is a make target (`place`, `cts`, `global-route`, `detail-route`,
-`final`, `gds`), and a stage reruns only when the content of its inputs or
+`eco`, `final`, `gds`), and a stage reruns only when the content of its inputs or
 the value of a setting that it reads changes. `build/` is a local folder or
 link and is never committed.
 
