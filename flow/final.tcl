@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_3_eco.odb
+open_stage 5_3_patch.odb
 
 set final $::env(FLOW_FINAL)
 file mkdir $final

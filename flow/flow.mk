@@ -15,12 +15,10 @@ RTL_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 include $(FLOW_DIR)/settings.mk
 include $(FLOW_DIR)/closure.mk
 include $(FLOW_DIR)/route.mk
-include $(FLOW_DIR)/eco.mk
 PLACE_SETTINGS   := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/settings.mk)
 CLOSURE_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/closure.mk)
 ROUTE_SETTINGS   := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/route.mk)
-ECO_SETTINGS     := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_DIR)/eco.mk)
-FLOW_SETTINGS    := $(PLACE_SETTINGS) $(CLOSURE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
+FLOW_SETTINGS    := $(PLACE_SETTINGS) $(CLOSURE_SETTINGS) $(ROUTE_SETTINGS)
 
 # =============================================================================
 # Databases
@@ -49,8 +47,7 @@ CLOSURE_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/closure.mk
 # make's dates then follow content.
 flow_values = $(if $(findstring settings.mk,$(1)),$(foreach name,$(PLACE_SETTINGS),$(name)=$($(name)))) \
               $(if $(findstring closure.mk,$(1)),$(foreach name,$(CLOSURE_SETTINGS),$(name)=$($(name)))) \
-              $(if $(findstring route.mk,$(1)),$(foreach name,$(ROUTE_SETTINGS),$(name)=$($(name)))) \
-              $(if $(findstring eco.mk,$(1)),$(foreach name,$(ECO_SETTINGS),$(name)=$($(name))))
+              $(if $(findstring route.mk,$(1)),$(foreach name,$(ROUTE_SETTINGS),$(name)=$($(name))))
 
 define flow_stamp
 	@mkdir -p $(dir $@)
@@ -205,22 +202,16 @@ $(FLOW_RESULTS)/5_2_detail_route.inputs: flow-force | $(GRT_ODB)
 $(DRT_ODB): $(FLOW_RESULTS)/5_2_detail_route.inputs
 	$(call flow_stage,5_2_detail_route,detail_route)
 
-# Repair on the routed database with extracted parasitics
-ECO_ODB := $(FLOW_RESULTS)/5_3_eco.odb
+# Metal-only patches where the router's jogs meet the SRAMs' pins
+PATCH_ODB := $(FLOW_RESULTS)/5_3_patch.odb
 
-.PHONY: eco
-eco: $(ECO_ODB)
+.PHONY: patch
+patch: $(PATCH_ODB)
 
-ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco_common.tcl eco_extract.tcl eco_repair.tcl eco_route.tcl \
-                 patches.tcl rows.tcl)
-
-# Two sessions: the repair on extracted parasitics, then legalization and
-# routing (eco_repair.tcl says why).
-$(FLOW_RESULTS)/5_3_eco.inputs: flow-force | $(DRT_ODB)
-	$(call flow_stamp,$(DRT_ODB) $(ECO_SCRIPTS) $(CLOSURE_COMMON) $(FLOW_DIR)/eco.mk)
-$(ECO_ODB): $(FLOW_RESULTS)/5_3_eco.inputs
-	$(call flow_stage,5_3_eco_repair,eco_repair)
-	$(call flow_stage,5_3_eco,eco_route)
+$(FLOW_RESULTS)/5_3_patch.inputs: flow-force | $(DRT_ODB)
+	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/patch.tcl $(FLOW_DIR)/patches.tcl $(FLOW_COMMON))
+$(PATCH_ODB): $(FLOW_RESULTS)/5_3_patch.inputs
+	$(call flow_stage,5_3_patch,patch)
 
 # =============================================================================
 # Final database and GDS
@@ -233,8 +224,8 @@ FINAL_GDS := $(FLOW_FINAL)/parowan_ec.gds
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
-$(FLOW_RESULTS)/6_final.inputs: flow-force | $(ECO_ODB)
-	$(call flow_stamp,$(ECO_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
+$(FLOW_RESULTS)/6_final.inputs: flow-force | $(PATCH_ODB)
+	$(call flow_stamp,$(PATCH_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.inputs
 	$(call flow_stage,6_final,final)
 
