@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 07-clean-run-and-eco.rst  Full run from a clean checkout, and the ECO stage
+.. 07-clean-run-and-eco.rst  Full run from a clean checkout, ECO and patches
 .. ===========================================================================
 
-==================================================
-Runs 16 and 17: Clean-Checkout Run and ECO Stage
-==================================================
+=========================================================
+Runs 16 to 18: Clean-Checkout Run, ECO Stage and Patches
+=========================================================
 
 1. Run 16: ``make signoff`` from a clean checkout
 =================================================
@@ -93,9 +93,9 @@ Run 16's misses come in three kinds, each read on run 15's routed database
   the shift paths between neighbouring scan flops of the clk_regs tree and a
   gated line-clock tree.
 
-The new stage 5_3_eco (eco_repair.tcl, eco_route.tcl, patches.tcl, settings
-in eco.mk) runs between the detailed route and the final stage, in two
-sessions:
+The ECO stage 5_3_eco of commit e3e7868 (eco_repair.tcl, eco_route.tcl,
+patches.tcl, settings in eco.mk) ran between the detailed route and the
+final stage, in two sessions:
 
 1. Repair: extraction of the routed database in a session of its own
    (extraction drops the router's patches from the wires in memory), fill
@@ -134,3 +134,73 @@ Findings from the probes that shaped it, all on run 15's database:
   cells locked or not, patches or none, after a fresh global route, and with
   the FIRM cells set PLACED. The stage therefore does not repair antennas;
   the 254 nets stay open.
+
+3. Run 17: the ECO stage on run 16's database
+=============================================
+
+Run 17 pulled commit e3e7868 into run 16's clone and ran ``make signoff``
+again at 11 threads, so that only the ECO stage and the stages after it
+ran. The ECO stage took 3,447 s (162 s of repair, 3,285 s of legalization
+and routing):
+
+- Repair: as in the probes, 621 slew and 2 capacitance violations found,
+  485 cells resized, 100 buffers inserted, 155 hold buffers.
+- Route: 1,801 cells new, resized or moved, 3,882 nets without wires; the
+  global route of those nets ended with an overflow of 543; the detailed
+  router went from 19,354 violations after its first pass to 198 after the
+  last, and 86 of those were NS Metal at SRAM pins and got patches (112
+  left).
+- Result on the flow's extraction: 963 slew and capacitance violators (1,064
+  before), the worst slew 9.3 ns (2.6 before), hold -0.023 ns at ff. The
+  final stage read setup -3.156 ns at ss (TNS -73.1 ns) and hold -0.030 ns
+  at ff on nominal extraction, against +0.123 and -0.048 ns in run 16.
+
+The nets that the stage routed again took long detours: the global router
+counts the finished wires as blockages and found little room beside them.
+``coef_path/net14561``, a two-pin net from a new buffer with 336 um between
+its pins, was routed in 2,574 um; ``net14501``, 346 um, in 2,336 um. The
+repair also saw no wire on the nets that it built (EST-0027, wire-load
+estimate), so it could not foresee those lengths. The run was stopped after
+the final stage and the GDS, before the views and the sign-off command; no
+verdict was taken on it.
+
+Commit eca3fc1 therefore replaces the ECO stage with 5_3_patch
+(patch.tcl), which only adds the patches of patches.tcl to the
+detailed-route database: 569 patches on run 16's database, 54 router
+markers left, no cell moved and no other wire changed, in 3 s.
+
+4. Run 18: the patch stage and the recorded figures
+===================================================
+
+Run 18 pulled commit eca3fc1 into the same clone and ran ``make signoff``
+at 14 threads, with the sign-off step given ``--record`` (``JOBS="14
+--record"``), so that the command wrote runs/signoff.csv. The patch stage
+took 3 s and placed all 569 patches; the final stage, the GDS, the views
+and the own checks gave run 16's figures (setup +0.123 ns and hold
+-0.048 ns on nominal extraction). The sign-off command took 1,398 s:
+
+.. code-block:: text
+
+   OPEN  routing      14 met1, 7 met2, 59 met4 spacing; 22 met1, 2 met2 shorts; 11 shorts by trace
+                      (no NS Metal)
+   OPEN  drc          10 m1.2, 7 m2.2, 43 m4.2 (no m4.1)
+   OPEN  antenna, electrical, slack, lvs   as in run 16
+   FAIL  record       nothing fails under the pending row parowan_ec:record: remove the row
+                      (15 figures written to runs/signoff.csv, not compared)
+   SIGNOFF FAIL parowan_ec (not signed off): 22 passed; failed: record; open: routing,
+         antenna, drc, lvs, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+``make signoff`` ended with ``10 passed, 1 failed`` (the sign-off step, for
+the record row). The row was then removed and runs/signoff.csv committed,
+so the record check compares the next run with run 18's figures; no run
+was made after that change.
+
+The patches took the router checker's markers from 621 to 104 and the DRC
+markers from 1,162 to 60: the 569 NS Metal and 1,138 m4.1 markers are gone,
+but 52 met4 spacing markers (router's checker) and 36 m4.2 markers (DRC)
+are new, where a patched jog comes within 0.3 um of a neighbouring net at
+the SRAM's edge, for example ``clknet_leaf_152_clk_regs`` and
+``coef_path/net13403`` at x = 414.23 um. A patch that keeps clear of its
+neighbours, or none where it cannot, was not tried. The other figures
+equal run 16's: setup slack +0.0295 ns, hold slack -0.0371 ns, 666,856 um2
+of cells, 2,488,911 um of wire, 132.28 mW.

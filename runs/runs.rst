@@ -38,6 +38,8 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 14     met4 open, margin nets kept    GDS                -0.049    -0.049      -0.012    0         640    653,708 um2
 15     14 from the tree, SRAM clocks  sign-off           +0.123    0           -0.048    0         623    653,708 um2
 16     clean clone of be8ba5b         sign-off           +0.123    0           -0.048    0         623    653,708 um2
+17     16 with the ECO stage          final              -3.156    -73.124     -0.030    -         198    653,708 um2
+18     16 with the patch stage        sign-off           +0.123    0           -0.048    0         54     653,708 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -46,12 +48,14 @@ after clock-tree repair with propagated clocks and placement parasitics, and
 overflow is the sum over the tiles of the failed global route. An overflow
 marked p comes from a global-route probe on the detailed placement (30
 congestion iterations, congestion allowed, clock nets not yet built). Run
-07a's slack is at global placement, where it failed. Runs 03 to 16 are on
+07a's slack is at global placement, where it failed. Runs 03 to 18 are on
 the pipelined RTL of commit e20ccf6. Runs 05 and 06 are recorded in
 04-clock-tree-and-global-route.rst, runs 07 to 12 in 05-wide-channels.rst,
-runs 12a to 15 in 06-routing.rst, and run 16 in 07-clean-run-and-eco.rst.
+runs 12a to 15 in 06-routing.rst, and runs 16 to 18 in
+07-clean-run-and-eco.rst.
 Run 12's slack is at detailed placement and its overflow is that of its
-full global-route stage. Run 14's, 15's and 16's slack is the final stage's
+full global-route stage. The slack of runs 14 to 18 is the final stage's
 report on the platform's nominal extraction, their DRC count the detailed
-router's markers after eight iterations, and their area that of the
+router's markers after eight iterations (run 17: after the ECO stage's ten
+more; run 18: left after the patches), and their area that of the
 clock-tree repair, which run 13 gave too.

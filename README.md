@@ -43,7 +43,7 @@ figures. Each figure names the run that produced it.
 | Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
 | Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
 | Global routing | no overflow | 0 (3.53 m of wire after the repairs) | run 16 |
-| Detailed routing | no violation | 623 after 8 iterations (569 NS Metal on met4 at SRAM pins) | run 16 |
+| Detailed routing | no violation | 623 after 8 iterations (run 16); at sign-off after the patches, 104 markers and 11 shorts (run 18) | runs 16, 18 |
 | Setup and hold after routing, sign-off slack check | >= 0 | setup +0.030 ns (ss); hold -0.037 ns (ff) | run 16 |
 | Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
 | Static IR drop per rail | 3% | 0.011% (sign-off ir check, the grid fed over all its top straps, the command's default) | run 16 |
@@ -80,12 +80,22 @@ and the clock report (both modes, three corners, extracted). Its figures:
 setup slack +0.030 ns, hold slack -0.037 ns, 666,856 um2 of cells, 2.49 m of
 wire, 132.3 mW. runs/07-clean-run-and-eco.rst has the details.
 
-Commit e3e7868 adds an ECO stage on the routed database (repair on
-extracted parasitics, rerouting of the changed nets, ten more detailed-route
-iterations, and metal patches where the router's jogs meet the rotated
-SRAMs' pins). Its probes on run 15's database are recorded in
-runs/07-clean-run-and-eco.rst; no sign-off verdict on a layout through the
-ECO stage is recorded yet, so the figures above stand.
+Run 18 is run 16's build with commit eca3fc1 pulled in: a metal-only patch
+stage after the detailed route, which adds a met4 rectangle where the
+router's jog meets a rotated SRAM's pin. Its sign-off run, made with
+`--record`, wrote runs/signoff.csv (the command's own file, committed as
+written) and ended `SIGNOFF FAIL parowan_ec (not signed off): 22 passed;
+failed: record; open: routing, antenna, drc, lvs, slack, electrical`; the
+record item failed only because its pending row was still listed, and that
+row has been removed since. The patches took the router checker's markers
+from 621 to 104 and the DRC markers from 1,162 to 60 (no NS Metal and no
+m4.1 left, 52 met4 and 36 m4.2 spacing markers new where a patched jog
+comes near a neighbouring net); the other figures equal run 16's. An ECO
+stage that repaired slew and hold on extracted parasitics and routed the
+changed nets again (commit e3e7868, run 17) made setup fail by 3.2 ns,
+because those nets took long detours beside the finished wires; it was
+replaced by the patch stage. runs/07-clean-run-and-eco.rst records runs 16
+to 18.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
@@ -100,11 +110,11 @@ rows, the ring pins over the channel of lines 2 and 3 and no strips beside
 the outer macros, with the global router keeping back 20% of met2 and none
 of met4.
 
-Open, each listed in signoff/pending unless marked (figures of run 16):
-- Detailed routing: 623 violations after eight iterations, 569 of them NS
-  Metal on met4 where the router's jogs meet the SRAMs' pins. The router's
-  default of 64 iterations did not fit the session; the ECO stage adds ten
-  and patches the NS Metal joints.
+Open, each listed in signoff/pending unless marked (figures of run 18):
+- Routing: 104 markers by the router's checker and 11 shorts by trace: 54
+  violations that the detailed router left after its eight iterations (the
+  router's default of 64 did not fit the session) and 52 met4 spacing
+  markers new with the patches.
 - Antennas: 254 nets. The global route's repair stops at the first diode
   that it puts beside a macro pin on an edge without rows (the ties into
   the unused port-1 pins), so its later iterations never run; the detailed
@@ -117,13 +127,14 @@ Open, each listed in signoff/pending unless marked (figures of run 16):
   estimate.
 - Hold: -0.037 ns at ff on 12 endpoints.
 - LVS: 3 shorts in the extracted layout, where the router left shorts.
+- DRC: 10 m1.2, 7 m2.2 and 43 m4.2 spacing markers, 36 of the m4.2 ones
+  new with the patches.
 - The locked cell limit, which states twice the specification's estimate.
-- DRC: 1,138 met4 width markers (m4.1), two at each NS Metal joint, and 24
-  spacing markers where the router left its violations.
-- The sign-off record: runs/signoff.csv has no row yet.
 - Not in signoff/pending: the stage reports count the decap cells among the
   cells after fill (78,835 cells and 88.6% utilization at the final stage of
-  run 16); the sign-off figures leave them out.
+  runs 16 and 18); the sign-off figures leave them out. No run has been made
+  since the record row was removed, so the record check's next result is
+  not known.
 
 ## Use
 
@@ -136,17 +147,18 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit bda3768,
-with an empty HOME and 4 flow threads beside a 12-thread run, it gave `10
-passed, 0 failed` in 54 minutes (49 minutes at 7 threads for e947908); the
-flow through detailed placement took most of it, mostly global placement,
-so CI is over its 20-minute aim. The commits after bda3768 change only the
-clock-tree and routing stages and the GDS recipe, which CI does not run,
-documents, run records and signoff/pending; CI was not run again on them.
+signoff/pending is reported as open. On a clean clone of commit 987f02f,
+with an empty HOME and 4 flow threads beside an 11-thread run, it gave `10
+passed, 0 failed`, its steps taking 56 minutes, 50 of them in the flow
+through detailed placement, mostly global placement; so CI is over its
+20-minute aim (bda3768: 54 minutes at 4 threads). The later commits change
+only the stages after detailed routing, which CI does not run, and
+documents; CI has not been run on them yet.
 
     make signoff
 
-rebuilds the layout from the RTL through the clock tree, routing and GDS,
+rebuilds the layout from the RTL through the clock tree, routing, the
+patch stage and GDS,
 writes the hand-off views (`make views`, described in doc/integration.rst),
 runs the own checks (model, X check, coefficient path, cell count,
 floorplan, withdrawn macro, scan shift on the final netlist, clock report)
@@ -157,8 +169,8 @@ so there is no flat-timing script.
 
 `make vectors` rewrites the vector sets from the reference model. Each flow
 stage is a make target (`place`, `cts`, `global-route`, `detail-route`,
-`eco`, `final`, `gds`), and a stage reruns only when the content of its inputs or
-the value of a setting that it reads changes. `build/` is a local folder or
+`patch`, `final`, `gds`), and a stage reruns only when the content of its
+inputs or the value of a setting that it reads changes. `build/` is a local folder or
 link and is never committed.
 
 ## Tools
