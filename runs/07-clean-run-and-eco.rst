@@ -192,8 +192,11 @@ and the own checks gave run 16's figures (setup +0.123 ns and hold
 
 ``make signoff`` ended with ``10 passed, 1 failed`` (the sign-off step, for
 the record row). The row was then removed and runs/signoff.csv committed,
-so the record check compares the next run with run 18's figures; no run
-was made after that change.
+so the record check compares the next run with run 18's figures. The
+command was then run once more on run 18's layout, at 11 jobs from a clone
+at commit 7a496ea (1,486 s): ``SIGNOFF OPEN parowan_ec (not signed off): 23
+passed; open: routing, antenna, drc, lvs, slack, electrical``, the record
+check passing with 17 of 17 items and every other item as above.
 
 The patches took the router checker's markers from 621 to 104 and the DRC
 markers from 1,162 to 60: the 569 NS Metal and 1,138 m4.1 markers are gone,

@@ -86,11 +86,15 @@ router's jog meets a rotated SRAM's pin. Its sign-off run, made with
 `--record`, wrote runs/signoff.csv (the command's own file, committed as
 written) and ended `SIGNOFF FAIL parowan_ec (not signed off): 22 passed;
 failed: record; open: routing, antenna, drc, lvs, slack, electrical`; the
-record item failed only because its pending row was still listed, and that
-row has been removed since. The patches took the router checker's markers
-from 621 to 104 and the DRC markers from 1,162 to 60 (no NS Metal and no
-m4.1 left, 52 met4 and 36 m4.2 spacing markers new where a patched jog
-comes near a neighbouring net); the other figures equal run 16's. An ECO
+record item failed only because its pending row was still listed. With
+that row removed (commit 7a496ea), the command was run again on run 18's
+layout: `SIGNOFF OPEN parowan_ec (not signed off): 23 passed; open: routing,
+antenna, drc, lvs, slack, electrical` in both modes at every corner, with
+the record check passing (17 of 17 items). The patches took the router
+checker's markers from 621 to 104 and the DRC markers from 1,162 to 60 (no
+NS Metal and no m4.1 left, 52 met4 and 36 m4.2 spacing markers new where a
+patched jog comes near a neighbouring net); the other figures equal run
+16's. An ECO
 stage that repaired slew and hold on extracted parasitics and routed the
 changed nets again (commit e3e7868, run 17) made setup fail by 3.2 ns,
 because those nets took long detours beside the finished wires; it was
@@ -132,9 +136,7 @@ Open, each listed in signoff/pending unless marked (figures of run 18):
 - The locked cell limit, which states twice the specification's estimate.
 - Not in signoff/pending: the stage reports count the decap cells among the
   cells after fill (78,835 cells and 88.6% utilization at the final stage of
-  runs 16 and 18); the sign-off figures leave them out. No run has been made
-  since the record row was removed, so the record check's next result is
-  not known.
+  runs 16 and 18); the sign-off figures leave them out.
 
 ## Use
 
@@ -151,9 +153,10 @@ signoff/pending is reported as open. On a clean clone of commit 987f02f,
 with an empty HOME and 4 flow threads beside an 11-thread run, it gave `10
 passed, 0 failed`, its steps taking 56 minutes, 50 of them in the flow
 through detailed placement, mostly global placement; so CI is over its
-20-minute aim (bda3768: 54 minutes at 4 threads). The later commits change
-only the stages after detailed routing, which CI does not run, and
-documents; CI has not been run on them yet.
+20-minute aim (bda3768: 54 minutes at 4 threads). On a clean clone of eca3fc1 (the
+patch stage), with 3 flow threads beside a 14-thread run: `10 passed, 0
+failed`, 60 minutes of steps. The later commits change only documents, run
+records, runs/signoff.csv and signoff/pending.
 
     make signoff
 
