@@ -94,12 +94,11 @@ the record check passing (17 of 17 items). The patches took the router
 checker's markers from 621 to 104 and the DRC markers from 1,162 to 60 (no
 NS Metal and no m4.1 left, 52 met4 and 36 m4.2 spacing markers new where a
 patched jog comes near a neighbouring net); the other figures equal run
-16's. An ECO
-stage that repaired slew and hold on extracted parasitics and routed the
-changed nets again (commit e3e7868, run 17) made setup fail by 3.2 ns,
-because those nets took long detours beside the finished wires; it was
-replaced by the patch stage. runs/07-clean-run-and-eco.rst records runs 16
-to 18.
+16's. An ECO stage that repaired slew and hold on extracted parasitics and
+routed the changed nets again (commit e3e7868, run 17) made setup fail by
+3.2 ns, because those nets took long detours beside the finished wires; it
+was replaced by the patch stage. runs/07-clean-run-and-eco.rst records runs
+16 to 18.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL at LANES = 16 with the seven-edge
@@ -115,10 +114,10 @@ the outer macros, with the global router keeping back 20% of met2 and none
 of met4.
 
 Open, each listed in signoff/pending unless marked (figures of run 18):
-- Routing: 104 markers by the router's checker and 11 shorts by trace: 54
-  violations that the detailed router left after its eight iterations (the
-  router's default of 64 did not fit the session) and 52 met4 spacing
-  markers new with the patches.
+- Routing: 104 markers by the router's checker and 11 shorts by trace: 52
+  at the violations that the detailed router left after its eight
+  iterations (the router's default of 64 did not fit the session) and 52
+  met4 spacing markers new with the patches.
 - Antennas: 254 nets. The global route's repair stops at the first diode
   that it puts beside a macro pin on an edge without rows (the ties into
   the unused port-1 pins), so its later iterations never run; the detailed
