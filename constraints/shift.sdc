@@ -40,8 +40,11 @@ set_timing_derate -late  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
-# Limit for the SRAM address and mask pins, as in functional mode
-set_max_transition 0.5 [current_design]
+# Transition limits of the specification. Data nets may reach a tenth of
+# the core period, and clock nets are held tighter. The SRAM's address and
+# mask inputs take 0.5 ns from the run-time copy of its view.
+set_max_transition 1.25 [current_design]
+set_max_transition -clock_path 0.30 [get_clocks {clk ring_clk}]
 
 # =============================================================================
 # Port budgets

@@ -379,9 +379,9 @@ and it is placed turned a quarter turn, 397.50 um wide and 479.78 um high.
 6.2 Macro rows
 --------------
 
-The macros stand in two rows of four, each row flush with its core edge.
-Coefficient SRAMs form the north row and history SRAMs the south row, lines 0
-to 3 from west to east. Within each row the macros of lines 0 and 1 face each
+The macros stand in two rows of four, each row 10.88 um in from its die
+edge. Coefficient SRAMs form the north row and history SRAMs the south row,
+lines 0 to 3 from west to east. Within each row the macros of lines 0 and 1 face each
 other across one shared channel of about 138 um, as do those of lines 2 and 3,
 so that every port-0 data edge opens onto a channel and every address edge
 onto the band between the rows. The outer macros stand within one routing
@@ -415,6 +415,14 @@ out of the gap, because its cells could reach the rest only through its
 mouth or across the macros. At 12 um the gap is also narrower than the
 shortest row that the macro halos leave room for, so it has no rows. Each macro's read register is placed within about 100 um of
 wire from its data pins, because the macro's output load limit is 27.56 fF.
+
+The rows run on beyond the macro rows to within one row of the die's north
+and south edges.
+These strips face the edges that carry the unused port-1 inputs of the
+macros, which are tied off there, so that each tie cell and any antenna
+diode on its net stand within a few rows of the pin. A soft blockage keeps
+the placer's logic out of the strips, and the starting utilization and the
+outline above are counted without them.
 
 Scan chains are walked strip by strip between the macros' vertical edges, so
 that no link between two flops crosses a macro.
@@ -482,3 +490,27 @@ Transmit input to first register       12.580 - 5.0 - 0.38                      
 Residual register to output            12.580 - 5.7 - 0.38                           6.50 ns
 Ring input and output, ``ring_clk``    50 - 25 - 0.38                                24.62 ns
 =====================================  ============================================  ==========
+
+7.3 Transitions
+---------------
+
+The transition limits are set in the SDC of each mode and hold at every
+corner. They are listed in the following table.
+
+=====================================  ============================================  ==========
+Pins                                   Derivation                                    Limit
+=====================================  ============================================  ==========
+Data nets                              One tenth of the 12.580 ns core period,       1.25 ns
+                                       inside the 1.5 ns to which the cells'
+                                       outputs are characterized
+Clock nets, both clocks                Twice the 150 ps clock-pin slew allowed at    0.30 ns
+                                       tt, which covers the slow corner
+SRAM ``addr0``, ``addr1``, ``wmask0``  The default of the SRAM's own view for its    0.50 ns
+                                       other inputs
+=====================================  ============================================  ==========
+
+The SRAM's view limits its address and mask inputs to 0.04 ns, which no cell
+of the library reaches at the slow corner. The run-time copy of the view used
+by the flow and at sign-off gives these inputs the view's 0.5 ns default
+instead, so that the nets into them are held to 0.5 ns while the other data
+nets may reach 1.25 ns.

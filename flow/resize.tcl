@@ -17,7 +17,7 @@ set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 
 # Legalization lengthens some wires after this repair, so slew and load get
-# a margin of 10% to stay within the 0.5 ns limit after detailed placement.
+# a margin of 10% to stay within their limits after detailed placement.
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 10 -cap_margin 10

@@ -15,14 +15,22 @@ rm -rf "$out.new"
 mkdir -p "$out.new"/{lef,lib,gds,verilog,patched}
 
 # Memory views, less the withdrawn macro
+echo "setup: reading $kit"
 for kind in lef lib gds verilog; do
     for file in "$kit/$kind"/*; do
         case $(basename "$file") in
-            "$withdrawn"*) ;;
+            "$withdrawn"*) echo "setup: removed $kind/$(basename "$file")" ;;
             *) cp "$file" "$out.new/$kind/" ;;
         esac
     done
 done
+for kind in lef lib gds verilog; do
+    echo "setup: kept $kind/ $(cd "$out.new/$kind" && ls | tr '\n' ' ')"
+done
+if ls "$out.new"/*/"$withdrawn"* >/dev/null 2>&1; then
+    echo "setup: a view of $withdrawn is still in $out.new" >&2
+    exit 1
+fi
 
 # Antenna gate area on every macro input
 # The kit's LEF states no antenna values, so the router would never protect
@@ -34,10 +42,10 @@ awk '
     input && /DIRECTION INPUT/       { print "      ANTENNAGATEAREA 0.06 ;" }
 ' "$out.new/lef/$macro.lef" > "$out.new/patched/$macro.lef"
 
-# Liberty without the 0.04 ns address and mask slew limit
-# No cell of the library drives a net that fast at the slow corner. The SDC
-# holds these pins to its own max_transition instead.
-sed -E '/^ *max_transition *: *0\.04 *;/d' \
+# Address and mask slew limit of 0.5 ns
+# No cell of the library drives a net at the view's 0.04 ns at the slow
+# corner. These inputs take the view's default for its other inputs instead.
+sed -E 's/^( *max_transition *: *)0\.04 *;/\10.5 ;/' \
     "$out.new/lib/${macro}_TT_1p8V_25C.lib" > "$out.new/patched/${macro}_TT_1p8V_25C.lib"
 
 # Standard-cell corners
@@ -51,8 +59,9 @@ if [ "$inputs" -eq 0 ] || [ "$inputs" -ne "$areas" ]; then
     echo "setup: $inputs inputs but $areas antenna areas in the patched LEF" >&2
     exit 1
 fi
-if grep -Eq 'max_transition *: *0\.04' "$out.new/patched/${macro}_TT_1p8V_25C.lib"; then
-    echo "setup: the 0.04 ns limit is still in the patched Liberty" >&2
+limits=$(grep -Ec '^ *max_transition *: *0\.5 ;' "$out.new/patched/${macro}_TT_1p8V_25C.lib")
+if grep -Eq 'max_transition *: *0\.04' "$out.new/patched/${macro}_TT_1p8V_25C.lib" || [ "$limits" -ne 3 ]; then
+    echo "setup: the patched Liberty has $limits address and mask limits of 0.5 ns, not 3" >&2
     exit 1
 fi
 
