@@ -16,9 +16,10 @@ CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 50
 CTS_MAX_WIRE         = 400
 
-# Repair margins after the tree, in ns
+# Repair margins after the tree, in ns. Hold at the fast corner lost up to
+# 0.09 ns from the global route's estimate to extraction (runs 15 and 16).
 SETUP_MARGIN         = 0.05
-HOLD_MARGIN          = 0.05
+HOLD_MARGIN          = 0.12
 
 # =============================================================================
 # Global routing
@@ -28,7 +29,7 @@ HOLD_MARGIN          = 0.05
 # mouths bind on vertical tracks, so met2 keeps less back than met1, and met4,
 # the least used layer, keeps none.
 GRT_ADJUSTMENTS      = met1 0.45 met2 0.20 met3 0.05 met4 0.00
-GRT_SLEW_MARGIN      = 10
+GRT_SLEW_MARGIN      = 20
 ANTENNA_MARGIN       = 30
 FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 

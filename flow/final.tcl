@@ -5,13 +5,13 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_3_patch.odb
+open_stage 5_2_detail_route.odb
 
 set final $::env(FLOW_FINAL)
 file mkdir $final
 
 # The database and DEF are written before extraction, which drops the
-# router's patches.
+# router's patch shapes.
 global_connect
 check_placement -verbose
 save_stage 6_final.odb

@@ -71,13 +71,34 @@ set core_y1 [expr {$core_y0 + $height}]
 set die_x1  [expr {$core_x1 + $margin_x}]
 set die_y1  [expr {$core_y1 + $margin_y}]
 
+# The rows run on into the north and south margins, so that the margins
+# beyond the macro rows hold rows for the ties of the unused port-1 inputs,
+# their antenna diodes and the buffers of nets routed there. The outline and
+# the starting utilization are those of the core without these strips.
 initialize_floorplan -site unithd \
     -die_area  [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+    -core_area [list $core_x0 0 $core_x1 $die_y1]
 source $platform/make_tracks.tcl
+
+# The rows on the die edges go, so that no rail reaches past the die. A core
+# that stops one row short of the edges instead stalled the power grid's
+# channel repair.
+set edge_rows 0
+foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == round($die_y1 * $dbu)} {
+        odb::dbRow_destroy $site_row
+        incr edge_rows
+    }
+}
+if {$edge_rows != 2} {
+    error "floorplan: removed $edge_rows rows on the die edges, not 2"
+}
 
 puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, aspect %.3f, utilization %.2f%%" \
     $cells $width $height [expr {$width / $height}] [expr {100.0 * $cells / ($width * $height - [macro_area])}]]
+puts [format "floorplan: rows %.2f um high, with %.2f um strips beyond each macro row" \
+    [expr {$die_y1 - 2 * $row}] [expr {$margin_y - $row}]]
 puts [format "floorplan: band edges %.2f and %.2f um into their routing tiles" $south_cover $north_cover]
 
 # =============================================================================
@@ -103,10 +124,11 @@ if {[array size placed] != 8 || [llength $macro_list] != 8} {
 }
 
 # Lines 0 and 1 face each other across a channel, as do lines 2 and 3, and
-# the data edges of both sit on tile boundaries. Address edges face the band.
-# The outer macros stand within one tile of the core's west and east edges,
-# because a strip narrower than the macro row beside them took cells whose
-# wires could leave it only across the macros. The gap takes what is left.
+# the data edges of both stand just inside tile boundaries. Address edges
+# face the band. The outer macros stand within one tile of the core's west
+# and east edges, because a strip narrower than the macro row beside them
+# took cells whose wires could leave it only across the macros. The gap
+# takes what is left.
 set edge0   [expr {$gcell * ceil(($core_x0 + $macro_w) / $gcell - 1e-6)}]
 set left3   [expr {$gcell * floor(($core_x1 - $macro_w) / $gcell + 1e-6)}]
 set channel [expr {$gcell * round($::env(MACRO_CHANNEL) / $gcell)}]
@@ -114,10 +136,24 @@ set gap     [expr {$left3 - $edge0 - 2 * $macro_w - 2 * $channel}]
 if {abs($gap - $::env(MACRO_GAP)) > $gcell} {
     error [format "floorplan: %.1f um channels leave a gap of %.1f um, not about %s" $channel $gap $::env(MACRO_GAP)]
 }
-set left(0) [expr {$edge0 - $macro_w}]
-set left(1) [expr {$edge0 + $channel}]
-set left(2) [expr {$left(1) + $macro_w + $gap}]
-set left(3) $left3
+
+# The router reaches a turned data pin with a met4 jog from a point on the
+# met4 half-pitch grid, which tile boundaries share. A point on the macro
+# edge leaves too little overlap with the pin (NS Metal), and one deeper
+# than 0.13 um brings the via pad too close to the macro's met3 blockage,
+# so every data edge stands 0.345 um back from its tile boundary.
+set setback 0.345
+if {round($gcell * 1000) % 460 != 0} {
+    error "floorplan: GCELL $gcell is off the met4 half-pitch grid, so the data-edge setback misses it"
+}
+set left(0) [expr {$edge0 - $setback - $macro_w}]
+set left(1) [expr {$edge0 + $channel + $setback}]
+set left(2) [expr {$left3 - $channel - $setback - $macro_w}]
+set left(3) [expr {$left3 + $setback}]
+set gap     [expr {$left(2) - $left(1) - $macro_w}]
+if {$left(0) < $core_x0 || $left(3) + $macro_w > $core_x1} {
+    error "floorplan: the data-edge setback moves an outer macro out of the core"
+}
 
 # Data edge east for lines 0 and 2, west for 1 and 3
 array set orient {

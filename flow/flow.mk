@@ -202,17 +202,6 @@ $(FLOW_RESULTS)/5_2_detail_route.inputs: flow-force | $(GRT_ODB)
 $(DRT_ODB): $(FLOW_RESULTS)/5_2_detail_route.inputs
 	$(call flow_stage,5_2_detail_route,detail_route)
 
-# Metal-only patches where the router's jogs meet the SRAMs' pins
-PATCH_ODB := $(FLOW_RESULTS)/5_3_patch.odb
-
-.PHONY: patch
-patch: $(PATCH_ODB)
-
-$(FLOW_RESULTS)/5_3_patch.inputs: flow-force | $(DRT_ODB)
-	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/patch.tcl $(FLOW_DIR)/patches.tcl $(FLOW_COMMON))
-$(PATCH_ODB): $(FLOW_RESULTS)/5_3_patch.inputs
-	$(call flow_stage,5_3_patch,patch)
-
 # =============================================================================
 # Final database and GDS
 # =============================================================================
@@ -224,8 +213,8 @@ FINAL_GDS := $(FLOW_FINAL)/parowan_ec.gds
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
-$(FLOW_RESULTS)/6_final.inputs: flow-force | $(PATCH_ODB)
-	$(call flow_stamp,$(PATCH_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
+$(FLOW_RESULTS)/6_final.inputs: flow-force | $(DRT_ODB)
+	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.inputs
 	$(call flow_stage,6_final,final)
 

@@ -80,5 +80,33 @@ foreach inst [macros] {
 }
 puts "global_place: $moved read flops moved beside their data pins"
 
+# =============================================================================
+# Macro ties
+# =============================================================================
+
+# The unused port-1 inputs face the strips beyond the macro rows, the die
+# margins and the gap. Each of their tie cells is moved onto its pin, and
+# detailed placement takes it to the nearest free site, so that the tie net
+# stays short and its antenna diode finds a row beside it.
+set ties 0
+foreach inst [macros] {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || ![$term isInputSignal]} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set cell [$driver getInst]
+            if {[[$cell getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+            set pin [$term getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax] - [[$cell getMaster] getWidth]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax] - [[$cell getMaster] getHeight]) / 2}]
+            $cell setLocation [expr {$x - $x % $site}] $y
+            $cell setPlacementStatus PLACED
+            incr ties
+        }
+    }
+}
+puts "global_place: $ties macro ties moved onto their pins"
+
 report_stage 3_1_global_place
 save_stage 3_1_global_place.odb

@@ -29,93 +29,8 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $conges
 # Repair on routed parasitics
 # =============================================================================
 
-# The router also uses the die margins above and below the macro rows and
-# beside the outer macros, and the gap between lines 1 and 2, where there
-# are no rows. A buffer that a repair
-# puts on such a route has no row within the legalizer's reach (DPL-0036),
-# and the failure leaves the estimated parasitics unusable. The nets routed
-# there are therefore kept from the repairs with dont_touch, and listed.
-proc margin_boxes {} {
-    set block [ord::get_db_block]
-    set die   [$block getDieArea]
-    set core  [$block getCoreArea]
-    set boxes {}
-    foreach inst [macros] {
-        set box [$inst getBBox]
-        set x0 [$box xMin]
-        set x1 [$box xMax]
-        if {$x0 - [$core xMin] < [$core xMax] - $x1} {
-            if {$x0 - [$core xMin] < 14000} { set x0 [$die xMin] }
-        } elseif {[$core xMax] - $x1 < 14000} {
-            set x1 [$die xMax]
-        }
-        if {[$box yMax] >= [$core yMax]} {
-            lappend boxes [list $x0 [$box yMax] $x1 [$die yMax]]
-        }
-        if {[$box yMin] <= [$core yMin]} {
-            lappend boxes [list $x0 [$die yMin] $x1 [$box yMin]]
-        }
-        if {$x0 == [$die xMin]} {
-            lappend boxes [list $x0 [$box yMin] [$box xMin] [$box yMax]]
-        }
-        if {$x1 == [$die xMax]} {
-            lappend boxes [list [$box xMax] [$box yMin] $x1 [$box yMax]]
-        }
-        # A gap to the next macro of the row too narrow for rows
-        foreach other [macros] {
-            set next [$other getBBox]
-            set space [expr {[$next xMin] - [$box xMax]}]
-            if {[$next yMin] == [$box yMin] && $space > 0 && $space < 30000} {
-                lappend boxes [list [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
-            }
-        }
-    }
-    return $boxes
-}
-
-proc margin_nets {guides} {
-    set boxes [margin_boxes]
-    set found {}
-    set in [open $guides]
-    set net {}
-    while {[gets $in line] >= 0} {
-        set words [split [string trim $line]]
-        if {[llength $words] == 1 && $line ni {( )}} {
-            set net [string trim $line]
-            set hit 0
-            continue
-        }
-        if {[llength $words] < 5 || $hit} continue
-        lassign $words x0 y0 x1 y1
-        foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-                set hit 1
-                lappend found $net
-                break
-            }
-        }
-    }
-    close $in
-    return $found
-}
 # The test inputs are freed for the electrical repair, as at placement, and
-# scan_en again for hold, so that the shift paths are repaired too.
-set guides $::env(FLOW_RESULTS)/5_1_first_route.guide
-write_guides $guides
-set kept {}
-foreach name [margin_nets $guides] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    lappend kept $net
-    $net setDoNotTouch 1
-}
-file delete $guides
-puts "global_route: [llength $kept] nets routed through the die margins or the gap are kept from the repairs"
-set report [open $::env(FLOW_RESULTS)/reports/5_1_margin_nets.txt w]
-foreach net $kept { puts $report [$net getName] }
-close $report
-
+# for hold, so that the shift paths are repaired at the fast corner too.
 set test_ports [get_ports {test_mode scan_en}]
 estimate_parasitics -global_routing
 unset_case_analysis $test_ports
@@ -128,16 +43,14 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis $test_ports
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
-
-foreach net $kept { $net setDoNotTouch 0 }
 
 # =============================================================================
 # Antennas

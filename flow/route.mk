@@ -5,7 +5,5 @@
 # These settings are read by the detailed-route stage only, so that a change
 # here leaves the stages before it as they are.
 
-# Last search-and-repair iteration of the detailed router. The router's own
-# default is 64. The first full run takes the layout through to GDS and a
-# verdict with what is left after this many.
-DRT_END_ITERATION    = 8
+# Last search-and-repair iteration of the detailed router, its own default
+DRT_END_ITERATION    = 64

@@ -6,6 +6,8 @@
 # Outline
 # =============================================================================
 
+# The north and south margins are strips of rows beyond the macro rows, for
+# the ties of the macros' unused inputs and their antenna diodes.
 CORE_UTILIZATION    = 48
 CORE_ASPECT         = 1.4
 DIE_MARGIN_X        = 10.12

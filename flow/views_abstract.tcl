@@ -6,6 +6,10 @@ read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 set top   [[ord::get_db_tech] findLayer met5]
 
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 # =============================================================================
 # Shapes on met5
 # =============================================================================
@@ -63,7 +67,11 @@ odb::delete_dbWireDecoder $decoder
 set out $::env(VIEWS_OUT)
 write_abstract_lef -bloat_occupied_layers $out
 
-# The met5 obstruction that covers the straps is taken out.
+# The met5 obstruction that covers the straps is taken out. The others are
+# drawn to the die's outline, since the tool bloats the layout's extent,
+# which can stop short of the die edge.
+set die  [$block getDieArea]
+set rect [format "     RECT  %g %g %g %g ;" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set file [open $out]
 set lines [split [read -nonewline $file] \n]
 close $file
@@ -79,6 +87,7 @@ foreach line $lines {
         set section ""
         set skip 0
     }
+    if {$section eq "obs" && !$skip && [string match "RECT *" $words]} { set line $rect }
     if {!$skip} { lappend kept $line }
 }
 

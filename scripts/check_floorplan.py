@@ -180,8 +180,13 @@ def main():
     check("settings scan chains", chains == SCAN_CHAINS, f"SCAN_CHAINS {chains}, target {SCAN_CHAINS}")
 
     # Outline
+    # The rows run on into the north and south margins beyond the macro rows,
+    # and the outline is counted without those strips, from the macro rows'
+    # outer edges.
+    strip = float(settings.get("DIE_MARGIN_Y", "nan"))
     start_core = box_um(start.getCoreArea())
-    start_area = (start_core[2] - start_core[0]) * (start_core[3] - start_core[1])
+    height = die[3] - die[1] - 2 * strip
+    start_area = (start_core[2] - start_core[0]) * height
     utilization = 100 * cell_area(start) / (start_area - macro_area)
     check("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"{utilization:.2f}% of the core less the macros, target {UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g}")
@@ -200,7 +205,7 @@ def main():
     flush, order, facing = [], [], []
     for (row, line), inst in sorted(placed.items()):
         box = box_um(inst.getBBox())
-        if row == "north" and abs(box[3] - core[3]) > 0.01 or row == "south" and abs(box[1] - core[1]) > 0.01:
+        if row == "north" and abs(box[3] - (die[3] - strip)) > 0.01 or row == "south" and abs(box[1] - (die[1] + strip)) > 0.01:
             flush.append(inst.getName())
         if (row, line + 1) in placed and box_um(placed[row, line + 1].getBBox())[0] <= box[2]:
             order.append(inst.getName())
@@ -210,7 +215,7 @@ def main():
         want_address = "south" if row == "north" else "north"
         if data != want_data or address != want_address or inst.getOrient() not in ("R90", "R270", "MXR90", "MYR90"):
             facing.append(f"{inst.getName()} {inst.getOrient()} data {data} address {address}")
-    check("macro rows flush", not flush, "coefficient row on the north edge, history row on the south edge"
+    check("macro rows", not flush, f"coefficient row {strip:g} um from the north edge, history row {strip:g} um from the south edge"
           + (f"; off: {', '.join(flush)}" if flush else ""))
     check("macro line order", not order, "lines 0 to 3 from west to east" + (f"; out of order: {', '.join(order)}" if order else ""))
     check("macro orientation", not facing, "turned, data edges onto the channels, address edges onto the band"
