@@ -11,75 +11,226 @@ Parowan-EC Echo Canceller: Integration
 
 Parowan-EC is delivered as one hard block, ``parowan_ec``, with its GDS, LEF
 abstract, Liberty timing models for each corner, the final netlist, SPEF and
-the SDC of each mode. The chip holds eight copies, one for each group of four
-lines, chained on one register ring.
+the functional SDC. The chip holds eight copies, one for each group of four
+lines, chained on one register ring. Measured figures name their run in the
+Parowan-EC Run Table. Run 16 is a complete build from one commit, and run 18
+is the same build with the metal-only patch stage after the detailed route.
 
-2. Connections
-==============
+2. Outline and Pins
+===================
 
-The chip connects each copy as follows.
+The die of run 16 is 1,908.08 x 1,373.60 um. Its core of 1,887.84 x
+1,351.84 um starts at (10.12, 10.88) um and had 48.00% starting utilization.
+The SRAMs stand turned (397.50 um wide, 479.78 um high) in two rows, the
+coefficient SRAMs from y = 882.94 um to the core's top edge and the history
+SRAMs from its bottom edge to y = 490.66 um. Their west edges and
+orientations are given below (run 16 floorplan log).
 
-====================  ==========================================================
-Port group            Connection
-====================  ==========================================================
-``clk``, ``rst_n``    Core clock tree of the chip and the chip's core reset. The
-                      reset may be asserted at any time and released
-                      asynchronously.
-Streams               The AFE interface of the four lines. The sources must
-                      present transmit sample n of a line no later than receive
-                      sample n, and restart every line at the same index after
-                      ``rst_n``.
-Register ring         ``ring_out_*`` of copy k goes to ``ring_in_*`` of copy
-                      k + 1, and the last copy returns to the ring controller.
-                      A frame for copy k carries ``hop = k``.
-``ring_clk``          20 MHz ring clock, asynchronous to ``clk``
-Test                  ``test_mode`` and ``scan_en`` from the chip's test
-                      controller, ``scan_in`` and ``scan_out`` to the chip's
-                      scan chains
-Supplies              ``VPWR`` and ``VGND`` on the met5 straps of the block,
-                      which continue the chip's straps
-====================  ==========================================================
+====  ===========  ============  =================
+Line  West edge    North row     South row
+====  ===========  ============  =================
+0     16.50 um     R90           MYR90
+1     552.00 um    MXR90         R270
+2     961.80 um    R90           MYR90
+3     1,497.30 um  MXR90         R270
+====  ===========  ============  =================
 
-3. Start-up
-===========
+This leaves 138.0 um channels between lines 0 and 1 and between lines 2 and
+3, and a 12.3 um gap between lines 1 and 2. The pins stand on three edges,
+as listed in the following table (pin centres of the run 18 abstract).
+
+=======  ============================================  =======  ====  =========================
+Edge     Ports                                         Layer    Pins  Span of the pin centres
+=======  ============================================  =======  ====  =========================
+West     ``clk``, ``rst_n``, ``tx_*``, ``rx_*``,       met3     48    y = 661.30 to 872.10 um
+         ``test_mode``, ``scan_en``, ``scan_in``
+East     ``res_*``, ``scan_out``                       met3     28    y = 668.10 to 704.82 um
+North    ``ring_*``                                    met2     38    x = 1,360.91 to 1,394.95 um
+=======  ============================================  =======  ====  =========================
+
+The north pins stand over the channel of lines 2 and 3, and the south edge
+has no pins. Signals are routed on met1 to met4 and the supplies on met5.
+The abstract obstructs li1 and met1 to met4 over the whole outline, die
+margins included, so the chip places no cell and no wire on those layers
+over the block. Met5 over the block holds the supply straps and nothing
+else, and the abstract has no met5 obstruction between them.
+
+3. Power Grid
+=============
+
+The block's supply pins are its met5 straps, which run east to west across
+the full die width and end on the west and east edges, where the chip's
+met5 straps join them. Every strap is 1.60 um wide. A VPWR and VGND pair is
+laid on each macro supply bar, and ordinary pairs at a pitch of 27.20 um,
+VGND and VPWR 13.60 um apart, fill the three spans between the bars. Each
+span is centred on its own, so the straps are not on one grid across the
+block, and the chip's straps must meet them at the heights in the following
+table (centres in um in the run 18 abstract, i from 0 to the pair count less
+one, 52 straps of each net).
+
+====================  ============  ==================  ==================
+Group                 Pairs         VGND centres        VPWR centres
+====================  ============  ==================  ==================
+South row, lower bar  1             13.11               16.51
+South span            17            26.37 + 27.20 i     39.97 + 27.20 i
+South row, upper bar  1             488.43              485.03
+Band span             14            503.20 + 27.20 i    516.80 + 27.20 i
+North row, lower bar  1             885.17              888.57
+North span            17            898.43 + 27.20 i    912.03 + 27.20 i
+North row, upper bar  1             1,360.49            1,357.09
+====================  ============  ==================  ==================
+
+The static IR drop of run 16 is 0.011% of the supply (0.198 mV on VPWR), a
+block-only figure. The sign-off command's IR check holds every met5 pin
+shape of each net at the ideal supply, its default when no feed points are
+given, and the project gives it no bump or pad sources. Each strap is a pin
+over its whole length, so the figure covers only the drop below met5. The
+drop from the bumps to the straps and along them is left to the chip's own
+analysis.
+
+4. Clocks and Resets
+====================
+
+The block has two clocks, listed in the following table with their mode
+settings.
+
+=============  ========================  ================  =====
+Clock          Functional mode           Scan shift mode   Pin
+=============  ========================  ================  =====
+``clk``        79.488 MHz (12.580 ns)    25 MHz (40 ns)    west
+``ring_clk``   20 MHz (50 ns)            25 MHz (40 ns)    north
+=============  ========================  ================  =====
+
+The two clocks are asynchronous and may come from unrelated sources. Every
+crossing between them passes the ring bridge (``ec_ring_bridge``), a
+request and acknowledge handshake through two-flop synchronizers, and the
+handed-off SDC bounds the crossing paths inside the block to 6 ns without
+a hold check.
+
+``rst_n`` and ``ring_rst_n`` are active low. They may be asserted at any
+time and released asynchronously, because each passes a two-flop reset
+synchronizer in its own domain. Each reset must stay low for at least 4
+periods of ``clk`` and 4 of ``ring_clk``, which is 200 ns in functional
+mode, and ``rst_n`` must stay high for at least 200 ns before it is asserted
+again (the specification, section 5.2). A copy whose ``ring_rst_n`` is low
+forwards no frames, so the whole ring stops until it is released, and the
+copy ignores ring words at the first two ``ring_clk`` edges after the
+release.
 
 After both resets, software enables each line through the ring. A typical
 sequence is shown below.
 
 1. Release ``ring_rst_n`` and ``rst_n``. Wait for ``tx_ready`` and
-   ``rx_ready``, or read ``LINE_STATUS`` until ``core_reset`` is set, and clear
-   it.
+   ``rx_ready``, or read ``LINE_STATUS`` until ``core_reset`` is set, and
+   clear it.
 2. Load the start coefficients of each line through ``COEF_ADDR``,
    ``COEF_WDATA`` and ``COEF_CTRL``, waiting for busy to clear after each.
 3. Write ``LINE_CONFIG`` of each line with enable, adapt and step.
 4. Start the streams.
 
-A change in operation takes effect at a line-block boundary. The block number
-that it applies to is read from ``LINE_STATUS``.
+The streams of a line are paired by sample index, so two rules bind the
+sources. Transmit sample n of a line must be transferred no later than
+receive sample n of that line. After every ``rst_n`` both sources must
+restart every line at the same sample index and drop any sample of a pair
+whose other half was not transferred, because the block cannot restore a
+pairing that was lost outside it.
 
-4. Timing
+5. Register Ring
+================
+
+The ring is a unidirectional chain of the eight copies. ``ring_out_*`` of
+copy k goes to ``ring_in_*`` of copy k + 1, and copy 7 returns to the ring
+controller, which drives copy 0. A frame is three 16-bit words in
+consecutive ``ring_clk`` cycles, the first marked by ``ring_in_start``, and
+its first word carries ``hop`` in bits 15:12 (the interface specification,
+section 3.1, gives the layout). Every copy subtracts one from ``hop``
+(modulo 16) in each frame that it forwards and answers a read or write
+frame that reaches it with ``hop = 0``. Such a frame for copy k therefore
+leaves the controller with ``hop = k`` and returns with ``hop = k + 8`` and
+``cmd = 2``. Each copy delays a word by three ``ring_clk`` cycles, so the
+controller can sample a word 24 cycles after copy 0 has sampled it.
+
+6. Scan
+=======
+
+The block holds eight scan chains, stitched after global placement. Chain
+i runs from ``scan_in[i]`` to ``scan_out[i]``, and the eight hold all 8,809
+flops. Their lengths in the stitch stage log of run 16 are listed below.
+
+=====  ============  =======
+Chain  Clock         Flops
+=====  ============  =======
+0      ``clk``       1,209
+1      ``clk``       1,208
+2      ``clk``       1,208
+3      ``clk``       1,208
+4      ``clk``       1,209
+5      ``clk``       1,208
+6      ``clk``       1,208
+7      ``ring_clk``  351
+=====  ============  =======
+
+In shift mode ``test_mode`` and ``scan_en`` are held high, which opens every
+clock gate, and both clocks run at 40 ns with no phase relation between
+them. ``rst_n`` and ``ring_rst_n`` are held high, because ``test_mode`` hands
+each reset port straight to its flops. The shift constraints allow 12 ns
+outside the block on ``scan_in`` and ``scan_out``. The block defines no
+capture mode, so a cycle with ``test_mode`` high and ``scan_en`` low is
+timed in neither of its modes. ``scan_out`` is tied low in the RTL, so a
+chip simulation of the chains needs the final netlist.
+
+7. Power
+========
+
+The power of run 16 is 132.3 mW, the sign-off command's figure for the
+final netlist with extracted parasitics in functional mode at tt_025C_1v80.
+Its activity is that of the testbench run ``test=workload`` (four lines at
+full rate with adaptation, 36 line-blocks each, ``clk`` at 12.580 ns and
+``ring_clk`` at 50 ns), averaged over the whole run of 824 us. The run is
+simulated on the final netlist without cell delays, so glitches are not
+counted. Each SRAM is
+given 8 mW on top of its Liberty view, as in the specification's IR
+condition, so the SRAM share is an estimate. Run 18 gave the same total,
+split as shown in the following table.
+
+=====================  =========
+Group                  Run 18
+=====================  =========
+SRAM macros            76.3 mW
+Sequential cells       21.2 mW
+Clock network          19.9 mW
+Combinational cells    14.9 mW
+Total                  132.3 mW
+=====================  =========
+
+8. Timing
 =========
 
-The port budgets of the block are those of the specification. Inputs are
-registered at the port and outputs leave from registers, except ``res_ready``,
-which passes one gate level. The ring ports have half a ring period (25 ns)
-outside the block on each side.
+Inputs are registered at the port and outputs leave from registers, except
+``res_ready``, which passes one gate level. The time left outside the block
+for each port group is the specification's (section 7.2), and the ring ports
+have half a ring period (25 ns) outside the block on each side. The
+following table is generated and gives each port group's figure in the
+hand-off Liberty models beside its budget.
 
-5. Hand-off Views
+.. include:: integration_timing.rst
+
+9. Hand-off Views
 =================
 
 ``make views`` writes the views of the routed block into
-``build/parowan_ec/views/``. Each Liberty model is written in a session that
-loads only its own corner, from the functional SDC without its driving cell,
-so that no arc carries the port driver's delay and the fast model keeps the
-fast clock-to-output times. The views are listed in the following table.
+``build/parowan_ec/views/``. Each Liberty model is written in a session that loads only its own
+corner, from the functional SDC without its driving cell, so that no arc
+carries the port driver's delay and the fast model keeps the fast
+clock-to-output times. The views are listed in the following table.
 
 =========================  ====================================================
 File                       Content
 =========================  ====================================================
 ``parowan_ec.gds``         Layout with the cells' and SRAMs' GDS, from the flow
-``parowan_ec.lef``         Abstract with pins and obstructions on met1 to met4
-                           and the VPWR and VGND straps on met5
+``parowan_ec.lef``         Abstract with the pins on met2 and met3,
+                           obstructions over the outline on met1 to met4 and
+                           the VPWR and VGND straps on met5
 ``parowan_ec.v``           Netlist without fill, tap, decap and diode cells
 ``parowan_ec_ss.spef``     Parasitics extracted with the PDK's maximum RC rules
 ``parowan_ec_tt.spef``     Parasitics with the nominal rules
@@ -93,3 +244,10 @@ File                       Content
 The SRAM has a typical Liberty view only, which stands in at every corner, so
 the SRAM arcs in the slow and fast models are estimates. The models give the
 supply pins as plain inputs and no output pin capacitance.
+
+10. Sign-off Status
+===================
+
+The block is not signed off at the time of writing, and the views of run 18
+come from a layout with open items. Those items change with each run and are
+listed in the Status section of the Parowan-EC overview.

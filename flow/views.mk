@@ -83,13 +83,20 @@ SPEF_STAMPS   := $(foreach corner,$(VIEWS_CORNERS),$(FLOW_RESULTS)/views_spef_$(
 LIB_STAMPS    := $(foreach corner,$(VIEWS_CORNERS),$(FLOW_RESULTS)/views_lib_$(corner).inputs)
 ALL_LIBERTY    = $(foreach corner,$(VIEWS_CORNERS),$(call views_liberty,$(corner)))
 
+ABSTRACT_REPORT := $(FLOW_RESULTS)/reports/abstract.rpt
+PORTS_REPORTS   := $(foreach corner,$(VIEWS_CORNERS),$(FLOW_RESULTS)/reports/ports_$(corner).rpt)
+
 # The final stage writes 6_final.odb beside its own database.
 $(FLOW_RESULTS)/6_final.odb: $(FINAL_ODB)
 
-# Every check is run again on the whole set, slowest corner first.
+# Every check is run again on the whole set, slowest corner first. The set is
+# also read back as a chip's flow reads it: the LEF against the floorplan
+# settings, and each corner's model under an empty top level against the
+# port budgets of the functional SDC.
 .PHONY: views
-views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SDC) $(VIEWS_SPEFS) $(VIEWS_LIBS)
+views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SDC) $(VIEWS_SPEFS) $(VIEWS_LIBS) | $(ABSTRACT_REPORT) $(PORTS_REPORTS)
 	@tclsh $(FLOW_DIR)/views_check.tcl views parowan_ec $^
+	@grep -h "^check_abstract:\|^ports " $(ABSTRACT_REPORT) $(PORTS_REPORTS)
 
 $(FLOW_RESULTS)/views_abstract.inputs: flow-force | $(VIEWS_ODB)
 	$(call flow_stamp,$(VIEWS_ODB) $(FLOW_DIR)/views_abstract.tcl)
@@ -121,6 +128,87 @@ $(FLOW_RESULTS)/views_sdc.inputs: flow-force | $(VIEWS_SPEFS) $(SRAM_VIEWS)
 $(VIEWS_SDC): $(FLOW_RESULTS)/views_sdc.inputs
 	$(call views_stage,views_sdc,views_sdc,VIEWS_OUT=$@)
 	$(call views_check,sdc)
+
+# =============================================================================
+# Views read back
+# =============================================================================
+
+# The LEF's pins, obstructions and straps against the floorplan settings
+PLATFORM_TLEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+.PHONY: check-abstract
+check-abstract: $(ABSTRACT_REPORT)
+
+$(FLOW_RESULTS)/abstract.inputs: flow-force | $(VIEWS_LEF) $(VIEWS_ODB)
+	$(call flow_stamp,$(VIEWS_LEF) $(VIEWS_ODB) $(PROJECT_DIR)/scripts/check_abstract.py $(FLOW_DIR)/settings.mk $(PLATFORM_TLEF))
+
+# A failed report is renamed to .failed, so that make runs it again.
+$(ABSTRACT_REPORT): $(FLOW_RESULTS)/abstract.inputs
+	@mkdir -p $(dir $@)
+	@rm -f $@.failed
+	@openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_abstract.py $(PLATFORM_TLEF) $(VIEWS_LEF) \
+	    $(FLOW_DIR)/settings.mk $(VIEWS_ODB) > $@ 2>&1 \
+	    || { grep -h "^FAIL\|^check_abstract\|Error" $@; mv -f $@ $@.failed; exit 1; }
+	@tail -1 $@
+
+# Each corner's model is linked under an empty top level, written from the
+# LEF, and its ports are timed against the functional SDC, one session for
+# each corner.
+VIEWS_TOP     := $(FLOW_RESULTS)/views_top.v
+PORTS_STAMPS  := $(patsubst $(FLOW_RESULTS)/reports/%.rpt,$(FLOW_RESULTS)/%.inputs,$(PORTS_REPORTS))
+PLATFORM_LEFS  = $(PLATFORM_TLEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: check-ports
+check-ports: $(PORTS_REPORTS)
+	@grep -h "^ports " $^
+
+$(FLOW_RESULTS)/views_top.inputs: flow-force | $(VIEWS_LEF)
+	$(call flow_stamp,$(VIEWS_LEF) $(FLOW_DIR)/views_top.tcl)
+$(VIEWS_TOP): $(FLOW_RESULTS)/views_top.inputs
+	@tclsh $(FLOW_DIR)/views_top.tcl parowan_ec $(VIEWS_LEF) $@ || { rm -f $@; exit 1; }
+
+$(PORTS_STAMPS): $(FLOW_RESULTS)/ports_%.inputs: flow-force | $(VIEWS_LEF) $(VIEWS_DIR)/parowan_ec_%.lib
+	$(call flow_stamp,$(VIEWS_LEF) $(VIEWS_DIR)/parowan_ec_$*.lib $(FLOW_DIR)/views_top.tcl $(FLOW_DIR)/views_ports.tcl \
+	    $(FLOW_SDC) $(SIGNOFF_SDC) $(CELL_LIBERTY)/sky130_fd_sc_hd__$(VIEWS_PVT_$*).lib $(PLATFORM_LEFS))
+
+$(PORTS_REPORTS): $(FLOW_RESULTS)/reports/ports_%.rpt: $(FLOW_RESULTS)/ports_%.inputs | $(VIEWS_TOP)
+	@mkdir -p $(FLOW_RESULTS)/logs $(dir $@)
+	@rm -f $@.failed
+	@start=$$(date +%s); \
+	env $(FLOW_ENV) VIEWS_CORNER=$* VIEWS_PVT_$*=$(VIEWS_PVT_$*) VIEWS_LEF=$(VIEWS_LEF) VIEWS_TOP=$(VIEWS_TOP) \
+	    VIEWS_MODEL=$(VIEWS_DIR)/parowan_ec_$*.lib CELL_LIBERTY=$(CELL_LIBERTY) VIEWS_REPORT=$@ \
+	    openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/views_ports.tcl \
+	    > $(FLOW_RESULTS)/logs/ports_$*.log 2>&1 \
+	    || { grep -h "^FAIL\|^Error\|ERROR" $(FLOW_RESULTS)/logs/ports_$*.log; \
+	         if [ -f $@ ]; then mv -f $@ $@.failed; fi; exit 1; }; \
+	echo "ports_$* $$(( $$(date +%s) - start )) s" | tee $(FLOW_RESULTS)/logs/ports_$*.time
+
+# =============================================================================
+# Port timing table
+# =============================================================================
+
+# doc/integration_timing.rst is written from the views of the release run.
+# The block of each corner is timed once more to find the SRAMs on the paths
+# behind the models' port figures.
+TRACE_LISTS  := $(foreach corner,$(VIEWS_CORNERS),$(FLOW_RESULTS)/reports/trace_$(corner).txt)
+TRACE_STAMPS := $(patsubst $(FLOW_RESULTS)/reports/%.txt,$(FLOW_RESULTS)/%.inputs,$(TRACE_LISTS))
+
+.PHONY: integration-timing
+integration-timing: $(TRACE_LISTS) $(VIEWS_LIBS)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/integration_timing.py --views $(VIEWS_DIR) --trace $(TRACE_LISTS) \
+	    --spec $(PROJECT_DIR)/doc/specification.rst --sdc $(FLOW_SDC) --out $(PROJECT_DIR)/doc/integration_timing.rst
+
+$(TRACE_STAMPS): $(FLOW_RESULTS)/trace_%.inputs: flow-force | $(VIEWS_NETLIST) $(VIEWS_DIR)/parowan_ec_%.spef $(SRAM_VIEWS)
+	$(call flow_stamp,$(VIEWS_NETLIST) $(VIEWS_DIR)/parowan_ec_$*.spef $(FLOW_DIR)/views_trace.tcl \
+	    $(FLOW_SDC) $(SIGNOFF_SDC) $(call views_liberty,$*))
+$(TRACE_LISTS): $(FLOW_RESULTS)/reports/trace_%.txt: $(FLOW_RESULTS)/trace_%.inputs
+	@mkdir -p $(FLOW_RESULTS)/logs $(dir $@)
+	@start=$$(date +%s); \
+	env $(FLOW_ENV) $(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_OUT=$@.new \
+	    sta -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/views_trace.tcl > $(FLOW_RESULTS)/logs/trace_$*.log 2>&1 \
+	    || { tail -5 $(FLOW_RESULTS)/logs/trace_$*.log; rm -f $@.new; exit 1; }; \
+	mv $@.new $@; \
+	echo "trace_$* $$(( $$(date +%s) - start )) s" | tee $(FLOW_RESULTS)/logs/trace_$*.time
 
 # =============================================================================
 # Clock report
