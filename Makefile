@@ -7,8 +7,8 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/parowan_ec.toml
 JOBS    ?= 8
 
-.PHONY: all ci vectors model-test bench mutants early xcheck check-coef-path \
-        check-cells check-scan-shift signoff signoff-run clean
+.PHONY: all ci vectors model-test bench mutants early xcheck xcheck-netlist \
+        check-coef-path check-cells check-scan-shift signoff signoff-run clean
 
 all: place
 
@@ -45,6 +45,9 @@ early: $(PLACED_ODB)
 
 xcheck:
 	scripts/xcheck/run.sh
+
+xcheck-netlist: $(VIEWS_NETLIST)
+	scripts/xcheck/run.sh $(VIEWS_NETLIST)
 
 check-coef-path:
 	$(PYTHON) scripts/check_coef_path.py

@@ -82,38 +82,70 @@ Run                                    Checks
 4. Own Checks
 =============
 
-The checks below cover what the sign-off command does not measure. Each was
-seen to fail once on a bad input, as its record in ``runs/`` states.
+The checks below cover what the sign-off command does not measure. Each of
+them except the model's self-checks is planted with a bad input in the
+sign-off configuration, so that every sign-off run sees it fail again (4.7).
 
 =============================  ==================================================================
 Make target                    Check
 =============================  ==================================================================
 ``model-test``                 Model self-checks and the vector sets against the model
-``xcheck``                     Four-state Icarus simulation: no control output unknown after
-                               reset
+``xcheck``                     Four-state Icarus simulation of the RTL: no control output
+                               unknown after reset
+``xcheck-netlist``             The same simulation of the views' netlist
 ``check-coef-path``            Coefficient address to accumulator input in at most 7 edges
 ``check-floorplan``            Placed design and flow settings against the floorplan and scan
                                targets
 ``check-withdrawn-sram``       No instance or view of the 32x512 macro in the build
 ``check-cells``                Synthesized cell count against the specification's estimate
+``check-scan-shift``           Scan chains of the final database, traced and shifted
+``report-clocks``              Clock latency at the port registers and clock-pin slew, both
+                               modes, three corners
 =============================  ==================================================================
 
 4.1 Four-state X check
 ----------------------
 
 ``scripts/xcheck/run.sh`` simulates the block under Icarus Verilog for 4,000
-``clk`` cycles from an all-X start, with both resets low for 200 ns, ring
-frames that load a coefficient and enable three lines, and full-rate stream
-traffic with residual back-pressure. From the second edge after each reset
-release, ``tx_ready``, ``rx_ready``, ``res_valid`` and ``scan_out[6:0]`` are
-checked at every ``clk`` edge, ``ring_out_valid``, ``ring_out_start`` and
-``scan_out[7]`` at every ``ring_clk`` edge, and ``res_line``, ``res_data`` and
-``ring_out_data`` whenever their valid is high. Any X or Z, an output never
-checked or a run without traffic fails. Icarus cannot elaborate some indexed
-packed arrays of the RTL, so SystemVerilog sources are first flattened by Yosys
-(read_slang), whose multiplexers propagate X as gates do. The check failed as
-expected on a copy of ``ec_stream_in.sv`` with one reset assignment removed
-(``tx_ready`` unknown from edge 294).
+``clk`` cycles from an all-X start. Both resets are low for the first 200 ns.
+Ring frames then load a coefficient and enable three lines, and full-rate
+stream traffic runs with residual back-pressure. ``ring_rst_n`` alone is held
+low for 200 ns after ``clk`` edge 800, after which the lines are configured
+again, and ``rst_n`` alone for 200 ns after ``clk`` edge 1,400, after which
+both streams restart at line 0. From the first edge after the first release
+to the end of the run, the edges within both later resets included,
+``tx_ready``, ``rx_ready``, ``res_valid`` and ``scan_out[6:0]`` are checked at
+every ``clk`` edge, ``ring_out_valid``, ``ring_out_start`` and ``scan_out[7]``
+at every ``ring_clk`` edge, and ``res_line``, ``res_data`` and
+``ring_out_data`` whenever their valid is high. Any X or Z fails, as do an
+output never checked, a run that ends before both lone resets, a
+``tx_ready`` that does not rise after each core reset and a run without
+traffic.
+
+Without arguments the check runs on the RTL files that the design description
+lists. Icarus cannot elaborate some indexed packed arrays of the RTL, so the
+sources are first flattened by Yosys (read_slang), whose multiplexers
+propagate X as gates do. Given one gate netlist or a database, the same bench
+runs on gates, with the kit's Verilog models of the cells at unit delay and
+the SRAM model of ``tests/models``. A database is first written out by the
+scan shift check's netlist script (4.3). ``make xcheck-netlist`` runs on the
+views' netlist, and the sign-off suite runs it after the views. On a netlist
+``scan_out`` is not checked, because each bit is driven there by the last flop
+of a scan chain, a data flop without reset. In the RTL the port is tied low.
+
+The runs are given in the following table. Each run transferred 2,020 transmit
+and 457 receive samples and 176 residuals, and sent 60 ring words.
+
+=====================================  ===========  ==========  ======
+Input                                  Cells        Simulation  Result
+=====================================  ===========  ==========  ======
+RTL, 17 files                          word level   3 s         pass
+Views' netlist of run 18               50,427       54 to 72 s  pass
+Final database of run 18               52,063       54 s        pass
+=====================================  ===========  ==========  ======
+
+The database's netlist holds the antenna diodes, which the views' netlist
+leaves out.
 
 4.2 Coefficient path depth
 --------------------------
@@ -268,6 +300,55 @@ logic in the scheduler joins several command bits ahead of one flop. No
 ``[[allow]]`` entry is needed. The structure check failed only on the eight
 ``scan_out`` nets of 4.3, and passes since stitching removes their old
 drivers.
+
+4.7 Faults
+----------
+
+The ``[[fault]]`` entries of the sign-off configuration plant one bad input
+for each own check. The command's faults check runs the check on a clean copy
+of the project and its build, where it must pass, and on a copy with the
+fault, where it must fail and print the expected words. A fault on RTL is a
+patch in ``faults/``. A fault on a built file damages the copy's file and
+calls the check's script, not its make target, because the flow stamps of a
+copy name other paths and make would run the flow again there. The layout
+files that these faults read are named under ``needs``, so that they are
+copied from a large build. The clock report fault runs one mode and corner
+(func, tt).
+
+The faults are listed in the following table with what the check printed.
+
+========================  =========================  ==============================  ===================================
+Check                     Fault                      Bad input                       Printed
+========================  =========================  ==============================  ===================================
+``xcheck``                ``xcheck_tx_count_reset``  Reset of the transmit queue     ``tx_ready`` unknown from ``clk``
+                                                     count removed from              edge 294, at 3,432 of 4,000 edges
+                                                     ``ec_stream_in.sv``
+``xcheck-netlist``        ``xcheck_netlist_open_d``  D input of the                  ``ring_out_valid`` unknown from
+                                                     ``ring_out_valid`` register     ``ring_clk`` edge 4, at 996 of
+                                                     left open in the views'         1,006 edges
+                                                     netlist
+``check-coef-path``       ``coef_path_extra_stage``  A second operand register in    Worst edge 8, limit 7
+                                                     the lane
+``check-cells``           ``cells_netlist_twice``    Synthesized netlist written     76,404 logic cells exceed 58,500
+                                                     twice over
+``check-floorplan``       ``floorplan_pin_east``     ``tx_valid`` moved to the east  Pin sides: ``tx_valid`` on east,
+                                                     edge of the placed database     wanted west
+``check-withdrawn-sram``  ``withdrawn_sram_view``    The 32x512 LEF added to the     The view list names the 32x512
+                                                     run-time view list              macro
+``check-scan-shift``      ``scan_chain_cut``         SCD pin of the last flop of     Chain 3 ends without reaching
+                                                     chain 3 left open in the final  ``scan_out[3]``, one flop in no
+                                                     database                        chain, no marker within 20,000
+                                                                                     cycles
+``report-clocks``         ``clock_leaf_weak``        Leaf buffer of the              17 clock pins at up to 0.685 ns,
+                                                     ``tx_ready`` register changed   over the SDC's limit and over
+                                                     to clkbuf_1 in the final        0.150 ns
+                                                     database
+========================  =========================  ==============================  ===================================
+
+The faults check was run alone on a copy of run 18's build with the
+committed flow and passed all 8 faults in 353 s. The scan shift fault sets
+that time, because its clean and faulted runs take about 2.5 and 3.5
+minutes. Every other fault takes less than 2.5 minutes for both runs.
 
 5. Known Weaknesses
 ===================

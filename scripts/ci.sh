@@ -107,6 +107,7 @@ signoff)
     step gds          make gds
     case " $failures " in *" gds "*) layout_failed=1 ;; esac
     layout_step views make views
+    layout_step xcheck-netlist make xcheck-netlist
 
     # Own checks on the RTL and the layout
     step model        make model-test

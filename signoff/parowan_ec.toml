@@ -27,11 +27,13 @@ sdc  = ["constraints/shift.sdc"]
 # Memories
 # -----------------------------------------------------------------------------
 
-# The layout is made with the run-time copy of the LEF that gives each input
-# an antenna gate area, which the kit's LEF lacks.
+# The layout is made with the run-time copies of the views: the LEF gives
+# each input an antenna gate area, which the kit's LEF lacks, and the Liberty
+# holds the address and mask inputs to 0.5 ns instead of 0.04 ns.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/flow/views/patched/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib   = "build/flow/views/patched/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 model = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # -----------------------------------------------------------------------------
@@ -91,9 +93,70 @@ modes  = ["shift"]
 reason = "test_mode high bypasses both reset synchronizers, so each reset port drives the flop resets of its own domain directly, and the tester holds both resets inactive while the chains shift"
 
 # -----------------------------------------------------------------------------
-# Macro pins
+# Faults
 # -----------------------------------------------------------------------------
 
-[[timing.macro_pin]]
-name   = ["*/macro/addr0*", "*/macro/addr1*", "*/macro/wmask0*"]
-reason = "the SRAM view limits these inputs to a 0.04 ns transition, which no cell of the kit reaches at the slow corner; the SDC holds them to 0.5 ns, the view's default for its other inputs"
+# Each own check on a bad input. The faults on built files call the check's
+# script rather than its make target, because the flow stamps of a copy name
+# other paths and make would run the flow again there.
+
+[[fault]]
+name    = "xcheck_tx_count_reset"
+patch   = "faults/xcheck_tx_count_reset.patch"
+command = "make xcheck"
+says    = "FAIL xcheck: tx_ready unknown"
+
+[[fault]]
+name    = "xcheck_netlist_open_d"
+build   = "python3 faults/open_ring_valid_d.py"
+command = "scripts/xcheck/run.sh build/parowan_ec/views/parowan_ec.v"
+says    = "FAIL xcheck: ring_out_valid unknown"
+needs   = ["build/parowan_ec/views/parowan_ec.v"]
+
+[[fault]]
+name    = "coef_path_extra_stage"
+patch   = "faults/coef_path_extra_stage.patch"
+command = "make check-coef-path"
+says    = "FAIL coef_path: worst edge 8, limit 7"
+
+[[fault]]
+name    = "cells_netlist_twice"
+build   = "cat build/parowan_ec/synth/parowan_ec.v build/parowan_ec/synth/parowan_ec.v > build/twice.v && mv build/twice.v build/parowan_ec/synth/parowan_ec.v"
+command = "python3 scripts/check_cells.py build/parowan_ec/synth/parowan_ec.v"
+says    = "logic cells exceed 58500"
+needs   = ["build/parowan_ec/synth/parowan_ec.v"]
+
+[[fault]]
+name    = "floorplan_pin_east"
+build   = "openroad -no_splash -no_init -exit faults/pin_on_east_edge.tcl"
+command = "openroad -python -no_splash -exit scripts/check_floorplan.py build/parowan_ec/pnr/3_4_detail_place.odb flow/settings.mk"
+says    = "tx_valid on east, wanted west"
+needs   = ["build/parowan_ec/pnr/3_4_detail_place.odb", "build/parowan_ec/pnr/2_1_floorplan.odb"]
+
+[[fault]]
+name    = "withdrawn_sram_view"
+build   = "(cat build/flow/views/views.list && echo $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef) > build/views.list && mv build/views.list build/flow/views/views.list"
+command = "scripts/check_no_withdrawn_sram.sh build/parowan_ec/synth/parowan_ec.v build/flow/views/views.list"
+says    = "views.list names sky130_sram_2kbyte_1rw1r_32x512_8"
+needs   = ["build/parowan_ec/synth/parowan_ec.v"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "openroad -no_splash -no_init -exit faults/cut_scan_link.tcl"
+command = "scripts/scan_shift/run.sh build/parowan_ec/final/parowan_ec.odb"
+says    = "FAIL scan_shift: chain 3"
+needs   = ["build/parowan_ec/final/parowan_ec.odb"]
+
+# One mode and corner of the clock report, as views.mk runs it
+[[fault]]
+name    = "clock_leaf_weak"
+build   = "openroad -no_splash -no_init -exit faults/weak_clock_leaf.tcl"
+command = '''
+env CLOCKS_ODB=build/parowan_ec/pnr/6_final.odb CLOCKS_MODE=func CLOCKS_CORNER=tt \
+    CLOCKS_SDC=constraints/func.sdc CLOCKS_SPEF=build/parowan_ec/views/parowan_ec_tt.spef \
+    CLOCKS_LIBERTY="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib build/flow/views/patched/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+    CLOCKS_REPORT=build/clocks_func_tt.rpt FLOW_HOME=/opt/orfs/flow \
+    openroad -no_splash -no_init -threads 4 -exit scripts/report_clocks.tcl
+'''
+says    = "FAIL clock_slew_typical/clk/func"
+needs   = ["build/parowan_ec/pnr/6_final.odb", "build/parowan_ec/views/parowan_ec_tt.spef"]

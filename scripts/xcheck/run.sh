@@ -7,14 +7,18 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-work=build/checks/xcheck
-mkdir -p "$work"
-rm -f "$work"/*.log "$work"/*.vvp "$work"/parowan_ec_flat.v
-
 fail() {
     echo "FAIL xcheck: $*"
     exit 1
 }
+
+usage="usage: scripts/xcheck/run.sh [--work DIR] [RTL ... | NETLIST | ODB]"
+work=
+if [ "${1:-}" = "--work" ]; then
+    [ $# -ge 2 ] || fail "$usage"
+    work=$2
+    shift 2
+fi
 
 # -----------------------------------------------------------------------------
 # Tools and sources
@@ -36,13 +40,27 @@ else
 fi
 [ ${#sources[@]} -gt 0 ] || fail "no source files"
 
+# SystemVerilog sources are RTL. A database or a single Verilog file is a
+# gate netlist.
+if printf '%s\n' "${sources[@]}" | grep -q '\.sv$'; then
+    kind=rtl
+    work=${work:-build/checks/xcheck}
+elif [ ${#sources[@]} -eq 1 ]; then
+    kind=netlist
+    work=${work:-build/checks/xcheck_netlist}
+else
+    fail "$usage"
+fi
+mkdir -p "$work"
+rm -f "$work"/*.log "$work"/xcheck.vvp "$work"/parowan_ec_flat.v "$work"/parowan_ec_gates.v
+
 for file in "${sources[@]}" "$sram" "$bench" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
             "$cells/sky130_fd_sc_hd__blackbox.v"; do
     [ -f "$file" ] || fail "missing file $file"
 done
 
 # -----------------------------------------------------------------------------
-# SystemVerilog to flat Verilog
+# Design as Icarus reads it
 # -----------------------------------------------------------------------------
 
 # Icarus 13 cannot elaborate variable indexes into multi-dimensional packed
@@ -52,7 +70,8 @@ done
 # the else branch.
 design=("${sources[@]}")
 delay=
-if printf '%s\n' "${sources[@]}" | grep -q '\.sv$'; then
+netlist=0
+if [ $kind = rtl ]; then
     echo "xcheck: elaborating ${#sources[@]} source files with Yosys read_slang"
     timeout 300 yosys -q -l "$work/yosys.log" -p "
         read_verilog -lib $sram
@@ -66,17 +85,27 @@ if printf '%s\n' "${sources[@]}" | grep -q '\.sv$'; then
     " >/dev/null 2>&1 || fail "Yosys conversion failed, see $work/yosys.log"
     design=("$work/parowan_ec_flat.v")
 else
+    # A database is written out as a flat netlist without its physical cells.
+    if [[ ${sources[0]} == *.odb ]]; then
+        scripts/scan_shift/netlist.sh "${sources[0]}" "$work/parowan_ec_gates.v" >"$work/netlist.log" 2>&1 \
+            || fail "cannot write the netlist of ${sources[0]}: $(tail -n 1 "$work/netlist.log")"
+        design=("$work/parowan_ec_gates.v")
+    fi
+    echo "xcheck: gate netlist ${design[0]}, $(grep -c '^ *sky130_' "${design[0]}") cell instances"
+
     # Kit flops are UDPs, which update in the active region. A unit delay
     # keeps a flop behind a zero-delay clock gate or clock buffer from
     # sampling the new value of a flop on the ungated clock.
     delay='#1'
+    netlist=1
 fi
 
 # -----------------------------------------------------------------------------
 # Compile and run
 # -----------------------------------------------------------------------------
 
-timeout 300 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY="$delay" -s xcheck_tb -o "$work/xcheck.vvp" \
+timeout 300 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY="$delay" -P xcheck_tb.NETLIST=$netlist \
+    -s xcheck_tb -o "$work/xcheck.vvp" \
     "$bench" "${design[@]}" -l "$sram" -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v" \
     >"$work/iverilog.log" 2>&1 || fail "Icarus compile failed, see $work/iverilog.log"
 
@@ -111,4 +140,4 @@ if [ $failed -ne 0 ]; then
     echo "FAIL xcheck: unknown values or unchecked outputs, see $work/vvp.log"
     exit 1
 fi
-echo "PASS xcheck"
+echo "PASS xcheck ($kind)"

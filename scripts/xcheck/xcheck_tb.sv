@@ -10,13 +10,18 @@ module xcheck_tb;
   // Run settings
   // ===========================================================================
 
+  // A netlist carries the last flop of each scan chain on scan_out, which
+  // is tied low in the RTL.
+  parameter bit NETLIST = 1'b0;
+
   localparam real CLK_PERIOD_NS  = 12.58;
   localparam real RING_PERIOD_NS = 50.0;
   localparam real RING_PHASE_NS  = 3.3;
   localparam real RESET_NS       = 200.0;
-  localparam int  SYNC_EDGES     = 2;
   localparam int  RUN_CYCLES     = 4000;
-  localparam int  LATE_FRAMES_AT = 2000;
+  localparam int  RING_RESET_AT  = 800;
+  localparam int  CORE_RESET_AT  = 1400;
+  localparam int  LATE_FRAMES_AT = 2400;
   localparam int  REPORT_LIMIT   = 10;
 
   // register addresses and ring commands
@@ -100,19 +105,34 @@ module xcheck_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
+  // Edges are counted from the first release of both resets.
+  int core_edges = 0;
+  int ring_edges = 0;
+
+  bit core_reset_done = 1'b0;
+  bit ring_reset_done = 1'b0;
+
+  // Both resets, then rst_n alone a quarter period after a clock edge
   initial begin
     #(RESET_NS);
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
+
+    wait (core_edges >= CORE_RESET_AT);
+    #(CLK_PERIOD_NS / 4.0);
+    rst_n = 1'b0;
+    $display("xcheck: rst_n alone low at %0.2f ns, after clk edge %0d", $realtime, core_edges);
+    #(RESET_NS);
+    rst_n = 1'b1;
+    $display("xcheck: rst_n released at %0.2f ns, after clk edge %0d", $realtime, core_edges);
+    core_reset_done = 1'b1;
   end
 
   // ===========================================================================
   // Unknown-value checks
   // ===========================================================================
 
-  int core_edges = 0;
-  int ring_edges = 0;
-  int failures   = 0;
+  int failures = 0;
 
   // checked edges per output: tx_ready rx_ready res_valid res_line res_data
   // scan_out[6:0] ring_out_valid ring_out_start ring_out_data scan_out[7]
@@ -140,9 +160,14 @@ module xcheck_tb;
     endcase
   endfunction
 
+  function automatic bit is_scan_out(int index);
+    return index == 5 || index == 9;
+  endfunction
+
   // Zero extension keeps the unused high bits known, so the reduction XOR
   // is unknown exactly when some bit of the value is X or Z.
   function automatic void expect_known(int index, logic [31:0] value, string clock, int edge_count);
+    if (NETLIST && is_scan_out(index)) return;
     checked[index]++;
     if ((^value) === 1'bx) begin
       unknown[index]++;
@@ -153,32 +178,30 @@ module xcheck_tb;
     end
   endfunction
 
+  // Checking starts at the first edge after the first release and goes on
+  // through the later resets, which clear the outputs asynchronously.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (core_edges > 0 || rst_n === 1'b1) begin
       core_edges++;
-      if (core_edges >= SYNC_EDGES) begin
-        expect_known(0, {31'd0, tx_ready}, "clk", core_edges);
-        expect_known(1, {31'd0, rx_ready}, "clk", core_edges);
-        expect_known(2, {31'd0, res_valid}, "clk", core_edges);
-        if (res_valid === 1'b1) begin
-          expect_known(3, {30'd0, res_line}, "clk", core_edges);
-          expect_known(4, {16'd0, res_data}, "clk", core_edges);
-        end
-        expect_known(5, {25'd0, scan_out[6:0]}, "clk", core_edges);
+      expect_known(0, {31'd0, tx_ready}, "clk", core_edges);
+      expect_known(1, {31'd0, rx_ready}, "clk", core_edges);
+      expect_known(2, {31'd0, res_valid}, "clk", core_edges);
+      if (res_valid === 1'b1) begin
+        expect_known(3, {30'd0, res_line}, "clk", core_edges);
+        expect_known(4, {16'd0, res_data}, "clk", core_edges);
       end
+      expect_known(5, {25'd0, scan_out[6:0]}, "clk", core_edges);
     end
   end
 
   always @(posedge ring_clk) begin
-    if (ring_rst_n) begin
+    if (ring_edges > 0 || ring_rst_n === 1'b1) begin
       ring_edges++;
-      if (ring_edges >= SYNC_EDGES) begin
-        expect_known(6, {31'd0, ring_out_valid}, "ring_clk", ring_edges);
-        expect_known(7, {31'd0, ring_out_start}, "ring_clk", ring_edges);
-        if (ring_out_valid === 1'b1)
-          expect_known(8, {16'd0, ring_out_data}, "ring_clk", ring_edges);
-        expect_known(9, {31'd0, scan_out[7]}, "ring_clk", ring_edges);
-      end
+      expect_known(6, {31'd0, ring_out_valid}, "ring_clk", ring_edges);
+      expect_known(7, {31'd0, ring_out_start}, "ring_clk", ring_edges);
+      if (ring_out_valid === 1'b1)
+        expect_known(8, {16'd0, ring_out_data}, "ring_clk", ring_edges);
+      expect_known(9, {31'd0, scan_out[7]}, "ring_clk", ring_edges);
     end
   end
 
@@ -198,25 +221,41 @@ module xcheck_tb;
 
   int tx_sent     = 0;
   int rx_sent     = 0;
+  int tx_index    = 0;
+  int rx_index    = 0;
   int residuals   = 0;
   int ring_words  = 0;
   int ready_cycle = 0;
+  int ready_again = 0;
 
   // Both streams cycle through the lines in the same order, and receive
-  // sample n of a line is offered only after its transmit sample.
+  // sample n of a line is offered only after its transmit sample. A core
+  // reset restarts both streams at line 0, dropping an unpaired sample.
   always @(posedge clk) begin
-    if (tx_valid === 1'b1 && tx_ready === 1'b1) tx_sent++;
-    if (rx_valid === 1'b1 && rx_ready === 1'b1) rx_sent++;
-    if (res_valid === 1'b1 && res_ready === 1'b1) residuals++;
-    if (ready_cycle == 0 && tx_ready === 1'b1) ready_cycle = core_edges;
+    if (rst_n !== 1'b1) begin
+      tx_valid <= 1'b0;
+      rx_valid <= 1'b0;
+      tx_index = 0;
+      rx_index = 0;
+    end else begin
+      if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
+        tx_sent++;
+        tx_index++;
+      end
+      if (rx_valid === 1'b1 && rx_ready === 1'b1) begin
+        rx_sent++;
+        rx_index++;
+      end
+      if (res_valid === 1'b1 && res_ready === 1'b1) residuals++;
+      if (ready_cycle == 0 && tx_ready === 1'b1) ready_cycle = core_edges;
+      if (core_reset_done && ready_again == 0 && tx_ready === 1'b1) ready_again = core_edges;
 
-    if (rst_n) begin
       tx_valid <= 1'b1;
-      tx_line  <= 2'(tx_sent);
+      tx_line  <= 2'(tx_index);
       if (!tx_valid || tx_ready) tx_data <= 12'(random32());
 
-      rx_valid <= rx_sent < tx_sent;
-      rx_line  <= 2'(rx_sent);
+      rx_valid <= rx_index < tx_index;
+      rx_line  <= 2'(rx_index);
       if (!rx_valid || rx_ready) rx_data <= 16'(random32());
 
       // residual back-pressure in one cycle of four
@@ -229,7 +268,7 @@ module xcheck_tb;
   end
 
   // ===========================================================================
-  // Ring frames
+  // Ring frames and the ring reset
   // ===========================================================================
 
   task automatic ring_word(logic valid, logic start, logic [15:0] data);
@@ -248,6 +287,15 @@ module xcheck_tb;
   endtask
 
   // line config: [0] enable, [1] adapt, [6:2] step
+  task automatic configure_lines();
+    ring_frame(4'd0, CMD_WRITE, 2'd0, LINE_CONFIG, {25'd0, 5'd10, 1'b1, 1'b1});
+    ring_frame(4'd0, CMD_WRITE, 2'd1, LINE_CONFIG, {25'd0, 5'd0,  1'b1, 1'b1});
+    ring_frame(4'd0, CMD_WRITE, 2'd2, LINE_CONFIG, {25'd0, 5'd4,  1'b0, 1'b1});
+    ring_frame(4'd0, CMD_WRITE, 2'd3, LINE_CONFIG, {25'd0, 5'd0,  1'b0, 1'b0});
+  endtask
+
+  // The node ignores the words of the first two ring_clk edges after a
+  // release, so every sequence starts at the third.
   initial begin
     wait (ring_rst_n === 1'b1);
     repeat (3) @(posedge ring_clk);
@@ -256,15 +304,25 @@ module xcheck_tb;
     ring_frame(4'd0, CMD_WRITE, 2'd0, COEF_ADDR,   32'h0000_0005);
     ring_frame(4'd0, CMD_WRITE, 2'd0, COEF_WDATA,  32'h0123_4567);
     ring_frame(4'd0, CMD_WRITE, 2'd0, COEF_CTRL,   32'h0000_0001);
-    ring_frame(4'd0, CMD_WRITE, 2'd0, LINE_CONFIG, {25'd0, 5'd10, 1'b1, 1'b1});
-    ring_frame(4'd0, CMD_WRITE, 2'd1, LINE_CONFIG, {25'd0, 5'd0,  1'b1, 1'b1});
-    ring_frame(4'd0, CMD_WRITE, 2'd2, LINE_CONFIG, {25'd0, 5'd4,  1'b0, 1'b1});
-    ring_frame(4'd0, CMD_WRITE, 2'd3, LINE_CONFIG, {25'd0, 5'd0,  1'b0, 1'b0});
+    configure_lines();
 
     // reads and a frame for another block
     ring_frame(4'd0, CMD_READ,  2'd0, LINE_STATUS, 32'd0);
     ring_frame(4'd0, CMD_READ,  2'd0, COEF_CTRL,   32'd0);
     ring_frame(4'd3, CMD_WRITE, 2'd1, LINE_CONFIG, 32'h0000_0003);
+
+    // ring_rst_n alone, which disables every line until it is configured again
+    wait (core_edges >= RING_RESET_AT);
+    #(RING_PERIOD_NS / 4.0);
+    ring_rst_n = 1'b0;
+    $display("xcheck: ring_rst_n alone low at %0.2f ns, after ring_clk edge %0d", $realtime, ring_edges);
+    #(RESET_NS);
+    ring_rst_n = 1'b1;
+    $display("xcheck: ring_rst_n released at %0.2f ns, after ring_clk edge %0d", $realtime, ring_edges);
+    ring_reset_done = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    configure_lines();
+    ring_frame(4'd0, CMD_READ,  2'd2, LINE_STATUS, 32'd0);
 
     // coefficient read and a line change during traffic
     wait (core_edges >= LATE_FRAMES_AT);
@@ -282,16 +340,18 @@ module xcheck_tb;
 
   initial begin
     wait (core_edges >= RUN_CYCLES);
-    if (ready_cycle == 0)
-      $display("xcheck: %0d clk edges, %0d ring_clk edges, tx_ready never high", core_edges, ring_edges);
-    else
-      $display("xcheck: %0d clk edges, %0d ring_clk edges, tx_ready first high at clk edge %0d",
-               core_edges, ring_edges, ready_cycle);
+    $display("xcheck: %0d clk edges, %0d ring_clk edges", core_edges, ring_edges);
+    if (ready_cycle != 0 && ready_again != 0)
+      $display("xcheck: tx_ready first high at clk edge %0d, and at %0d after rst_n alone",
+               ready_cycle, ready_again);
     $display("xcheck: %0d transmit, %0d receive samples, %0d residuals, %0d ring words out",
              tx_sent, rx_sent, residuals, ring_words);
 
     for (int index = 0; index < OUTPUTS; index++) begin
-      if (unknown[index] != 0)
+      if (NETLIST && is_scan_out(index))
+        $display("xcheck: %s not checked, a netlist drives it from the last flop of a scan chain",
+                 output_name(index));
+      else if (unknown[index] != 0)
         $display("FAIL xcheck: %s unknown at %0d of %0d checked edges",
                  output_name(index), unknown[index], checked[index]);
       else if (checked[index] == 0)
@@ -300,6 +360,10 @@ module xcheck_tb;
         $display("PASS xcheck: %s known at %0d checked edges", output_name(index), checked[index]);
     end
 
+    if (!core_reset_done || !ring_reset_done)
+      $display("FAIL xcheck: the run ended before both resets alone were released");
+    if (ready_cycle == 0 || ready_again == 0)
+      $display("FAIL xcheck: tx_ready did not rise after every core reset");
     if (tx_sent == 0 || rx_sent == 0)
       $display("FAIL xcheck: no stream traffic, tx_ready or rx_ready never rose");
 
