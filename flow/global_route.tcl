@@ -56,9 +56,14 @@ global_route -end_incremental -congestion_report_file $congestion
 # Antennas
 # =============================================================================
 
-# A repair that had to remove diodes leaves routes to them behind, so the
-# block is routed again.
-if {[repair_antennas_in_rows sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)]} {
+# In a probe, the reroute after the first round of diodes was still in its
+# overflow iterations (50 by default) after 28 minutes. Ten are allowed
+# here, and what overflow is left goes to the detailed router. A repair that
+# had to remove diodes leaves routes to them behind, so the block is routed
+# again.
+grt::set_congestion_iterations 10
+if {[repair_antennas_in_rows sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) \
+        -allow_congestion]} {
     global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion
 }
 check_placement -verbose
