@@ -66,6 +66,25 @@ if {[repair_antennas_in_rows sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margi
         -allow_congestion]} {
     global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion
 }
+
+# The reroutes of the diodes' nets take some nets the long way round (in
+# run 19's first attempt a 612 um net was routed over the north margin and
+# down the east edge, at 0.51 pF and a 4.1 ns slew). The design is repaired
+# again on the new routes, and the nets that this changes get one more
+# antenna round.
+estimate_parasitics -global_routing
+unset_case_analysis $test_ports
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+set_case_analysis 0 $test_ports
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion
+
+grt::set_congestion_iterations 10
+repair_antennas_in_rows sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(FLOW_RESULTS)/reports/5_1_antennas.rpt
 
