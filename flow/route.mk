@@ -5,5 +5,9 @@
 # These settings are read by the detailed-route stage only, so that a change
 # here leaves the stages before it as they are.
 
-# Last search-and-repair iteration of the detailed router, its own default
-DRT_END_ITERATION    = 64
+# Last search-and-repair iteration of the detailed router. Its own default
+# is 64, but on this block it stalls at about 120 met4 spacing markers at
+# the SRAMs' data edges from the eighth iteration on (run 19's first
+# detailed route: 127, 123, 123, 122 after iterations 7 to 10), while each
+# iteration takes longer, so the route ends after ten.
+DRT_END_ITERATION    = 10
