@@ -110,4 +110,18 @@ F4     With the router keeping 35% of met2, the    high      The router keeps 20
        overflowed and 43 nets were pushed across             channel of lines 2 and 3, whose mouth is    pins over the span)
        the macros (run 12, 1,218 overflow).                  as wide as the channel, not over the
                                                              12 um gap.
+F5     R7's band density of 55% cannot be          medium    The band and the channels are filled to     ``make check-floorplan`` (band
+       reached with the cells as they are: the               about equal density (band 59.9%,            density), global-route overflow
+       band placed at 67% in run 16.                         channels 52.3% at the detailed placement    of run 19
+                                                             of the probe before run 19), and global
+                                                             routing must end without overflow.
+F6     The ties of the unused port-1 inputs        high      The rows run on into the north and south    Antenna check of the sign-off
+       stand on macro edges without rows, so                 die margins under soft blockages, and the   command, run 19
+       their antenna diodes had no site and the              ties are moved onto their pins after
+       global route's repair stopped at the                  global placement.
+       first one (run 16, 254 nets open).
+F7     The router's met4 access points on the      high      Each data edge stands 0.345 um back from    Detailed-route markers of run 19
+       half-pitch grid fall on the turned                    its tile boundary, inside the pins.
+       macros' data edges and leave NS Metal
+       markers (569 in run 16).
 =====  ==========================================  ========  ==========================================  ===================================

@@ -13,31 +13,36 @@ Parowan-EC is delivered as one hard block, ``parowan_ec``, with its GDS, LEF
 abstract, Liberty timing models for each corner, the final netlist, SPEF and
 the functional SDC. The chip holds eight copies, one for each group of four
 lines, chained on one register ring. Measured figures name their run in the
-Parowan-EC Run Table. Run 16 is a complete build from one commit, and run 18
-is the same build with the metal-only patch stage after the detailed route.
+Parowan-EC Run Table. Run 19 is a complete build from one commit, from which
+the views were written.
 
 2. Outline and Pins
 ===================
 
-The die of run 16 is 1,908.08 x 1,373.60 um. Its core of 1,887.84 x
-1,351.84 um starts at (10.12, 10.88) um and had 48.00% starting utilization.
-The SRAMs stand turned (397.50 um wide, 479.78 um high) in two rows, the
-coefficient SRAMs from y = 882.94 um to the core's top edge and the history
-SRAMs from its bottom edge to y = 490.66 um. Their west edges and
-orientations are given below (run 16 floorplan log).
+The die of run 19 is 1,908.08 x 1,373.60 um. The macro rows and the band
+between them span 1,887.84 x 1,351.84 um from (10.12, 10.88) um, with
+48.00% starting utilization, and the rows run on beyond the macro rows into
+strips 8.16 um high along the north and south die edges. Those strips take
+only the tie cells of the SRAMs' unused port-1 inputs, antenna diodes and
+repair buffers. The SRAMs stand turned (397.50 um wide, 479.78 um high) in
+two rows, the coefficient SRAMs from y = 882.94 um to 1,362.72 um and the
+history SRAMs from y = 10.88 um to 490.66 um. Their west edges and
+orientations are given below (run 19 floorplan log). Each data edge stands
+0.345 um back from a routing-tile boundary, so that the router's met4 access
+points fall inside the pins.
 
-====  ===========  ============  =================
-Line  West edge    North row     South row
-====  ===========  ============  =================
-0     16.50 um     R90           MYR90
-1     552.00 um    MXR90         R270
-2     961.80 um    R90           MYR90
-3     1,497.30 um  MXR90         R270
-====  ===========  ============  =================
+====  ============  ============  =================
+Line  West edge     North row     South row
+====  ============  ============  =================
+0     16.155 um     R90           MYR90
+1     552.345 um    MXR90         R270
+2     961.455 um    R90           MYR90
+3     1,497.645 um  MXR90         R270
+====  ============  ============  =================
 
 This leaves 138.0 um channels between lines 0 and 1 and between lines 2 and
-3, and a 12.3 um gap between lines 1 and 2. The pins stand on three edges,
-as listed in the following table (pin centres of the run 18 abstract).
+3, and an 11.6 um gap between lines 1 and 2. The pins stand on three edges,
+as listed in the following table (pin centres of the run 19 abstract).
 
 =======  ============================================  =======  ====  =========================
 Edge     Ports                                         Layer    Pins  Span of the pin centres
@@ -45,7 +50,7 @@ Edge     Ports                                         Layer    Pins  Span of th
 West     ``clk``, ``rst_n``, ``tx_*``, ``rx_*``,       met3     48    y = 661.30 to 872.10 um
          ``test_mode``, ``scan_en``, ``scan_in``
 East     ``res_*``, ``scan_out``                       met3     28    y = 668.10 to 704.82 um
-North    ``ring_*``                                    met2     38    x = 1,360.91 to 1,394.95 um
+North    ``ring_*``                                    met2     38    x = 1,359.99 to 1,394.03 um
 =======  ============================================  =======  ====  =========================
 
 The north pins stand over the channel of lines 2 and 3, and the south edge
@@ -65,8 +70,8 @@ laid on each macro supply bar, and ordinary pairs at a pitch of 27.20 um,
 VGND and VPWR 13.60 um apart, fill the three spans between the bars. Each
 span is centred on its own, so the straps are not on one grid across the
 block, and the chip's straps must meet them at the heights in the following
-table (centres in um in the run 18 abstract, i from 0 to the pair count less
-one, 52 straps of each net).
+table (centres in um in the run 19 abstract, i from 0 to the pair count less
+one, 52 full-width straps of each net).
 
 ====================  ============  ==================  ==================
 Group                 Pairs         VGND centres        VPWR centres
@@ -80,8 +85,15 @@ North span            17            898.43 + 27.20 i    912.03 + 27.20 i
 North row, upper bar  1             1,360.49            1,357.09
 ====================  ============  ==================  ==================
 
-The static IR drop of run 16 is 0.011% of the supply (0.198 mV on VPWR), a
-block-only figure. The sign-off command's IR check holds every met5 pin
+In run 19 the power grid also laid a VPWR and a VGND strap in each of the
+strips beyond the macro rows (VPWR at 1.70 and 1,368.50 um, VGND at 5.10 and
+1,371.90 um). They do not run the full width, and the abstract gives them as
+partial pin shapes, so the views check fails on them. They must not be
+joined by the chip's straps, and a grid that keeps them out of the strips
+is open.
+
+The static IR drop of run 19 is 0.01% of the supply (at most 0.19 mV on
+either rail), a block-only figure. The sign-off command's IR check holds every met5 pin
 shape of each net at the ideal supply, its default when no feed points are
 given, and the project gives it no bump or pad sources. Each strap is a pin
 over its whole length, so the figure covers only the drop below met5. The
@@ -155,7 +167,7 @@ controller can sample a word 24 cycles after copy 0 has sampled it.
 
 The block holds eight scan chains, stitched after global placement. Chain
 i runs from ``scan_in[i]`` to ``scan_out[i]``, and the eight hold all 8,809
-flops. Their lengths in the stitch stage log of run 16 are listed below.
+flops. Their lengths in the stitch stage log of run 19 are listed below.
 
 =====  ============  =======
 Chain  Clock         Flops
@@ -182,26 +194,14 @@ chip simulation of the chains needs the final netlist.
 7. Power
 ========
 
-The power of run 16 is 132.3 mW, the sign-off command's figure for the
+The power of run 19 is 130.6 mW, the sign-off command's figure for the
 final netlist with extracted parasitics in functional mode at tt_025C_1v80.
 Its activity is that of the testbench run ``test=workload`` (four lines at
 full rate with adaptation, 36 line-blocks each, ``clk`` at 12.580 ns and
-``ring_clk`` at 50 ns), averaged over the whole run of 824 us. The run is
-simulated on the final netlist without cell delays, so glitches are not
-counted. Each SRAM is
-given 8 mW on top of its Liberty view, as in the specification's IR
-condition, so the SRAM share is an estimate. Run 18 gave the same total,
-split as shown in the following table.
-
-=====================  =========
-Group                  Run 18
-=====================  =========
-SRAM macros            76.3 mW
-Sequential cells       21.2 mW
-Clock network          19.9 mW
-Combinational cells    14.9 mW
-Total                  132.3 mW
-=====================  =========
+``ring_clk`` at 50 ns), averaged over the whole run. The run is simulated on
+the final netlist without cell delays, so glitches are not counted. Each
+SRAM is given 8 mW on top of its Liberty view, as in the specification's IR
+condition, so the SRAM share is an estimate.
 
 8. Timing
 =========
@@ -248,6 +248,7 @@ supply pins as plain inputs and no output pin capacitance.
 10. Sign-off Status
 ===================
 
-The block is not signed off at the time of writing, and the views of run 18
-come from a layout with open items. Those items change with each run and are
-listed in the Status section of the Parowan-EC overview.
+The block is not signed off, and the views of run 19 come from a layout
+with open items (routing, antennas, DRC, LVS, setup on one crossing and
+slew). Those items change with each run and are listed in the Status
+section of the Parowan-EC overview.

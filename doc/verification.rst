@@ -446,13 +446,13 @@ third survivor is equivalent to the RTL.
 5.3 Other checks
 ----------------
 
-The sign-off command has not run on a routed layout. Partial runs with a copy
-of the configuration that names the clock-tree database of the block (soft
-blockages of 260 um) as the final database passed size, structure,
-crossings, equiv, rtl and gatesim (22 items in 714 s). These say nothing of the
-routed netlist.
+The sign-off command has run on routed layouts since run 15, with every
+group of checks, both modes and the three corners. Its verdicts and figures
+are recorded with each run in the run records, and the last one is given in
+the README.
 
-The scan shift check has run on the netlist of the block after clock-tree
-repair, not yet on a routed netlist. The X check runs on the RTL, not on a
-netlist: it holds ``test_mode`` and ``scan_en`` low, releases both resets
-together and does not check outputs during reset.
+The scan shift check runs on the final database of each full run. The X
+check runs on the RTL and, in the sign-off suite, on the views' netlist. It
+holds ``test_mode`` and ``scan_en`` low, releases both resets together and
+then each alone, and checks the control outputs from the first clock edge
+after each release.

@@ -40,6 +40,11 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 16     clean clone of be8ba5b         sign-off           +0.123    0           -0.048    0         623    653,708 um2
 17     16 with the ECO stage          final              -3.156    -73.124     -0.030    -         198    653,708 um2
 18     16 with the patch stage        sign-off           +0.123    0           -0.048    0         54     653,708 um2
+19a    limits of 7.3, run 16's scan   global place       +0.191    0           -0.004    -         -      555,421 um2
+19b    strips, ties, new limits       global route       +0.169    0           +0.114    0         -      594,553 um2
+19c    run 19 at 8e62639              global route       -1.827    -3.652      +0.077    0         -      595,248 um2
+19d    19c, repair after antennas     detailed route     -0.581    -0.581      +0.026    0         122    595,248 um2
+19     19d, route ends after ten      sign-off           -1.002    -1.017      +0.041    0         122    595,248 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -58,4 +63,9 @@ full global-route stage. The slack of runs 14 to 18 is the final stage's
 report on the platform's nominal extraction, their DRC count the detailed
 router's markers after eight iterations (run 17: after the ECO stage's ten
 more; run 18: left after the patches), and their area that of the
-clock-tree repair, which run 13 gave too.
+clock-tree repair, which run 13 gave too. Run 19a's slack and area are at
+global placement. Runs 19b to 19d give slack after clock-tree repair (19b)
+or at the end of the global route, on its parasitics (19c, 19d), and the
+area after clock-tree repair. Run 19's slack is the sign-off command's, on
+its own extraction, and its DRC count the detailed router's markers. Runs 19a to 19 are recorded in
+09-closure.rst, and the cell area of run 16 by cause in 08-cell-area.rst.

@@ -14,128 +14,96 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Block after detailed routing, run 16](runs/pictures/run16_routed.png)
+![Placed block of run 19, cells by unit](runs/pictures/run19_units.png)
 
-The picture shows the block of run 16 after detailed routing (1,888 x
-1,352 um, drawn by scripts/layout_picture.py from the final DEF without the
-supply straps): coefficient SRAMs in the north row, history SRAMs in the
-south row, the band between them and the two 138 um channels, which the
-placer fills about as densely as the band. The 12 um gap between lines 1
-and 2 has no rows, and the ring pins stand over the channel of lines 2
-and 3.
+The picture shows the placed block of the release run (run 19), drawn by
+scripts/layout_picture.py from its detailed-placement database: coefficient
+stores in the north row, history stores in the south row, the stream inputs
+on the west edge and the residual outputs on the east edge, with the cells
+coloured by unit.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures. Each figure names the run that produced it.
+The table compares the specification's targets with the figures of run 19,
+`make signoff` on a clean clone of commit 0f41d2b (section Status),
+unless another source is named.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Residuals against the reference model | bit-identical | bit-identical in all 11 bench runs | sign-off bench check |
-| Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | bench `test=workload` |
-| Residual latency, aligned lines | 1,100 cycles | 1,061 | bench `test=latency` |
+| Residuals against the reference model | bit-identical | bit-identical in all 15 bench items | sign-off bench check |
+| Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | sign-off goals |
+| Residual latency, aligned lines | 1,100 cycles | 1,061 | sign-off goals |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.094 ns after clock-tree repair (propagated clocks, placement parasitics) | run 09 |
-| Hold, ff | >= 0 | +0.052 ns after clock-tree repair | run 09 |
-| Port registers against the mean clock arrival | 500 ps | 0.105 ns at ss (clock report, placement parasitics) | run 09 |
-| Clock-pin slew at tt | 150 ps | 0.127 ns (clock report, placement parasitics) | run 09 |
-| Starting utilization | 48% | 48.18% | run 09 |
-| Band and channel density at placement | within 10 points | band 67.3%, channels 63.9% | run 09 |
-| Read register to SRAM data pin (review R10) | about 100 um | 33 um | run 09 |
-| Global routing | no overflow | 0 (3.53 m of wire after the repairs) | run 16 |
-| Detailed routing | no violation | 623 after 8 iterations (run 16); at sign-off after the patches, 104 markers and 11 shorts (run 18) | runs 16, 18 |
-| Setup and hold after routing, sign-off slack check | >= 0 | setup +0.030 ns (ss); hold -0.037 ns (ff) | run 16 |
-| Cells | about 39,000 | 38,202 logic cells (40,838 with buffers and ties) | `make check-cells` |
-| Static IR drop per rail | 3% | 0.011% (sign-off ir check, the grid fed over all its top straps, the command's default) | run 16 |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | -1.002 ns on 2 of 21,955 endpoints (a ring-to-core crossing bounded to 6 ns) | sign-off slack |
+| Hold, every corner | >= 0 | +0.041 ns | sign-off slack |
+| Port registers against the mean clock arrival | 500 ps | 0.178 ns at ss | `make report-clocks` |
+| Clock-pin slew at tt | 150 ps | 0.141 ns | `make report-clocks` |
+| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | 385 pins over at ss, 4 drivers over capacitance; clock nets within | sign-off electrical |
+| Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
+| Starting utilization | 48% | 48.18% | `make check-floorplan` |
+| Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
+| Read register to SRAM data pin (review R10) | about 100 um | 31 um | `make check-floorplan` |
+| Global routing | no overflow | 0 | global-route stage |
+| Detailed routing | no violation | 122 after 10 iterations; at sign-off 120 met4 and 1 met3 spacing, 1 met1 short | sign-off routing |
+| Antennas | no violation | 94 nets | sign-off antenna |
+| DRC and LVS | clean | 1 m3.2 and 16 m4.2 markers; 1 short | sign-off drc, lvs |
+| Cells | about 39,000 | 38,202 logic cells (40,830 with buffers and ties) | `make check-cells` |
+| Static IR drop per rail | 3% | 0.01% (the grid fed over all its top straps, the command's default) | sign-off ir |
+| Power at the workload, tt | none given | 130.6 mW | sign-off power |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
-
-The run figures come from run 09 of the run table (runs/runs.rst), built
-with the flow of commit 856dd5d on the RTL of commit e20ccf6, at 8 threads,
-except the routing, slack and IR rows, which come from run 16: `make
-signoff` on a clean clone of commit be8ba5b (flow of commit acc37d5, same
-RTL) at 11 threads, recorded in runs/07-clean-run-and-eco.rst. Run 16 has
-the floorplan of specification 6.2 (138 um channels), so its placement
-figures differ from run 09's: setup +0.096 ns and hold +0.051 ns after
-clock-tree repair, 653,708 um2. The bench figures come from the sign-off
-bench check on the same RTL.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit e20ccf6, the last
-commit that changed `rtl/`; any later RTL change must give, in its commit
-message, the report, review finding or failing test that calls for it. The
-full-size block is synthesized, scanned, placed, given its clock trees,
-routed globally without overflow and routed in detail to a GDS with its
-hand-off views. Run 16 is `make signoff` on a clean clone of one commit
-(be8ba5b, flow of acc37d5) with nothing changed while it ran: `10 passed, 0
-failed`, and the sign-off command's verdict in both modes at every corner
-is `SIGNOFF OPEN parowan_ec (not signed off): 22 passed; open: routing,
-antenna, drc, lvs, slack, electrical, record` (every failing item stands in
-signoff/pending). That layout is dirty: the detailed router was stopped
-after eight iterations with 623 violations left, 254 nets break antenna
-rules, 1,073 pins miss the slew limit at ss and hold misses by 0.037 ns at
-ff. Setup passes at every corner, and the gate-level bench, equivalence,
-crossings, power and IR drop pass on the layout, as do the scan shift check
-and the clock report (both modes, three corners, extracted). Its figures:
-setup slack +0.030 ns, hold slack -0.037 ns, 666,856 um2 of cells, 2.49 m of
-wire, 132.3 mW. runs/07-clean-run-and-eco.rst has the details.
+The design is not signed off. Run 19 is `FLOW_THREADS=11 JOBS=11 make
+signoff` on a clean clone of commit 0f41d2b, in a folder of its own with the
+locked limits beside it, recorded in runs/09-closure.rst. Its global route
+was run on commit 8e62639 and again on 88a9ea8, and its detailed route on
+0f41d2b, each time in the same clone moved forward, where make reran only
+the stages whose inputs had changed (section 4 and 5 of the record). The
+stages are repeatable at a fixed thread count, so the layout is the one
+that a clean run of 0f41d2b gives. `make signoff` ended `10 passed, 2
+failed` (views and signoff), and the sign-off command printed
 
-Run 18 is run 16's build with commit eca3fc1 pulled in: a metal-only patch
-stage after the detailed route, which adds a met4 rectangle where the
-router's jog meets a rotated SRAM's pin. Its sign-off run, made with
-`--record`, wrote runs/signoff.csv (the command's own file, committed as
-written) and ended `SIGNOFF FAIL parowan_ec (not signed off): 22 passed;
-failed: record; open: routing, antenna, drc, lvs, slack, electrical`; the
-record item failed only because its pending row was still listed. With
-that row removed (commit 7a496ea), the command was run again on run 18's
-layout: `SIGNOFF OPEN parowan_ec (not signed off): 23 passed; open: routing,
-antenna, drc, lvs, slack, electrical` in both modes at every corner, with
-the record check passing (17 of 17 items). The patches took the router
-checker's markers from 621 to 104 and the DRC markers from 1,162 to 60 (no
-NS Metal and no m4.1 left, 52 met4 and 36 m4.2 spacing markers new where a
-patched jog comes near a neighbouring net); the other figures equal run
-16's. An ECO stage that repaired slew and hold on extracted parasitics and
-routed the changed nets again (commit e3e7868, run 17) made setup fail by
-3.2 ns, because those nets took long detours beside the finished wires; it
-was replaced by the patch stage. runs/07-clean-run-and-eco.rst records runs
-16 to 18.
+    SIGNOFF FAIL parowan_ec (not signed off): 24 passed; failed: record; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels
+
+The record item failed only because runs/signoff.csv still held run 18's
+figures. `signoff run --record` on the same build wrote the file, which is
+committed as written, and the release run (below) compares against it.
 
 Closed: specification, interface and review table; the reference model and
-its vector sets; the full-size RTL at LANES = 16 with the seven-edge
-coefficient path; the self-checking testbench, with coverage and mutants in
-CI; the constraints of both modes; the crossing entries of the sign-off
-configuration; the flow from synthesis to GDS with scan, clock trees,
-repairs and fill, and the hand-off views; the own checks (X propagation,
-coefficient path, cell count, floorplan, withdrawn macro, scan shift on the
-final netlist, clock report). The floorplan was changed after runs 05, 06
-and 12 (review findings F1 to F4): 138 um channels, a 12 um gap without
-rows, the ring pins over the channel of lines 2 and 3 and no strips beside
-the outer macros, with the global router keeping back 20% of met2 and none
-of met4.
+its vector sets; the full-size RTL, frozen at commit e20ccf6; the
+self-checking testbench, with coverage and mutants in CI; the constraints
+of both modes, with the transition limits derived in the specification
+(section 7.3); the crossing entries; the flow from synthesis to GDS with
+scan, clock trees, repairs, antenna repair and fill, and the hand-off views,
+read back under an empty top level at every corner; the own checks, each
+seen to fail on a planted fault in every sign-off run (8 of 8); the
+integration notes. Against run 16 the floorplan now sets each SRAM's data
+edge 0.345 um back from the routing grid, which took the router's NS Metal
+markers from 569 to 0, and carries rows in strips beyond the macro rows for
+the ties of the unused port-1 inputs and their diodes, so that the global
+route's antenna repair runs through. Hold passes at every corner, and the
+cells after clock-tree repair fell from 653,708 to 595,248 um2.
 
-Open, each listed in signoff/pending unless marked (figures of run 18):
-- Routing: 104 markers by the router's checker and 11 shorts by trace: 52
-  at the violations that the detailed router left after its eight
-  iterations (the router's default of 64 did not fit the session) and 52
-  met4 spacing markers new with the patches.
-- Antennas: 254 nets. The global route's repair stops at the first diode
-  that it puts beside a macro pin on an edge without rows (the ties into
-  the unused port-1 pins), so its later iterations never run; the detailed
-  route's round is skipped while routing violations are left, and
-  repair_antennas on the routed database crashes (segmentation fault in
-  five probes).
-- Electrical: 1,073 pins over the 0.5 ns slew limit at ss, worst 2.6 ns:
-  nets that the global route keeps from its repairs, and nets that its
-  repairs buffer and that are then routed longer than the repair's
-  estimate.
-- Hold: -0.037 ns at ff on 12 endpoints.
-- LVS: 3 shorts in the extracted layout, where the router left shorts.
-- DRC: 10 m1.2, 7 m2.2 and 43 m4.2 spacing markers, 36 of the m4.2 ones
-  new with the patches.
-- The locked cell limit, which states twice the specification's estimate.
-- Not in signoff/pending: the stage reports count the decap cells among the
-  cells after fill (78,835 cells and 88.6% utilization at the final stage of
-  runs 16 and 18); the sign-off figures leave them out.
+Open, each listed in signoff/pending with its figure and cause:
+- Routing, DRC and LVS: the detailed router stalls at about 120 met4
+  spacing markers between its wires and the SRAMs' own shapes at their data
+  edges, and ends after ten iterations; the sign-off DRC finds 16 of them as
+  m4.2 and one m3.2, and one met1 short to VPWR is LVS's one short.
+- Antennas: 94 nets. The detailed route's antenna round is skipped while
+  routing violations are left.
+- Electrical and setup: 385 pins over the slew limit and setup at -1.002 ns
+  on a ring-to-core crossing, on nets that the global route's last antenna
+  rounds rerouted the long way round, over the north margin and the east
+  edge.
+- The views check: the power grid lays an extra strap pair in each strip,
+  which the abstract gives only as partial pins.
+- Not in signoff/pending: CI takes 34 minutes of steps, over its 20-minute
+  aim, mostly the global placer's timing-driven repair and rebuffering
+  (record 09, section 1).
+
+None of the open classes has had three well-founded attempts yet, so each
+stays open as work, not as an accepted miss.
 
 ## Use
 
@@ -148,31 +116,27 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit 987f02f,
-with an empty HOME and 4 flow threads beside an 11-thread run, it gave `10
-passed, 0 failed`, its steps taking 56 minutes, 50 of them in the flow
-through detailed placement, mostly global placement; so CI is over its
-20-minute aim (bda3768: 54 minutes at 4 threads). On a clean clone of eca3fc1 (the
-patch stage), with 3 flow threads beside a 14-thread run: `10 passed, 0
-failed`, 60 minutes of steps. The later commits change only documents, run
-records, runs/signoff.csv and signoff/pending.
+signoff/pending is reported as open. On a clean clone of commit 88a9ea8 (the last commit that changes the
+flow before placement is a25c069), with an empty HOME and 3 flow threads
+beside an 11-thread run, it gave `10 passed, 0 failed`, its steps taking 34
+minutes, 26 of them in the flow through detailed placement. CI is therefore
+over its 20-minute aim.
 
     make signoff
 
-rebuilds the layout from the RTL through the clock tree, routing, the
-patch stage and GDS,
-writes the hand-off views (`make views`, described in doc/integration.rst),
-runs the own checks (model, X check, coefficient path, cell count,
-floorplan, withdrawn macro, scan shift on the final netlist, clock report)
-and then the sign-off command on every group, mode and corner. It takes
-hours and runs outside CI. When the `gds` step fails, the steps that need
-the layout are reported as failed without running. The design is one level,
-so there is no flat-timing script.
+rebuilds the layout from the RTL through the clock tree, routing and GDS,
+writes the hand-off views and reads them back (`make views`, described in
+doc/integration.rst), runs the own checks (model, X check on the RTL and on
+the views' netlist, coefficient path, cell count, floorplan, withdrawn macro,
+scan shift on the final netlist, clock report) and then the sign-off command
+on every group, mode and corner. It takes hours and runs outside CI. When the
+`gds` step fails, the steps that need the layout are reported as failed
+without running. The design is one level, so there is no flat-timing script.
 
 `make vectors` rewrites the vector sets from the reference model. Each flow
 stage is a make target (`place`, `cts`, `global-route`, `detail-route`,
-`patch`, `final`, `gds`), and a stage reruns only when the content of its
-inputs or the value of a setting that it reads changes. `build/` is a local folder or
+`final`, `gds`), and a stage reruns only when the content of its inputs or
+the value of a setting that it reads changes. `build/` is a local folder or
 link and is never committed.
 
 ## Tools
@@ -180,16 +144,16 @@ link and is never committed.
 The project needs the `signoff` command (version 1.6), which is the project's
 sign-off, together with OpenROAD, OpenROAD-flow-scripts (at `$FLOW_HOME`),
 Yosys 0.69 with read_slang, Verilator 5, Icarus Verilog, KLayout with its
-Python module (for the GDS and the layout picture), Python 3 and the sky130A
-PDK at `$PDK_ROOT`.
+Python module (for the GDS and the layout picture), Python 3 with docutils
+for the documents, and the sky130A PDK at `$PDK_ROOT`.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | Function, schedule, memories, clocks, resets, floorplan and budgets |
+| doc/specification.rst | Function, schedule, memories, clocks, resets, floorplan, budgets and transition limits |
 | doc/interface.rst | Ports, streams, ring frames, registers and request conflicts |
 | doc/design_review.rst | Review findings and the tests that cover them |
 | doc/integration.rst | Notes for chip integration and the hand-off views |
-| doc/verification.rst | Reference model, vectors, testbench, own checks and known weaknesses |
+| doc/verification.rst | Reference model, vectors, testbench, own checks, faults and known weaknesses |
 | runs/ | Run table and records |
