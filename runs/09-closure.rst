@@ -254,6 +254,17 @@ build (16 inputs).
    setup: kept lef/ sky130_sram_1kbyte_1rw1r_32x256_8.lef sky130_sram_1kbyte_1rw1r_8x1024_8.lef sram_1rw1r_32_256_8_sky130.lef
    setup: 22 views in /var/cache/parowan-ec/rel/setup_rerun
 
+With that file committed (c579c0c), ``signoff run signoff/parowan_ec.toml
+--release`` on the same build is the release run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL parowan_ec (not signed off): 25 passed; failed: routing, antenna,
+         drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels
+
+The record check passed against the new file, and the items that the plain
+run gave as open fail under the release bars, with the same figures.
+
 7. What is left
 ===============
 

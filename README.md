@@ -105,6 +105,26 @@ Open, each listed in signoff/pending with its figure and cause:
 None of the open classes has had three well-founded attempts yet, so each
 stays open as work, not as an accepted miss.
 
+## Release 1.0
+
+Release 1.0 holds the RTL (frozen at e20ccf6), the testbench and vectors,
+the constraints, the flow that builds the layout and the hand-off views
+(GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC), the own checks
+with their planted faults, the sign-off configuration and the documents.
+No view is committed: `make views` writes them from the build. The release
+run is run 19 (layout of commit 0f41d2b), on which `signoff run
+signoff/parowan_ec.toml --release` was run with the configuration, pending
+list and record of commit c579c0c, and printed
+
+    SIGNOFF FAIL parowan_ec (not signed off): 25 passed; failed: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels
+
+The block is not signed off. The release bars fail every item that is open
+under signoff/pending: routing (120 met4 and 1 met3 spacing, 1 short),
+antennas (94 nets), DRC (17 markers), LVS (1 short), setup (-1.002 ns on
+one crossing) and slew (385 pins at ss). The record, faults, lock, bench,
+equivalence, crossings, timing constraints, clocks, power and IR checks
+pass. The views check fails on the two short strap pairs in the strips.
+
 ## Use
 
 The test command, which CI runs, is
