@@ -166,10 +166,48 @@ foreach key [lsort [array names placed]] {
     set y [expr {$row_name eq "north" ? $core_y1 - $macro_h : $core_y0}]
     $inst setOrient $orient($key)
     $inst setLocation [expr {round($left($line) * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    puts [format "floorplan: %-5s line %d %-6s at %8.2f %8.2f  %s" \
-        $row_name $line $orient($key) $left($line) $y [$inst getName]]
 }
+
+# Data pins on met3 tracks
+# The router leaves a turned data pin on met4 by a jog to a via on a met3
+# track. With the pin centres 0.15 um off the tracks, as in run 19, the jogs
+# overhung the pins toward neighbours 0.3 um away (16 m4.2 markers at
+# sign-off). Each row moves away from its die edge by the least distance
+# that puts the centres of its data pins on met3 tracks, which adds at most
+# one met3 pitch to the band edges' cover.
+set met3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
+set met3_y    [$met3_grid getGridY]
+set met3_y0   [lindex $met3_y 0]
+set met3_step [expr {[lindex $met3_y 1] - $met3_y0}]
+foreach key [lsort [array names placed]] {
+    lassign [split $key ,] row_name line
+    set inst $placed($key)
+    set box [$inst getBBox]
+    set data_x [expr {$line % 2 == 0 ? [$box xMax] : [$box xMin]}]
+    set phases {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] eq "NULL" || [$term isSpecial]} continue
+        foreach shape [$term getGeometries] {
+            lassign $shape layer pin
+            if {[$layer getName] ne "met4" || ([$pin xMin] != $data_x && [$pin xMax] != $data_x)} continue
+            lappend phases [expr {(([$pin yMin] + [$pin yMax]) / 2 - $met3_y0) % $met3_step}]
+        }
+    }
+    set phases [lsort -unique -integer $phases]
+    if {[llength $phases] != 1} {
+        error "floorplan: the data pins of [$inst getName] lie at [llength $phases] phases to the met3 tracks, not one"
+    }
+    set phase [lindex $phases 0]
+    set shift [expr {$row_name eq "north" ? -$phase : ($met3_step - $phase) % $met3_step}]
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    set shifts($row_name) [um $shift]
+    puts [format "floorplan: %-5s line %d %-6s at %8.2f %8.2f  %s" \
+        $row_name $line $orient($key) $left($line) [um [expr {$y + $shift}]] [$inst getName]]
+}
+puts [format "floorplan: rows moved %.2f and %.2f um onto the met3 tracks, band edges now %.2f and %.2f um into their routing tiles" \
+    $shifts(south) $shifts(north) [expr {$south_cover + $shifts(south)}] [expr {$north_cover - $shifts(north)}]]
 puts [format "floorplan: channels %.1f um, gap %.1f um, margins %.2f and %.2f um" \
     $channel $gap [expr {$left(0) - $core_x0}] [expr {$core_x1 - $left(3) - $macro_w}]]
 

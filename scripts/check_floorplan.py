@@ -202,11 +202,21 @@ def main():
                 line = re.search(r"(\d+)", inst.getName())
                 placed[row, int(line[1]) if line else -1] = inst
     check("macro count", len(macro_list) == 8 and len(placed) == 8, f"{len(macro_list)} macros, {len(placed)} by row and line")
-    flush, order, facing = [], [], []
+    # Each row stands back from its strip by less than one met3 pitch, so
+    # that the centres of its data pins lie on met3 tracks.
+    met3_y = block.findTrackGrid(block.getTech().findLayer("met3")).getGridY()
+    met3_step = um(met3_y[1] - met3_y[0])
+    flush, order, facing, off_track, shifts = [], [], [], [], {}
     for (row, line), inst in sorted(placed.items()):
         box = box_um(inst.getBBox())
-        if row == "north" and abs(box[3] - (die[3] - strip)) > 0.01 or row == "south" and abs(box[1] - (die[1] + strip)) > 0.01:
+        shift = die[3] - strip - box[3] if row == "north" else box[1] - die[1] - strip
+        shifts[row, line] = shift
+        if not -0.001 < shift < met3_step:
             flush.append(inst.getName())
+        for name in ("clk0", "din0[0]", "din0[10]", "dout0[4]", "dout0[31]"):
+            centre = round(pin_centre(inst, name)[1] * 1000)
+            if (centre - met3_y[0]) % (met3_y[1] - met3_y[0]):
+                off_track.append(f"{inst.getName()}/{name}")
         if (row, line + 1) in placed and box_um(placed[row, line + 1].getBBox())[0] <= box[2]:
             order.append(inst.getName())
         data = edge_of(pin_centre(inst, "din0[0]"), box)
@@ -215,8 +225,10 @@ def main():
         want_address = "south" if row == "north" else "north"
         if data != want_data or address != want_address or inst.getOrient() not in ("R90", "R270", "MXR90", "MYR90"):
             facing.append(f"{inst.getName()} {inst.getOrient()} data {data} address {address}")
-    check("macro rows", not flush, f"coefficient row {strip:g} um from the north edge, history row {strip:g} um from the south edge"
-          + (f"; off: {', '.join(flush)}" if flush else ""))
+    check("macro rows", not flush, f"coefficient row within {met3_step:g} um of {strip:g} um from the north edge, "
+          f"history row within {met3_step:g} um of {strip:g} um from the south edge" + (f"; off: {', '.join(flush)}" if flush else ""))
+    check("data pins on tracks", not off_track, "data pin centres on met3 tracks"
+          + (f"; off: {', '.join(off_track[:4])}" if off_track else ""))
     check("macro line order", not order, "lines 0 to 3 from west to east" + (f"; out of order: {', '.join(order)}" if order else ""))
     check("macro orientation", not facing, "turned, data edges onto the channels, address edges onto the band"
           + (f"; wrong: {'; '.join(facing)}" if facing else ""))
@@ -241,9 +253,10 @@ def main():
             box = box_um(inst.getBBox())
             band_edge = box[1] if row == "north" else box[3]
             offset = round(band_edge * 1000) % round(gcell * 1000) / 1000
-            covers.append(gcell - offset if row == "north" and offset else offset)
+            covers.append((gcell - offset if row == "north" and offset else offset) - shifts[row, line])
         check("macro edges on tiles", max(covers) <= cover,
-              f"band edges at most {max(covers):.2f} um into a {gcell:g} um routing tile, limit {cover:g}")
+              f"band edges at most {max(covers):.2f} um into a {gcell:g} um routing tile before the rows' "
+              f"moves onto the met3 tracks, limit {cover:g}")
 
     # Keep-outs
     halo = float(settings.get("MACRO_HALO", "0"))
