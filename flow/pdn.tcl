@@ -39,6 +39,7 @@ set pitch   27.20
 set spacing 1.60
 set core    [$block getCoreArea]
 set core_y0 [um [$core yMin]]
+set margin  $::env(DIE_MARGIN_Y)
 
 # Bars by net and height
 set bars {}
@@ -59,7 +60,7 @@ if {[llength $bars] != 4 * 2} {
 }
 
 # One strap on each bar, laid in pairs as the bars come
-set free [list [list $core_y0 [um [$core yMax]]]]
+set free [list [list [expr {$core_y0 + $margin}] [expr {[um [$core yMax]] - $margin}]]]
 foreach {lower upper} $bars {
     lassign $lower low0 high0 net0
     lassign $upper low1 high1 net1
@@ -88,6 +89,16 @@ foreach span $free {
     set start [expr {$a + ($b - $a - $count * $pitch) / 2 + $pitch / 4}]
     add_pdn_stripe -grid core -layer met5 -width $width -pitch $pitch -number_of_straps $count \
         -offset [expr {$start - $core_y0}] -extend_to_boundary
+}
+
+# A strap pair along the middle of each strip beyond the macro rows. Without
+# it the strips' met4 stripes end at the macros, and the grid's channel
+# repair laid short straps there that the abstract could give only as
+# partial pins.
+foreach centre [list [expr {$core_y0 + $margin / 2}] [expr {[um [$core yMax]] - $margin / 2}]] {
+    add_pdn_stripe -grid core -layer met5 -width $width -spacing $spacing -starts_with POWER \
+        -number_of_straps 1 -pitch $pitch -offset [expr {$centre - $width - $spacing / 2 - $core_y0}] \
+        -extend_to_boundary
 }
 
 add_pdn_connect -grid core -layers {met1 met4}
