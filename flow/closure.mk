@@ -38,3 +38,12 @@ FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130
 # =============================================================================
 
 ANTENNA_ROUNDS       = 1
+
+# =============================================================================
+# Repair on the routed database
+# =============================================================================
+
+# Margins of the ECO stage on extracted parasitics: slew and capacitance in
+# percent of the limit, hold in ns
+ECO_SLEW_MARGIN      = 5
+ECO_HOLD_MARGIN      = 0.05

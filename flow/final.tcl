@@ -3,15 +3,17 @@
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/macro_edges.tcl
 
 set ::clock_tree_built 1
-open_stage 5_2_detail_route.odb
+open_stage 5_3_eco.odb
 
 set final $::env(FLOW_FINAL)
 file mkdir $final
 
 # The database and DEF are written before extraction, which drops the
 # router's patch shapes.
+puts "final: removed [remove_macro_edge_blockages met4] met4 blockages inside the macro edges"
 global_connect
 check_placement -verbose
 save_stage 6_final.odb

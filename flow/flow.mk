@@ -188,7 +188,8 @@ GRT_ODB := $(FLOW_RESULTS)/5_1_global_route.odb
 global-route: $(GRT_ODB)
 
 $(FLOW_RESULTS)/5_1_global_route.inputs: flow-force | $(CTS_ODB)
-	$(call flow_stamp,$(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/rows.tcl $(CLOSURE_COMMON))
+	$(call flow_stamp,$(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/macro_edges.tcl \
+	    $(CLOSURE_COMMON))
 $(GRT_ODB): $(FLOW_RESULTS)/5_1_global_route.inputs
 	$(call flow_stage,5_1_global_route,global_route)
 
@@ -202,6 +203,18 @@ $(FLOW_RESULTS)/5_2_detail_route.inputs: flow-force | $(GRT_ODB)
 $(DRT_ODB): $(FLOW_RESULTS)/5_2_detail_route.inputs
 	$(call flow_stage,5_2_detail_route,detail_route)
 
+# Repair on the routed database with extracted parasitics
+ECO_ODB := $(FLOW_RESULTS)/5_3_eco.odb
+
+.PHONY: eco
+eco: $(ECO_ODB)
+
+$(FLOW_RESULTS)/5_3_eco.inputs: flow-force | $(DRT_ODB)
+	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/rows.tcl \
+	    $(CLOSURE_COMMON) $(FLOW_DIR)/route.mk)
+$(ECO_ODB): $(FLOW_RESULTS)/5_3_eco.inputs
+	$(call flow_stage,5_3_eco,eco)
+
 # =============================================================================
 # Final database and GDS
 # =============================================================================
@@ -213,8 +226,8 @@ FINAL_GDS := $(FLOW_FINAL)/parowan_ec.gds
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
-$(FLOW_RESULTS)/6_final.inputs: flow-force | $(DRT_ODB)
-	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
+$(FLOW_RESULTS)/6_final.inputs: flow-force | $(ECO_ODB)
+	$(call flow_stamp,$(ECO_ODB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/macro_edges.tcl $(CLOSURE_COMMON))
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.inputs
 	$(call flow_stage,6_final,final)
 

@@ -53,3 +53,38 @@ proc repair_antennas_in_rows {diode args} {
     puts "rows: removed $removed diodes that had no row beside their pins"
     return $removed
 }
+
+# Antenna rounds on a detailed route. Diodes need free sites, so the fill is
+# taken out around each round of repair and put back before the wires are
+# finished. A route that the router left with violations is not repaired for
+# antennas: each round reroutes the whole block, and its iterations go to
+# the open violations first. Returns the number of rounds run.
+proc antenna_rounds {drc_report antenna_report route_args} {
+    set open_violations 0
+    if {[file exists $drc_report]} {
+        set in [open $drc_report]
+        while {[gets $in line] >= 0} {
+            if {[string match "*violation type:*" $line]} { incr open_violations }
+        }
+        close $in
+    }
+    puts "antennas: $open_violations routing violations left"
+    set rounds $::env(ANTENNA_ROUNDS)
+    if {$open_violations > 0} {
+        puts "antennas: repair skipped on a route with violations"
+        set rounds 0
+    }
+    set round 0
+    while {[check_antennas -report_file $antenna_report] && $round < $rounds} {
+        incr round
+        remove_fillers
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        repair_antennas_in_rows sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+        filler_placement $::env(FILL_CELLS)
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+        global_connect
+        detailed_route {*}$route_args
+    }
+    puts "antennas: $round rounds of repair"
+    return $round
+}

@@ -1,0 +1,165 @@
+# =============================================================================
+# eco.tcl  Repair on the routed database, with extracted parasitics
+# =============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/rows.tcl
+
+set ::clock_tree_built 1
+open_stage 5_2_detail_route.odb
+
+lassign $::env(SIGNAL_LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock met3-$top
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $::env(FLOW_RESULTS)/reports
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# Extraction runs in a child session (eco_extract.tcl says why). The
+# placement estimate is set first, so that the repair estimates the nets
+# that it changes instead of falling back on wire-load models (EST-0027).
+set eco_dir [file dirname [file normalize [info script]]]
+proc read_extracted {odb tag} {
+    set spef $::env(FLOW_RESULTS)/5_3_eco_$tag.spef
+    set ::env(ECO_EXTRACT_ODB)  $odb
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    exec openroad -no_splash -no_init -exit $::eco_dir/eco_extract.tcl \
+        > $::env(FLOW_RESULTS)/logs/5_3_eco_extract_$tag.log 2>@1
+    estimate_parasitics -placement
+    read_spef $spef
+}
+
+# Pins over their slew or capacitance limit at either corner, and the worst
+# slacks, in the stage's report
+proc misses {tag} {
+    set file $::env(FLOW_RESULTS)/reports/5_3_eco_$tag.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set count 0
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[string match "*(VIOLATED)*" $line]} { incr count }
+    }
+    close $in
+    set setup [sta::worst_slack -corner ss -max]
+    set hold  [sta::worst_slack -corner ff -min]
+    puts [format "eco: %s, %d slew and capacitance violators, setup %.3f ns at ss, hold %.3f ns at ff" \
+        $tag $count $setup $hold]
+    return [expr {$count > 0 || $setup < 0 || $hold < 0}]
+}
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        dict set states [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+read_extracted 5_2_detail_route.odb before
+if {![misses before]} {
+    puts "eco: nothing to repair"
+    save_stage 5_3_eco.odb
+    report_stage 5_3_eco extracted
+    exit
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# The fill holds the decap cells too, which remove_fillers leaves in place
+# (their class is CORE), so every cell of the fill list is removed.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} { odb::dbInst_destroy $inst }
+}
+set before [cell_states]
+
+# Test inputs free for the electrical repair and scan_en free for hold, as
+# after the global route
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Legalization
+# =============================================================================
+
+# The routed cells are FIRM, which the legalizer does not move, so resized
+# cells would stay on their neighbours. The cells that the repair left as
+# they were are LOCKED and the others PLACED while it runs.
+set firm {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+    lappend firm $inst
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        $inst setPlacementStatus PLACED
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $firm { $inst setPlacementStatus FIRM }
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# The wires of every net with a new, resized or moved cell go, and the
+# global router routes those nets beside the wires of the others.
+set changed 0
+set dirty [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [$master getName] [$inst getLocation] [$inst getOrient]]} continue
+    incr changed
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set dirty [$net getName] $net
+    }
+}
+foreach net [dict values $dirty] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
+
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $reports/5_3_congestion.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set route_args [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter $::env(DRT_END_ITERATION)]
+detailed_route {*}$route_args
+antenna_rounds $reports/5_3_route_drc.rpt $reports/5_3_antennas.rpt $route_args
+
+global_connect
+check_placement -verbose
+save_stage 5_3_eco.odb
+
+# =============================================================================
+# Result
+# =============================================================================
+
+read_extracted 5_3_eco.odb after
+misses after
+report_stage 5_3_eco extracted
