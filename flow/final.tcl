@@ -3,7 +3,6 @@
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/macro_edges.tcl
 
 set ::clock_tree_built 1
 open_stage 5_3_eco.odb
@@ -13,7 +12,6 @@ file mkdir $final
 
 # The database and DEF are written before extraction, which drops the
 # router's patch shapes.
-puts "final: removed [remove_macro_edge_blockages met4] met4 blockages inside the macro edges"
 global_connect
 check_placement -verbose
 save_stage 6_final.odb

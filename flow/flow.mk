@@ -188,8 +188,7 @@ GRT_ODB := $(FLOW_RESULTS)/5_1_global_route.odb
 global-route: $(GRT_ODB)
 
 $(FLOW_RESULTS)/5_1_global_route.inputs: flow-force | $(CTS_ODB)
-	$(call flow_stamp,$(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/rows.tcl $(FLOW_DIR)/macro_edges.tcl \
-	    $(CLOSURE_COMMON))
+	$(call flow_stamp,$(CTS_ODB) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/rows.tcl $(CLOSURE_COMMON))
 $(GRT_ODB): $(FLOW_RESULTS)/5_1_global_route.inputs
 	$(call flow_stage,5_1_global_route,global_route)
 
@@ -227,7 +226,7 @@ final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
 $(FLOW_RESULTS)/6_final.inputs: flow-force | $(ECO_ODB)
-	$(call flow_stamp,$(ECO_ODB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/macro_edges.tcl $(CLOSURE_COMMON))
+	$(call flow_stamp,$(ECO_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.inputs
 	$(call flow_stage,6_final,final)
 

@@ -4,7 +4,6 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/rows.tcl
-source [file dirname [info script]]/macro_edges.tcl
 
 set ::clock_tree_built 1
 open_stage 4_2_cts_repair.odb
@@ -21,10 +20,6 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # =============================================================================
 # Routing
 # =============================================================================
-
-# Blockages in the free met4 ring inside the macro edges (macro_edges.tcl
-# says why), 0.4 um clear of each pin
-puts "global_route: [macro_edge_blockages met4 0.4] met4 blockages inside the macro edges"
 
 set congestion $::env(FLOW_RESULTS)/reports/5_1_congestion.rpt
 pin_access
