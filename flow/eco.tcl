@@ -8,20 +8,20 @@ source [file dirname [info script]]/rows.tcl
 set ::clock_tree_built 1
 open_stage 5_2_detail_route.odb
 
+# The layer adjustments of the global-route stage are left out: they keep
+# room for the detailed router beside an estimate, and here the wires are
+# there.
 lassign $::env(SIGNAL_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock met3-$top
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 set reports $::env(FLOW_RESULTS)/reports
 
 # =============================================================================
 # Parasitics
 # =============================================================================
 
-# Extraction runs in a child session (eco_extract.tcl says why). The
-# placement estimate is set first, so that the repair estimates the nets
-# that it changes instead of falling back on wire-load models (EST-0027).
+# Extraction runs in a child session (eco_extract.tcl says why). The repair
+# estimates the nets that it changes from wire-load models (EST-0027), since
+# the resizer takes no placement estimate beside a SPEF (EST-0104).
 set eco_dir [file dirname [file normalize [info script]]]
 proc read_extracted {odb tag} {
     set spef $::env(FLOW_RESULTS)/5_3_eco_$tag.spef
@@ -29,7 +29,6 @@ proc read_extracted {odb tag} {
     set ::env(ECO_EXTRACT_SPEF) $spef
     exec openroad -no_splash -no_init -exit $::eco_dir/eco_extract.tcl \
         > $::env(FLOW_RESULTS)/logs/5_3_eco_extract_$tag.log 2>@1
-    estimate_parasitics -placement
     read_spef $spef
 }
 
@@ -95,13 +94,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Legalization
 # =============================================================================
 
-# The routed cells are FIRM, which the legalizer does not move, so resized
-# cells would stay on their neighbours. The cells that the repair left as
-# they were are LOCKED and the others PLACED while it runs.
-set firm {}
+# Only new and resized cells may move. The others are LOCKED while the
+# legalizer runs, the diodes and ties among them too, and get their status
+# back after it. The removed fill leaves the room.
+set statuses {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
-    lappend firm $inst
+    if {[[$inst getMaster] isBlock]} continue
+    lappend statuses $inst [$inst getPlacementStatus]
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq
         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
@@ -113,14 +112,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach inst $firm { $inst setPlacementStatus FIRM }
+foreach {inst status} $statuses {
+    if {$status ne "NONE"} { $inst setPlacementStatus $status }
+}
 
 # =============================================================================
 # Routing
 # =============================================================================
 
 # The wires of every net with a new, resized or moved cell go, and the
-# global router routes those nets beside the wires of the others.
+# global router routes those nets beside the wires of the others. Its
+# overflow iterations are left out: on run 19's routed database they took
+# a 187 um net of the coefficient path round a 2,092 um detour, and the
+# detailed router resolves what overflow the direct routes leave.
 set changed 0
 set dirty [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -141,7 +145,7 @@ foreach net [dict values $dirty] {
 }
 puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
 
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 0 -allow_congestion -verbose \
     -congestion_report_file $reports/5_3_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
