@@ -121,10 +121,10 @@ foreach {inst status} $statuses {
 # =============================================================================
 
 # The wires of every net with a new, resized or moved cell go, and the
-# global router routes those nets beside the wires of the others. Its
-# overflow iterations are left out: on run 19's routed database they took
-# a 187 um net of the coefficient path round a 2,092 um detour, and the
-# detailed router resolves what overflow the direct routes leave.
+# global router routes those nets beside the wires of the others. Without
+# its overflow iterations the direct routes left the detailed router about
+# 300 shorts that it could not resolve (run 19's routed database), so they
+# stay.
 set changed 0
 set dirty [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -145,7 +145,7 @@ foreach net [dict values $dirty] {
 }
 puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
 
-global_route -congestion_iterations 0 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/5_3_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect

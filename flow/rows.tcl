@@ -56,10 +56,9 @@ proc repair_antennas_in_rows {diode args} {
 
 # Antenna rounds on a detailed route. Diodes need free sites, so the fill is
 # taken out around each round of repair and put back before the wires are
-# finished. The rounds run even when the router has left violations: in run
-# 19 it stalled at about 120 markers at the SRAMs' data edges, and skipping
-# the round on that account left 94 nets over the antenna rule. Returns the
-# number of rounds run.
+# finished. A route that the router left with violations is not repaired for
+# antennas: each round reroutes the whole block, and its iterations go to
+# the open violations first. Returns the number of rounds run.
 proc antenna_rounds {drc_report antenna_report route_args} {
     set open_violations 0
     if {[file exists $drc_report]} {
@@ -70,8 +69,13 @@ proc antenna_rounds {drc_report antenna_report route_args} {
         close $in
     }
     puts "antennas: $open_violations routing violations left"
+    set rounds $::env(ANTENNA_ROUNDS)
+    if {$open_violations > 0} {
+        puts "antennas: repair skipped on a route with violations"
+        set rounds 0
+    }
     set round 0
-    while {[check_antennas -report_file $antenna_report] && $round < $::env(ANTENNA_ROUNDS)} {
+    while {[check_antennas -report_file $antenna_report] && $round < $rounds} {
         incr round
         remove_fillers
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
