@@ -50,6 +50,29 @@ proc misses {tag} {
     return [expr {$count > 0 || $setup < 0 || $hold < 0}]
 }
 
+# Names of the nets of the pins that a violator report lists
+proc violating_nets {report} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set pin   [lindex [split [string trim $line]] 0]
+        set slash [string last / $pin]
+        set inst  [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for $pin in $report"
+        }
+        set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "eco: no net on $pin in $report"
+        }
+        dict set names [[$term getNet] getName] 1
+    }
+    close $in
+    return [dict keys $names]
+}
+
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -61,7 +84,9 @@ proc cell_states {} {
 }
 
 read_extracted 5_2_detail_route.odb before
-if {![misses before]} {
+set open [misses before]
+set violating [violating_nets $reports/5_3_eco_before.rpt]
+if {!$open} {
     puts "eco: nothing to repair"
     save_stage 5_3_eco.odb
     report_stage 5_3_eco extracted
@@ -140,10 +165,20 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set dirty [$net getName] $net
     }
 }
+
+# The nets over a limit on their routed wires are routed again too, whether
+# the repair changed them or not: most of them are detours left by the
+# global route's antenna rounds (run 19's net5140 ran 3,751 um between pins
+# within 20 um of each other).
+set block [ord::get_db_block]
+foreach name $violating {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set dirty $name $net }
+}
 foreach net [dict values $dirty] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
+puts "eco: $changed cells new, resized or moved, [llength $violating] nets over a limit, [dict size $dirty] nets to route again"
 
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $reports/5_3_congestion.rpt
