@@ -110,7 +110,11 @@ set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+# Setup is repaired by sizing and pin swaps only. The buffer moves estimate
+# their new nets from the global router's state, which a routed database
+# read from disk lacks: in run 20 the removal of a buffer crashed there
+# (GlobalRouter::getPinGridPositions).
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
