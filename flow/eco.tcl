@@ -110,11 +110,12 @@ set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 $test_ports
-# Setup is repaired by sizing and pin swaps only. The buffer moves estimate
-# their new nets from the global router's state, which a routed database
-# read from disk lacks: in run 20 the removal of a buffer crashed there
-# (GlobalRouter::getPinGridPositions).
-repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+# Setup gets no repair_timing of its own here: on a routed database read
+# from disk its moves call into the global router's state, which the
+# session lacks, and run 20's ECO stage crashed there twice, in a buffer
+# removal (GlobalRouter::getPinGridPositions) and in a resize
+# (GlobalRouter::addDirtyNet). The resizing of repair_design and the new
+# routes of the nets over a limit are what mends setup here.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
