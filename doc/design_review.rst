@@ -124,4 +124,9 @@ F7     The router's met4 access points on the      high      Each data edge stan
        half-pitch grid fall on the turned                    its tile boundary, inside the pins.
        macros' data edges and leave NS Metal
        markers (569 in run 16).
+F8     The data pins' centres stand 0.15 um off    high      Each macro row stands 0.15 um back from     ``make check-floorplan`` (data pins
+       the met3 tracks, so the router's jog to a             its strip, which puts the data pins'        on tracks), sign-off DRC of run 20
+       via on a track overhangs the pin toward a             centres on met3 tracks.
+       neighbour 0.3 um away (16 m4.2 markers at
+       sign-off, run 19).
 =====  ==========================================  ========  ==========================================  ===================================

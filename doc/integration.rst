@@ -19,17 +19,18 @@ the views were written.
 2. Outline and Pins
 ===================
 
-The die of run 19 is 1,908.08 x 1,373.60 um. The macro rows and the band
+The die of run 20 is 1,908.08 x 1,373.60 um. The macro rows and the band
 between them span 1,887.84 x 1,351.84 um from (10.12, 10.88) um, with
 48.00% starting utilization, and the rows run on beyond the macro rows into
 strips 8.16 um high along the north and south die edges. Those strips take
 only the tie cells of the SRAMs' unused port-1 inputs, antenna diodes and
 repair buffers. The SRAMs stand turned (397.50 um wide, 479.78 um high) in
-two rows, the coefficient SRAMs from y = 882.94 um to 1,362.72 um and the
-history SRAMs from y = 10.88 um to 490.66 um. Their west edges and
-orientations are given below (run 19 floorplan log). Each data edge stands
+two rows, the coefficient SRAMs from y = 882.79 um to 1,362.57 um and the
+history SRAMs from y = 11.03 um to 490.81 um. Their west edges and
+orientations are given below (run 20 floorplan log). Each data edge stands
 0.345 um back from a routing-tile boundary, so that the router's met4 access
-points fall inside the pins.
+points fall inside the pins, and each row stands 0.15 um back from its
+strip, so that the centres of the data pins lie on met3 tracks.
 
 ====  ============  ============  =================
 Line  West edge     North row     South row
@@ -42,7 +43,7 @@ Line  West edge     North row     South row
 
 This leaves 138.0 um channels between lines 0 and 1 and between lines 2 and
 3, and an 11.6 um gap between lines 1 and 2. The pins stand on three edges,
-as listed in the following table (pin centres of the run 19 abstract).
+as listed in the following table (pin centres of the run 20 abstract).
 
 =======  ============================================  =======  ====  =========================
 Edge     Ports                                         Layer    Pins  Span of the pin centres
@@ -66,33 +67,29 @@ else, and the abstract has no met5 obstruction between them.
 The block's supply pins are its met5 straps, which run east to west across
 the full die width and end on the west and east edges, where the chip's
 met5 straps join them. Every strap is 1.60 um wide. A VPWR and VGND pair is
-laid on each macro supply bar, and ordinary pairs at a pitch of 27.20 um,
-VGND and VPWR 13.60 um apart, fill the three spans between the bars. Each
-span is centred on its own, so the straps are not on one grid across the
-block, and the chip's straps must meet them at the heights in the following
-table (centres in um in the run 19 abstract, i from 0 to the pair count less
-one, 52 full-width straps of each net).
+laid on each macro supply bar, one pair along the middle of each strip
+beyond the macro rows, and ordinary pairs at a pitch of 27.20 um, VGND and
+VPWR 13.60 um apart, fill the three spans between the bars. Each span is
+centred on its own, so the straps are not on one grid across the block, and
+the chip's straps must meet them at the heights in the following table
+(centres in um on the power grid of run 20, i from 0 to the pair count less
+one, 54 full-width straps of each net).
 
 ====================  ============  ==================  ==================
 Group                 Pairs         VGND centres        VPWR centres
 ====================  ============  ==================  ==================
-South row, lower bar  1             13.11               16.51
-South span            17            26.37 + 27.20 i     39.97 + 27.20 i
-South row, upper bar  1             488.43              485.03
+South strip           1             6.24                3.04
+South row, lower bar  1             13.26               16.66
+South span            17            26.52 + 27.20 i     40.12 + 27.20 i
+South row, upper bar  1             488.58              485.18
 Band span             14            503.20 + 27.20 i    516.80 + 27.20 i
-North row, lower bar  1             885.17              888.57
-North span            17            898.43 + 27.20 i    912.03 + 27.20 i
-North row, upper bar  1             1,360.49            1,357.09
+North row, lower bar  1             885.02              888.42
+North span            17            898.28 + 27.20 i    911.88 + 27.20 i
+North row, upper bar  1             1,360.34            1,356.94
+North strip           1             1,368.96            1,365.76
 ====================  ============  ==================  ==================
 
-In run 19 the power grid also laid a VPWR and a VGND strap in each of the
-strips beyond the macro rows (VPWR at 1.70 and 1,368.50 um, VGND at 5.10 and
-1,371.90 um). They do not run the full width, and the abstract gives them as
-partial pin shapes, so the views check fails on them. They must not be
-joined by the chip's straps, and a grid that keeps them out of the strips
-is open.
-
-The static IR drop of run 19 is 0.01% of the supply (at most 0.19 mV on
+The static IR drop of run 20 is 0.016% of the supply (at most 0.28 mV on
 either rail), a block-only figure. The sign-off command's IR check holds every met5 pin
 shape of each net at the ideal supply, its default when no feed points are
 given, and the project gives it no bump or pad sources. Each strap is a pin
@@ -167,7 +164,7 @@ controller can sample a word 24 cycles after copy 0 has sampled it.
 
 The block holds eight scan chains, stitched after global placement. Chain
 i runs from ``scan_in[i]`` to ``scan_out[i]``, and the eight hold all 8,809
-flops. Their lengths in the stitch stage log of run 19 are listed below.
+flops. Their lengths in the stitch stage log of run 20 are listed below.
 
 =====  ============  =======
 Chain  Clock         Flops
@@ -176,8 +173,8 @@ Chain  Clock         Flops
 1      ``clk``       1,208
 2      ``clk``       1,208
 3      ``clk``       1,208
-4      ``clk``       1,209
-5      ``clk``       1,208
+4      ``clk``       1,208
+5      ``clk``       1,209
 6      ``clk``       1,208
 7      ``ring_clk``  351
 =====  ============  =======
@@ -194,7 +191,7 @@ chip simulation of the chains needs the final netlist.
 7. Power
 ========
 
-The power of run 19 is 130.6 mW, the sign-off command's figure for the
+The power of run 20 is 130.6 mW, the sign-off command's figure for the
 final netlist with extracted parasitics in functional mode at tt_025C_1v80.
 Its activity is that of the testbench run ``test=workload`` (four lines at
 full rate with adaptation, 36 line-blocks each, ``clk`` at 12.580 ns and
@@ -248,7 +245,6 @@ supply pins as plain inputs and no output pin capacitance.
 10. Sign-off Status
 ===================
 
-The block is not signed off, and the views of run 19 come from a layout
-with open items (routing, antennas, DRC, LVS, setup on one crossing and
-slew). Those items change with each run and are listed in the Status
+The block is not signed off, and the views of run 20 come from a layout
+with open items (routing, antennas, setup on one crossing and slew). Those items change with each run and are listed in the Status
 section of the Parowan-EC overview.

@@ -187,9 +187,9 @@ $(PORTS_REPORTS): $(FLOW_RESULTS)/reports/ports_%.rpt: $(FLOW_RESULTS)/ports_%.i
 # Port timing table
 # =============================================================================
 
-# doc/integration_timing.rst is written from the views of the release run.
-# The block of each corner is timed once more to find the SRAMs on the paths
-# behind the models' port figures.
+# doc/integration_timing.rst is written from the views of the run that the
+# integration notes name. The block of each corner is timed once more to
+# find the SRAMs on the paths behind the models' port figures.
 TRACE_LISTS  := $(foreach corner,$(VIEWS_CORNERS),$(FLOW_RESULTS)/reports/trace_$(corner).txt)
 TRACE_STAMPS := $(patsubst $(FLOW_RESULTS)/reports/%.txt,$(FLOW_RESULTS)/%.inputs,$(TRACE_LISTS))
 

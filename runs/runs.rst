@@ -45,6 +45,9 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 19c    run 19 at 8e62639              global route       -1.827    -3.652      +0.077    0         -      595,248 um2
 19d    19c, repair after antennas     detailed route     -0.581    -0.581      +0.026    0         122    595,248 um2
 19     19d, route ends after ten      sign-off           -1.002    -1.017      +0.041    0         122    595,248 um2
+20a    19d, rows on met3 tracks       detailed route     -         -           -         -         107    -
+20b    20a with edge blockages        detailed route     -         -           -         -         141    -
+20     clean clone, ECO stage         sign-off           -0.707    -1.156      +0.043    0         35     596,867 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -69,3 +72,8 @@ or at the end of the global route, on its parasitics (19c, 19d), and the
 area after clock-tree repair. Run 19's slack is the sign-off command's, on
 its own extraction, and its DRC count the detailed router's markers. Runs 19a to 19 are recorded in
 09-closure.rst, and the cell area of run 16 by cause in 08-cell-area.rst.
+Runs 20a and 20b are detailed routes of run 19's global-route database with
+the macros moved, eight iterations each. Run 20's slack is the sign-off
+command's, its DRC count the router's markers after the ECO stage, and its
+area that of the clock-tree repair. Runs 20a to 20 are recorded in
+10-run20.rst.

@@ -14,9 +14,9 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Placed block of run 19, cells by unit](runs/pictures/run19_units.png)
+![Placed block of run 20, cells by unit](runs/pictures/run20_units.png)
 
-The picture shows the placed block of the release run (run 19), drawn by
+The picture shows the placed block of run 20, drawn by
 scripts/layout_picture.py from its detailed-placement database: coefficient
 stores in the north row, history stores in the south row, the stream inputs
 on the west edge and the residual outputs on the east edge, with the cells
@@ -24,8 +24,8 @@ coloured by unit.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 19,
-`make signoff` on a clean clone of commit 0f41d2b (section Status),
+The table compares the specification's targets with the figures of run 20,
+`make signoff` on a clean clone of commit fcaa422 (section Status),
 unless another source is named.
 
 | Target | Limit | Measured | Source |
@@ -34,76 +34,75 @@ unless another source is named.
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | sign-off goals |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | sign-off goals |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | -1.002 ns on 2 of 21,955 endpoints (a ring-to-core crossing bounded to 6 ns) | sign-off slack |
-| Hold, every corner | >= 0 | +0.041 ns | sign-off slack |
-| Port registers against the mean clock arrival | 500 ps | 0.178 ns at ss | `make report-clocks` |
-| Clock-pin slew at tt | 150 ps | 0.141 ns | `make report-clocks` |
-| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | 385 pins over at ss, 4 drivers over capacitance; clock nets within | sign-off electrical |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | -0.707 ns on 6 of 21,955 endpoints (a ring-to-core crossing bounded to 6 ns) | sign-off slack |
+| Hold, every corner | >= 0 | +0.043 ns | sign-off slack |
+| Port registers against the mean clock arrival | 500 ps | 0.229 ns at ss | `make report-clocks` |
+| Clock-pin slew at tt | 150 ps | 0.132 ns | `make report-clocks` |
+| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | 285 pins over at ss, 5 drivers over capacitance; clock nets within | sign-off electrical |
 | Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
 | Starting utilization | 48% | 48.18% | `make check-floorplan` |
 | Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
-| Read register to SRAM data pin (review R10) | about 100 um | 31 um | `make check-floorplan` |
+| Read register to SRAM data pin (review R10) | about 100 um | 32 um | `make check-floorplan` |
 | Global routing | no overflow | 0 | global-route stage |
-| Detailed routing | no violation | 122 after 10 iterations; at sign-off 120 met4 and 1 met3 spacing, 1 met1 short | sign-off routing |
-| Antennas | no violation | 94 nets | sign-off antenna |
-| DRC and LVS | clean | 1 m3.2 and 16 m4.2 markers; 1 short | sign-off drc, lvs |
-| Cells | about 39,000 | 38,202 logic cells (40,830 with buffers and ties) | `make check-cells` |
-| Static IR drop per rail | 3% | 0.01% (the grid fed over all its top straps, the command's default) | sign-off ir |
+| Detailed routing | no violation | 35 met4 spacing markers at the SRAM edges, no short | sign-off routing |
+| Antennas | no violation | 84 nets | sign-off antenna |
+| DRC and LVS | clean | clean (0 markers, 0 shorts, 0 opens) | sign-off drc, lvs |
+| Cells | about 39,000 | 38,183 logic cells (40,830 with buffers and ties) | sign-off size |
+| Static IR drop per rail | 3% | 0.016% (the grid fed over all its top straps, the command's default) | sign-off ir |
 | Power at the workload, tt | none given | 130.6 mW | sign-off power |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 ## Status
 
-The design is not signed off. Run 19 is `FLOW_THREADS=11 JOBS=11 make
-signoff` on a clean clone of commit 0f41d2b, in a folder of its own with the
-locked limits beside it, recorded in runs/09-closure.rst. Its global route
-was run on commit 8e62639 and again on 88a9ea8, and its detailed route on
-0f41d2b, each time in the same clone moved forward, where make reran only
-the stages whose inputs had changed (section 4 and 5 of the record). The
-stages are repeatable at a fixed thread count, so the layout is the one
-that a clean run of 0f41d2b gives. `make signoff` ended `10 passed, 2
-failed` (views and signoff), and the sign-off command printed
+The design is not signed off. Run 20 is `FLOW_THREADS=11 JOBS=11 make
+signoff` on a clean clone, in a folder of its own with the locked limits
+beside it, recorded in runs/10-run20.rst. It started on commit ece8d19,
+and the clone was moved forward to fcaa422 as fixes landed, with make
+rerunning only the stages whose inputs had changed: the global route from
+c532be7, the detailed route from fe7e376 and the ECO stage from fcaa422
+(section 6 of the record). `make signoff` ended `11 passed, 1 failed`
+(signoff), and the sign-off command printed
 
-    SIGNOFF FAIL parowan_ec (not signed off): 24 passed; failed: record; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL parowan_ec (not signed off): 24 passed; failed: drc, lvs, record; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels
 
-The record item failed only because runs/signoff.csv still held run 18's
-figures. `signoff run --record` on the same build wrote the file, which is
-committed as written, and the release run (below) compares against it.
+DRC and LVS failed only because their pending rows matched nothing (the
+layout is DRC and LVS clean), and the record failed only because
+runs/signoff.csv still held run 19's figures. Commit 6b6dff3 removes those
+rows, and `signoff run --record` on the same build wrote the file, which
+is committed as written (section 6 of the record).
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL, frozen at commit e20ccf6; the
 self-checking testbench, with coverage and mutants in CI; the constraints
 of both modes, with the transition limits derived in the specification
 (section 7.3); the crossing entries; the flow from synthesis to GDS with
-scan, clock trees, repairs, antenna repair and fill, and the hand-off views,
-read back under an empty top level at every corner; the own checks, each
-seen to fail on a planted fault in every sign-off run (8 of 8); the
-integration notes. Against run 16 the floorplan now sets each SRAM's data
-edge 0.345 um back from the routing grid, which took the router's NS Metal
-markers from 569 to 0, and carries rows in strips beyond the macro rows for
-the ties of the unused port-1 inputs and their diodes, so that the global
-route's antenna repair runs through. Hold passes at every corner, and the
-cells after clock-tree repair fell from 653,708 to 595,248 um2.
+scan, clock trees, repairs, antenna repair, fill and an ECO stage on the
+routed database, and the hand-off views, read back under an empty top
+level at every corner; the own checks, each seen to fail on a planted fault
+in every sign-off run (8 of 8); the integration notes; DRC and LVS. Against
+run 19 the macro rows now stand on the met3 tracks, which removed the 16
+m4.2 markers between neighbouring data pins, the power grid lays a
+full-width strap pair in each strip, so that the views check passes, and
+the ECO stage repairs on extracted parasitics and routes again the nets
+over a limit.
 
 Open, each listed in signoff/pending with its figure and cause:
-- Routing, DRC and LVS: the detailed router stalls at about 120 met4
-  spacing markers between its wires and the SRAMs' own shapes at their data
-  edges, and ends after ten iterations; the sign-off DRC finds 16 of them as
-  m4.2 and one m3.2, and one met1 short to VPWR is LVS's one short.
-- Antennas: 94 nets. The detailed route's antenna round is skipped while
-  routing violations are left.
-- Electrical and setup: 385 pins over the slew limit and setup at -1.002 ns
-  on a ring-to-core crossing, on nets that the global route's last antenna
-  rounds rerouted the long way round, over the north margin and the east
-  edge.
-- The views check: the power grid lays an extra strap pair in each strip,
-  which the abstract gives only as partial pins.
-- Not in signoff/pending: CI takes 34 minutes of steps, over its 20-minute
-  aim, mostly the global placer's timing-driven repair and rebuffering
-  (record 09, section 1).
-
-None of the open classes has had three well-founded attempts yet, so each
-stays open as work, not as an accepted miss.
+- Routing: 35 met4 spacing markers between the router's wires and the
+  SRAMs' own shapes at their edges. Three attempts have been made (the
+  data edges set back from the tile grid, the rows moved onto the met3
+  tracks, met4 blockages in the free ring inside the edges, which made it
+  worse), so the miss stays with its best figure.
+- Antennas: 84 nets. The nets that the detailed route leaves open already
+  carry diodes, which repair_antennas on routed wires cannot add to
+  (GRT-0243).
+- Electrical and setup: 285 pins over the slew limit at ss and setup at
+  -0.707 ns on a ring-to-core crossing, on nets that the global route's
+  antenna rounds rerouted the long way round. The ECO stage cannot run
+  repair_timing on the routed database, where it crashes in the global
+  router's state.
+- Not in signoff/pending: CI takes about 34 minutes of steps, over its
+  20-minute aim, mostly the global placer's timing-driven repair and
+  rebuffering (record 09, section 1).
 
 ## Release 1.0
 
