@@ -218,8 +218,10 @@ command's verdict, in both modes at every corner:
 The DRC deck (236 KLayout rules) found no marker and LVS compared 114,898
 instances, 51,051 nets and 116 ports with no short or open, so both rows
 are removed from signoff/pending (commit 6b6dff3). ``signoff run --record``
-on the same build then wrote runs/signoff.csv, which is committed as
-written. The faults check passed 8 of 8. The figures against run 19:
+on the same build with that pending list then wrote runs/signoff.csv, which
+is committed as written, and printed ``SIGNOFF OPEN parowan_ec (not signed
+off): 26 passed; open: routing, antenna, slack, electrical; not applicable:
+frozen, rebuilt, levels, record``. The faults check passed 8 of 8. The figures against run 19:
 
 ===========================  ==============  ==============
 Figure                       Run 19          Run 20

@@ -68,8 +68,10 @@ c532be7, the detailed route from fe7e376 and the ECO stage from fcaa422
 DRC and LVS failed only because their pending rows matched nothing (the
 layout is DRC and LVS clean), and the record failed only because
 runs/signoff.csv still held run 19's figures. Commit 6b6dff3 removes those
-rows, and `signoff run --record` on the same build wrote the file, which
-is committed as written (section 6 of the record).
+rows, and `signoff run signoff/parowan_ec.toml --record` on the same build
+wrote the file, which is committed as written, and printed
+
+    SIGNOFF OPEN parowan_ec (not signed off): 26 passed; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels, record
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL, frozen at commit e20ccf6; the
