@@ -23,23 +23,13 @@ set reports $::env(FLOW_RESULTS)/reports
 # estimates the nets that it changes from wire-load models (EST-0027), since
 # the resizer takes no placement estimate beside a SPEF (EST-0104).
 set eco_dir [file dirname [file normalize [info script]]]
-
-# The kit's extraction rules, maximum RC at the slow corner and minimum at the
-# fast one. With the platform's nominal rules run 20's stage counted 102 pins
-# over a limit after its repair, where the sign-off command counted 285 at ss.
-set eco_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set eco_rules(ff) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-
 proc read_extracted {odb tag} {
-    foreach corner {ss ff} {
-        set spef $::env(FLOW_RESULTS)/5_3_eco_${tag}_$corner.spef
-        set ::env(ECO_EXTRACT_ODB)   $odb
-        set ::env(ECO_EXTRACT_SPEF)  $spef
-        set ::env(ECO_EXTRACT_RULES) $::eco_rules($corner)
-        exec openroad -no_splash -no_init -exit $::eco_dir/eco_extract.tcl \
-            > $::env(FLOW_RESULTS)/logs/5_3_eco_extract_${tag}_$corner.log 2>@1
-        read_spef -corner $corner $spef
-    }
+    set spef $::env(FLOW_RESULTS)/5_3_eco_$tag.spef
+    set ::env(ECO_EXTRACT_ODB)  $odb
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    exec openroad -no_splash -no_init -exit $::eco_dir/eco_extract.tcl \
+        > $::env(FLOW_RESULTS)/logs/5_3_eco_extract_$tag.log 2>@1
+    read_spef $spef
 }
 
 # Pins over their slew or capacitance limit at either corner, and the worst
