@@ -243,8 +243,8 @@ estimate of 39,000. It failed as expected on a netlist written twice over
 
 ``scripts/check_floorplan.py`` reads the placed database and the flow's
 settings and checks starting utilization, aspect, macro rows, order,
-orientation, the margins beside the outer macros, channels, gap, edge
-offsets and halos, the band's density against the channels', the distance
+orientation, the data pins' centres on met3 tracks, the margins beside the
+outer macros, channels, gap, edge offsets and halos, the band's density against the channels', the distance
 of each SRAM read register from its data pin, pin sides, the ring pins
 over the span that the settings name, signal and supply layers and the scan
 chains. The ring-pin item failed as expected on the placed block of run 12
@@ -252,7 +252,9 @@ when the span was set to the gap between lines 1 and 2. It failed on the
 placed block of run 04 on two items. The side-margin and density items
 failed as expected on the placed block of run 06a (margins of 27 and 31 um,
 band at 75.1% against channels at 29.7%), and the whole check passed on the
-placed block of run 09.
+placed block of run 09. The met3-track item failed as expected on the
+placed block of run 19, whose data pins stood 0.15 um off the tracks, and
+passed on that of run 20.
 ``scripts/check_no_withdrawn_sram.sh`` searches the synthesized netlist, the
 run-time view list and every database for the 32x512 macro. It failed as
 expected on a view list with the 32x512 LEF added.

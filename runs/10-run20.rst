@@ -136,6 +136,15 @@ A second round of the stage, run on run 20's ECO database as a probe,
 changed 9 cells and routed 32 nets again: its extraction gave 73 pins over
 a limit but setup -2.175 ns, so the flow keeps one round.
 
+A further probe ran the stage on run 20's detailed-route database with each
+corner extracted by the kit's rules (maximum RC at ss, minimum at ff), as
+the sign-off command extracts. It counted 482 pins over a limit and setup
+-1.755 ns before its repair, changed 38 cells, routed 110 nets again (34
+over a limit) and ended at 318 pins and -1.429 ns. Extracted the same way,
+run 20's own ECO database gives 290 pins and -0.684 ns, close to the
+sign-off command's 285 and -0.707 ns. The larger reroute did worse, so the
+stage keeps the platform's nominal rules (commit 8ba9d8a reverts 7d8386a).
+
 The stage first ran in run 20 with ``repair_timing -setup`` after
 repair_design, and crashed there twice (signal 11): in a buffer removal
 (``Resizer::makeBufferedNetGroute``, ``GlobalRouter::getPinGridPositions``)
