@@ -86,16 +86,19 @@ probes had seen ``repair_antennas`` crash on a routed database
 (``RepairAntennas::setDiodeLoc``), at a diode beside a macro pin without
 rows. On run 19's routed database, where the strips now hold rows, the
 repair found 163 violations, placed 561 diodes and removed 2 that had no
-site, without a crash. The round now runs whatever the router left.
+site, without a crash. A round on a route with violations was then tried
+inside the ECO stage (section 5, version 3). It repaired none of the open
+nets, so the round is still skipped while violations are left.
 
 5. ECO stage
 ============
 
 The new stage 5_3_eco extracts the routed database in a child session
-(extraction drops the router's patch shapes), repairs slew, capacitance,
-setup and hold on those parasitics, legalizes, removes the wires of the
-nets of new, resized or moved cells and routes them again. Four versions
-ran on run 19's routed database:
+(extraction drops the router's patch shapes), repairs slew, capacitance and
+hold on those parasitics, legalizes, removes the wires of the nets of new,
+resized or moved cells and routes them again. Four versions ran on run 19's
+routed database, each with a ``repair_timing -setup`` that found nothing
+left to repair after repair_design:
 
 ==========================  ========  ========  ========  ========
 Version                     1         2         3         4
@@ -168,7 +171,7 @@ reran only the stages whose inputs had changed:
 Commit     Change                                      Stages rerun
 =========  ==========================================  ===================
 c532be7    blockages dropped, ECO stage version 2      global route on
-c13843a    antenna round on a route with violations    (none, stopped)
+c13843a    antenna round on a route with violations    detailed route, stopped
 fe7e376    antenna round skipped again, ECO version 3  detailed route on
 f4c893e    ECO stage version 4                         ECO stage (crashed)
 9cfcb95    setup repair without buffer moves           ECO stage (crashed)
