@@ -60,8 +60,10 @@ beside it, recorded in runs/10-run20.rst. It started on commit ece8d19,
 and the clone was moved forward to fcaa422 as fixes landed, with make
 rerunning only the stages whose inputs had changed: the global route from
 c532be7, the detailed route from fe7e376 and the ECO stage from fcaa422
-(section 6 of the record). `make signoff` ended `11 passed, 1 failed`
-(signoff), and the sign-off command printed
+(section 6 of the record). Since fcaa422 the flow has changed only in a
+comment of flow/views.mk, and signoff/pending in the rows that run 20
+closed or changed. `make signoff` ended `11 passed, 1 failed` (signoff),
+and the sign-off command printed
 
     SIGNOFF FAIL parowan_ec (not signed off): 24 passed; failed: drc, lvs, record; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels
 
