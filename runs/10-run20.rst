@@ -256,6 +256,21 @@ Views check                  fail (straps)   pass
 7. What is left
 ===============
 
+Run 20's worst setup path shows the pattern of the slew and capacitance
+misses:
+
+.. code-block:: text
+
+   Startpoint: ring_bridge/core_cmd_data[28]$_SDFFCE_PN0P_ (ring_clk)
+   Endpoint:   gen_memory[0].coef_port/write_data[28]$_DFF_P_ (clk)
+     1  589.0469    2.4795    1.5772    2.6895 ^ scheduler/_0969_/X (sky130_fd_sc_hd__mux2_4)
+     2  264.2920    0.7119    2.9259    5.6154 ^ gen_memory[0].coef_port/place2385/X (sky130_fd_sc_hd__clkbuf_8)
+                                       -0.7068   slack (VIOLATED)
+
+The scheduler's multiplexer drives one buffer in line 0's coefficient port
+over a wire of 589 fF, the worst capacitance miss. On the routed database
+the ECO stage's repair_design resized 11 drivers and inserted no buffer.
+
 The router's spacing markers at the SRAM edges have had three attempts
 (sections 2 of record 09 and 1 and 2 here), and 19 of the 35 are still at
 data pins where the router leaves the pin along the edge, 16 at the ties
