@@ -104,9 +104,9 @@ Open, each listed in signoff/pending with its figure and cause:
   antenna rounds rerouted the long way round. The ECO stage cannot run
   repair_timing on the routed database, where it crashes in the global
   router's state.
-- Not in signoff/pending: CI takes about 34 minutes of steps, over its
-  20-minute aim, mostly the global placer's timing-driven repair and
-  rebuffering (record 09, section 1).
+- Not in signoff/pending: CI takes 20 minutes of steps on an idle machine
+  and up to 39 on a loaded one, mostly the global placer's timing-driven
+  repair and rebuffering (record 09, section 1).
 
 ## Release 1.0
 
@@ -139,11 +139,13 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit 88a9ea8 (the last commit that changes the
-flow before placement is a25c069), with an empty HOME and 3 flow threads
-beside an 11-thread run, it gave `10 passed, 0 failed`, its steps taking 34
-minutes, 26 of them in the flow through detailed placement. CI is therefore
-over its 20-minute aim.
+signoff/pending is reported as open. On a clean clone of commit 8ba9d8a,
+with an empty HOME and 3 flow threads, on a machine with no other flow run,
+it gave `10 passed, 0 failed`, its steps taking 20 minutes (1,208 s), 17 of
+them in the flow through detailed placement (global placement 651 s). On
+earlier clean clones (a25c069, 88a9ea8 and c579c0c) the steps took 34 to
+39 minutes, the one of 88a9ea8 beside an 11-thread run, so CI meets its
+20-minute aim only on an idle machine.
 
     make signoff
 
