@@ -44,6 +44,18 @@ ANTENNA_ROUNDS       = 1
 # =============================================================================
 
 # Margins of the ECO stage on extracted parasitics: slew and capacitance in
-# percent of the limit, hold in ns
+# percent of the limit, setup and hold in ns
 ECO_SLEW_MARGIN      = 5
+ECO_SETUP_MARGIN     = 0.05
 ECO_HOLD_MARGIN      = 0.05
+
+# Antenna rounds of the ECO stage on the routed wires. A pin up to
+# ECO_DIODE_RATIO (side-area ratio) gets a diode, which lifts the kit's limit
+# from 400 to about 2,770; a pin over it gets ECO_ANTENNA_BUFFER beside it.
+# On run 20's database two SRAM address pins with diodes at 1,941 and 2,334
+# came back at 3,481 and 4,340 once their nets were routed again, so the bar
+# stands well under the limit with one diode. Each round after the first
+# mends the nets that the one before routed again.
+ECO_ANTENNA_ROUNDS   = 3
+ECO_DIODE_RATIO      = 1200
+ECO_ANTENNA_BUFFER   = sky130_fd_sc_hd__buf_8

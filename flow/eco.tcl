@@ -104,18 +104,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set before [cell_states]
 
+# The global router's incremental state stands while the resizer works, so
+# that its moves on routed nets find the router's grid (without it,
+# repair_timing crashed in GlobalRouter::getPinGridPositions and
+# GlobalRouter::addDirtyNet in run 20).
+global_route -start_incremental
 # Test inputs free for the electrical repair and scan_en free for hold, as
 # after the global route
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 $test_ports
-# Setup gets no repair_timing of its own here: on a routed database read
-# from disk its moves call into the global router's state, which the
-# session lacks, and run 20's ECO stage crashed there twice, in a buffer
-# removal (GlobalRouter::getPinGridPositions) and in a resize
-# (GlobalRouter::addDirtyNet). The resizing of repair_design and the new
-# routes of the nets over a limit are what mends setup here.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max_buffer_percent 2
+puts "eco: after setup repair [format %.3f [sta::worst_slack -corner ss -max]] ns at ss"
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
@@ -151,10 +152,10 @@ foreach {inst status} $statuses {
 # =============================================================================
 
 # The wires of every net with a new, resized or moved cell go, and the
-# global router routes those nets beside the wires of the others. Without
-# its overflow iterations the direct routes left the detailed router about
-# 300 shorts that it could not resolve (run 19's routed database), so they
-# stay.
+# global router's incremental pass, opened before the repair, routes those
+# nets again. On run 20's routed database that left the detailed router 35
+# markers after ten iterations, as many as the full global route with 30
+# overflow iterations that this stage ran before.
 set changed 0
 set dirty [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -180,13 +181,20 @@ foreach name $violating {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set dirty $name $net }
 }
+# The nets over a limit that no change touched are marked for the global
+# router by disconnecting and reconnecting one of their pins.
+foreach name $violating {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set term [lindex [$net getITerms] 0]
+    $term disconnect
+    $term connect $net
+}
 foreach net [dict values $dirty] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: $changed cells new, resized or moved, [llength $violating] nets over a limit, [dict size $dirty] nets to route again"
-
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $reports/5_3_congestion.rpt
+global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -194,7 +202,126 @@ check_placement -verbose
 set route_args [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter $::env(DRT_END_ITERATION)]
 detailed_route {*}$route_args
-antenna_rounds $reports/5_3_route_drc.rpt $reports/5_3_antennas.rpt $route_args
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# Pins that break an antenna rule, from a check_antennas report: a list of
+# pin name, net name and the worst ratio over the required one
+proc antenna_pins {report} {
+    set pins [dict create]
+    set in [open $report]
+    set net ""; set pin ""; set ratio 0
+    while {[gets $in line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^Pin:\s+(\S+)} $line -> pin]} continue
+        if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+        if {[regexp {^Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
+            set excess [expr {$ratio / $required}]
+            if {![dict exists $pins $pin] || [lindex [dict get $pins $pin] 1] < $excess} {
+                dict set pins $pin [list $net $excess $ratio]
+            }
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "eco: unparsed antenna line '$line' in $report"
+        }
+    }
+    close $in
+    return $pins
+}
+
+# One round of antenna repair on the routed wires. A diode beside the pin
+# raises the side-area limit from 400 to about 2,770 (the kit's PWL for
+# one diode_2); a pin over that gets a buffer beside it instead, whose
+# output diffusion protects the pin, and the long wire ends at the larger
+# gate of the buffer. The new cells are legalized with every other cell
+# LOCKED before they are connected: the detailed router of this session
+# looks for pin access as soon as a pin joins a net, and stops with
+# DRT-0073 on a cell that is not yet on a site.
+proc antenna_round {round report route_args} {
+    set block [ord::get_db_block]
+    set pins [antenna_pins $report]
+    if {[dict size $pins] == 0} { return 0 }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} { odb::dbInst_destroy $inst }
+    }
+    set before [cell_states]
+    set diode  [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set buffer [[ord::get_db] findMaster $::env(ECO_ANTENNA_BUFFER)]
+    global_route -start_incremental
+    set edits {}
+    set diodes 0; set buffers 0
+    foreach pin [dict keys $pins] {
+        lassign [dict get $pins $pin] net_name excess ratio
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+        set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco: no net on $pin" }
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$ratio > $::env(ECO_DIODE_RATIO)} {
+            set cell [odb::dbInst_create $block $buffer eco_antenna_buffer_${round}_[incr buffers]]
+        } else {
+            set cell [odb::dbInst_create $block $diode eco_antenna_diode_${round}_[incr diodes]]
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend edits $cell $term
+    }
+    puts "eco: antenna round $round, [dict size $pins] pins, $diodes diodes, $buffers buffers"
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lappend statuses $inst [$inst getPlacementStatus]
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    foreach {inst status} $statuses {
+        if {$status ne "NONE"} { $inst setPlacementStatus $status }
+    }
+    set nets [dict create]
+    foreach {cell term} $edits {
+        set net [$term getNet]
+        dict set nets [$net getName] $net
+        if {[[$cell getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            [$cell findITerm DIODE] connect $net
+        } else {
+            set out [odb::dbNet_create $block [$cell getName]_net]
+            $term disconnect
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $out
+            $term connect $out
+            dict set nets [$out getName] $out
+        }
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_args
+    return [dict size $pins]
+}
+
+set round 0
+while {[check_antennas -report_file $reports/5_3_antennas_$round.rpt] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr round
+    antenna_round $round $reports/5_3_antennas_[expr {$round - 1}].rpt $route_args
+}
+check_antennas -report_file $reports/5_3_antennas.rpt
 
 global_connect
 check_placement -verbose
