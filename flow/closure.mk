@@ -55,7 +55,8 @@ ECO_HOLD_MARGIN      = 0.05
 # On run 20's database two SRAM address pins with diodes at 1,941 and 2,334
 # came back at 3,481 and 4,340 once their nets were routed again, so the bar
 # stands well under the limit with one diode. Each round after the first
-# mends the nets that the one before routed again.
-ECO_ANTENNA_ROUNDS   = 3
+# mends the nets that the one before routed again, and one round may route
+# the nets at the router's markers again instead (eco.tcl says when).
+ECO_ROUTE_ROUNDS     = 4
 ECO_DIODE_RATIO      = 1200
 ECO_ANTENNA_BUFFER   = sky130_fd_sc_hd__buf_8

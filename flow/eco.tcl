@@ -316,10 +316,75 @@ proc antenna_round {round report route_args} {
     return [dict size $pins]
 }
 
+# Markers in a detailed-route report (the router writes none when it ends
+# clean)
+proc report_markers {report} {
+    if {![file exists $report]} { return 0 }
+    set count 0
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[string match "*violation type:*" $line]} { incr count }
+    }
+    close $in
+    return $count
+}
+
+# Nets named in a detailed-route report of the router's markers
+proc marker_nets {report} {
+    set names [dict create]
+    if {![file exists $report]} { return {} }
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            if {[string match net:* $source]} { dict set names [string range $source 4 end] 1 }
+        }
+    }
+    close $in
+    return [dict keys $names]
+}
+
+# The nets at the router's markers routed again from the global route on.
+# Each antenna round reroutes the nets that it changes and the router's
+# markers at the SRAM edges rose with them on run 20's database (35 to 70
+# after two rounds); one such round brought them back to 33, the same
+# places as before the rounds.
+proc marker_round {report route_args} {
+    set block [ord::get_db_block]
+    set names [marker_nets $report]
+    puts "eco: marker round, [llength $names] nets"
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: no net $name in $report" }
+        set term [lindex [$net getITerms] 0]
+        $term disconnect
+        $term connect $net
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+
+# Antenna rounds while a net breaks a rule, then one marker round if the
+# rounds left more markers than the first route, then antenna rounds again,
+# within ECO_ROUTE_ROUNDS in all
+set first_markers [report_markers $reports/5_3_route_drc.rpt]
 set round 0
-while {[check_antennas -report_file $reports/5_3_antennas_$round.rpt] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+set marker_done 0
+while {$round < $::env(ECO_ROUTE_ROUNDS)} {
+    set antennas [check_antennas -report_file $reports/5_3_antennas_$round.rpt]
+    set markers [report_markers $reports/5_3_route_drc.rpt]
     incr round
-    antenna_round $round $reports/5_3_antennas_[expr {$round - 1}].rpt $route_args
+    if {$antennas} {
+        antenna_round $round $reports/5_3_antennas_[expr {$round - 1}].rpt $route_args
+    } elseif {!$marker_done && $markers > $first_markers} {
+        file copy -force $reports/5_3_route_drc.rpt $reports/5_3_route_drc_$round.rpt
+        marker_round $reports/5_3_route_drc_$round.rpt $route_args
+        set marker_done 1
+    } else {
+        break
+    }
 }
 check_antennas -report_file $reports/5_3_antennas.rpt
 
