@@ -83,6 +83,36 @@ proc cell_states {} {
     return $states
 }
 
+# True when the cell has the master, place and orientation that
+# cell_states recorded
+proc unchanged {before inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+}
+
+# Legalization in which only new and changed cells may move. The others are
+# LOCKED while the legalizer runs, the diodes and ties among them too, and
+# get their status back after it.
+proc legalize_changed {before} {
+    set statuses {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lappend statuses $inst [$inst getPlacementStatus]
+        if {[unchanged $before $inst]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    foreach {inst status} $statuses {
+        if {$status ne "NONE"} { $inst setPlacementStatus $status }
+    }
+}
+
 read_extracted 5_2_detail_route.odb before
 set open [misses before]
 set violating [violating_nets $reports/5_3_eco_before.rpt]
@@ -125,27 +155,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Legalization
 # =============================================================================
 
-# Only new and resized cells may move. The others are LOCKED while the
-# legalizer runs, the diodes and ties among them too, and get their status
-# back after it. The removed fill leaves the room.
-set statuses {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    lappend statuses $inst [$inst getPlacementStatus]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        $inst setPlacementStatus LOCKED
-    } else {
-        $inst setPlacementStatus PLACED
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach {inst status} $statuses {
-    if {$status ne "NONE"} { $inst setPlacementStatus $status }
-}
+# Only new and resized cells may move; the removed fill leaves the room.
+legalize_changed $before
 
 # =============================================================================
 # Routing
@@ -161,9 +172,7 @@ set dirty [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [$master getName] [$inst getLocation] [$inst getOrient]]} continue
+    if {[unchanged $before $inst]} continue
     incr changed
     foreach term [$inst getITerms] {
         set net [$term getNet]
@@ -272,24 +281,7 @@ proc antenna_round {round report route_args} {
         lappend edits $cell $term
     }
     puts "eco: antenna round $round, [dict size $pins] pins, $diodes diodes, $buffers buffers"
-    set statuses {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        lappend statuses $inst [$inst getPlacementStatus]
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            $inst setPlacementStatus LOCKED
-        } else {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    foreach {inst status} $statuses {
-        if {$status ne "NONE"} { $inst setPlacementStatus $status }
-    }
+    legalize_changed $before
     set nets [dict create]
     foreach {cell term} $edits {
         set net [$term getNet]
