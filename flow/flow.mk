@@ -209,7 +209,8 @@ ECO_ODB := $(FLOW_RESULTS)/5_3_eco.odb
 eco: $(ECO_ODB)
 
 $(FLOW_RESULTS)/5_3_eco.inputs: flow-force | $(DRT_ODB)
-	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/rows.tcl \
+	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_round.tcl \
+	    $(FLOW_DIR)/eco_extract.tcl \
 	    $(CLOSURE_COMMON) $(FLOW_DIR)/route.mk)
 $(ECO_ODB): $(FLOW_RESULTS)/5_3_eco.inputs
 	$(call flow_stage,5_3_eco,eco)
