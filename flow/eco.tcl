@@ -95,11 +95,9 @@ legalize_changed $before
 # Routing
 # =============================================================================
 
-# The wires of every net with a new, resized or moved cell go, and the
-# global router's incremental pass, opened before the repair, routes those
-# nets again. On run 20's routed database that left the detailed router 35
-# markers after ten iterations, as many as the full global route with 30
-# overflow iterations that this stage ran before.
+# The wires of every net with a new, resized or moved cell go, and so do
+# those of the nets over a limit; the global route then routes every net
+# without wires (route_unrouted).
 set changed 0
 set dirty [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -123,20 +121,11 @@ foreach name $violating {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set dirty $name $net }
 }
-# The nets over a limit that no change touched are marked for the global
-# router by disconnecting and reconnecting one of their pins.
-foreach name $violating {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set term [lindex [$net getITerms] 0]
-    $term disconnect
-    $term connect $net
-}
 foreach net [dict values $dirty] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: $changed cells new, resized or moved, [llength $violating] nets over a limit, [dict size $dirty] nets to route again"
-global_route -end_incremental
+route_unrouted eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

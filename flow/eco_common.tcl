@@ -85,3 +85,15 @@ proc report_markers {report} {
     close $in
     return $count
 }
+
+# Closes the global router's incremental pass and routes every net that has
+# no wires. The incremental pass reroutes only the nets whose cells it saw
+# change: a net whose wires were taken off kept its 446 old guides on run
+# 20's database (coef_path/net4302, 6,650 um), and the detailed router
+# followed them again. The full global route with its overflow iterations
+# routes only the nets without wires (85 new guides for that net).
+proc route_unrouted {tag} {
+    global_route -end_incremental
+    global_route -congestion_iterations 30 -allow_congestion -verbose \
+        -congestion_report_file $::env(FLOW_RESULTS)/reports/5_3_congestion_$tag.rpt
+}

@@ -118,7 +118,7 @@ proc antenna_round {round report route_args} {
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental
+    route_unrouted antenna_$round
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
@@ -158,12 +158,9 @@ proc marker_round {report route_args} {
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "eco: no net $name in $report" }
-        set term [lindex [$net getITerms] 0]
-        $term disconnect
-        $term connect $net
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental
+    route_unrouted marker
     detailed_route {*}$route_args
 }
 
