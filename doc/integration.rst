@@ -19,7 +19,8 @@ the views were written.
 2. Outline and Pins
 ===================
 
-The die of run 20 is 1,908.08 x 1,373.60 um. The macro rows and the band
+The die of runs 20 and 21 (one floorplan and placement) is 1,908.08 x
+1,373.60 um. The macro rows and the band
 between them span 1,887.84 x 1,351.84 um from (10.12, 10.88) um, with
 48.00% starting utilization, and the rows run on beyond the macro rows into
 strips 8.16 um high along the north and south die edges. Those strips take
@@ -89,7 +90,7 @@ North row, upper bar  1             1,360.34            1,356.94
 North strip           1             1,368.96            1,365.76
 ====================  ============  ==================  ==================
 
-The static IR drop of run 20 is 0.016% of the supply (at most 0.28 mV on
+The static IR drop of run 21 is 0.016% of the supply (at most 0.28 mV on
 either rail), a block-only figure. The sign-off command's IR check holds every met5 pin
 shape of each net at the ideal supply, its default when no feed points are
 given, and the project gives it no bump or pad sources. Each strap is a pin
@@ -191,7 +192,7 @@ chip simulation of the chains needs the final netlist.
 7. Power
 ========
 
-The power of run 20 is 130.6 mW, the sign-off command's figure for the
+The power of run 21 is 130.7 mW, the sign-off command's figure for the
 final netlist with extracted parasitics in functional mode at tt_025C_1v80.
 Its activity is that of the testbench run ``test=workload`` (four lines at
 full rate with adaptation, 36 line-blocks each, ``clk`` at 12.580 ns and
@@ -245,6 +246,6 @@ supply pins as plain inputs and no output pin capacitance.
 10. Sign-off Status
 ===================
 
-The block is not signed off, and the views of run 20 come from a layout
-with open items (routing, antennas, setup on one crossing and slew). Those items change with each run and are listed in the Status
+The block is not signed off, and the views of run 21 come from a layout
+with open items (routing, setup on one crossing and slew). Those items change with each run and are listed in the Status
 section of the Parowan-EC overview.

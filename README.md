@@ -14,18 +14,18 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Placed block of run 20, cells by unit](runs/pictures/run20_units.png)
+![Final block of run 21, cells by unit](runs/pictures/run21_units.png)
 
-The picture shows the placed block of run 20, drawn by
-scripts/layout_picture.py from its detailed-placement database: coefficient
-stores in the north row, history stores in the south row, the stream inputs
-on the west edge and the residual outputs on the east edge, with the cells
-coloured by unit.
+The picture shows the final block of run 21, drawn by
+scripts/layout_picture.py from its final database with the fill left out:
+coefficient stores in the north row, history stores in the south row, the
+stream inputs on the west edge and the residual outputs on the east edge,
+with the cells coloured by unit.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 20,
-`make signoff` on a clean clone of commit fcaa422 (section Status),
+The table compares the specification's targets with the figures of run 21,
+`make signoff` on a clean clone run on commit 6257689 (section Status),
 unless another source is named.
 
 | Target | Limit | Measured | Source |
@@ -34,46 +34,46 @@ unless another source is named.
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | sign-off goals |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | sign-off goals |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | -0.707 ns on 6 of 21,955 endpoints (a ring-to-core crossing bounded to 6 ns) | sign-off slack |
-| Hold, every corner | >= 0 | +0.043 ns | sign-off slack |
-| Port registers against the mean clock arrival | 500 ps | 0.229 ns at ss | `make report-clocks` |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | -1.216 ns on 8 of 21,955 endpoints (a ring-to-core crossing bounded to 6 ns) | sign-off slack |
+| Hold, every corner | >= 0 | +0.045 ns | sign-off slack |
+| Port registers against the mean clock arrival | 500 ps | 0.231 ns at ss | `make report-clocks` |
 | Clock-pin slew at tt | 150 ps | 0.132 ns | `make report-clocks` |
-| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | 285 pins over at ss, 5 drivers over capacitance; clock nets within | sign-off electrical |
+| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | 280 pins over at ss, 3 drivers over capacitance; clock nets within | sign-off electrical |
 | Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
 | Starting utilization | 48% | 48.18% | `make check-floorplan` |
 | Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
 | Read register to SRAM data pin (review R10) | about 100 um | 32 um | `make check-floorplan` |
 | Global routing | no overflow | 0 | global-route stage |
 | Detailed routing | no violation | 35 met4 spacing markers at the SRAM edges, no short | sign-off routing |
-| Antennas | no violation | 84 nets | sign-off antenna |
+| Antennas | no violation | 0 nets | sign-off antenna |
 | DRC and LVS | clean | clean (0 markers, 0 shorts, 0 opens) | sign-off drc, lvs |
 | Cells | about 39,000 | 38,183 logic cells (40,830 with buffers and ties) | sign-off size |
 | Static IR drop per rail | 3% | 0.016% (the grid fed over all its top straps, the command's default) | sign-off ir |
-| Power at the workload, tt | none given | 130.6 mW | sign-off power |
+| Power at the workload, tt | none given | 130.7 mW | sign-off power |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 ## Status
 
-The design is not signed off. Run 20 is `FLOW_THREADS=11 JOBS=11 make
+The design is not signed off. Run 21 is `FLOW_THREADS=11 JOBS=11 make
 signoff` on a clean clone, in a folder of its own with the locked limits
-beside it, recorded in runs/10-run20.rst. It started on commit ece8d19,
-and the clone was moved forward to fcaa422 as fixes landed, with make
-rerunning only the stages whose inputs had changed: the global route from
-c532be7, the detailed route from fe7e376 and the ECO stage from fcaa422
-(section 6 of the record). Since fcaa422 the flow has changed only in a
-comment of flow/views.mk, and signoff/pending in the rows that run 20
-closed or changed. `make signoff` ended `11 passed, 1 failed` (signoff),
-and the sign-off command printed
+beside it, recorded in runs/11-run21.rst. It started on commit 9ac024d,
+and the clone was moved forward to 6257689 before its ECO stage, with make
+rerunning only that stage and the ones after it; the commits between
+change only the ECO stage's scripts and its stamp line. Every stage before
+the ECO stage gave the same figures as run 20's (the placement is the same
+file). Since 6257689 the flow has not changed. `make signoff` ended
+`11 passed, 1 failed` (signoff), and the sign-off command printed
 
-    SIGNOFF FAIL parowan_ec (not signed off): 24 passed; failed: drc, lvs, record; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL parowan_ec (not signed off): 26 passed; failed: antenna, record; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels
 
-DRC and LVS failed only because their pending rows matched nothing (the
-layout is DRC and LVS clean), and the record failed only because
-runs/signoff.csv still held run 19's figures. Commit 6b6dff3 removes those
-rows, and `signoff run signoff/parowan_ec.toml --record` on the same build
-wrote the file, which is committed as written, and printed
+The antenna check itself passed (no net over a rule), and failed only
+because its pending row matched nothing; the record failed only because
+runs/signoff.csv held run 20's figures. Commit ccd21d4 removes that row
+and gives the others run 21's figures, and `signoff run
+signoff/parowan_ec.toml --record` on the same build wrote that file, which
+is committed as written, and printed
 
-    SIGNOFF OPEN parowan_ec (not signed off): 26 passed; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN parowan_ec (not signed off): 27 passed; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, record
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL, frozen at commit e20ccf6; the
@@ -83,29 +83,29 @@ of both modes, with the transition limits derived in the specification
 scan, clock trees, repairs, antenna repair, fill and an ECO stage on the
 routed database, and the hand-off views, read back under an empty top
 level at every corner; the own checks, each seen to fail on a planted fault
-in every sign-off run (8 of 8); the integration notes; DRC and LVS. Against
-run 19 the macro rows now stand on the met3 tracks, which removed the 16
-m4.2 markers between neighbouring data pins, the power grid lays a
-full-width strap pair in each strip, so that the views check passes, and
-the ECO stage repairs on extracted parasitics and routes again the nets
-over a limit.
+in every sign-off run (8 of 8); the integration notes; DRC, LVS and, since
+run 21, antennas. The ECO stage now repairs setup inside the global
+router's incremental pass, and its antenna rounds, each in a session of its
+own, put a diode or a buffer beside every pin over a rule on the routed
+wires (84 nets in run 20, 0 in run 21).
 
 Open, each listed in signoff/pending with its figure and cause:
 - Routing: 35 met4 spacing markers between the router's wires and the
-  SRAMs' own shapes at their edges. Three attempts have been made (the
-  data edges set back from the tile grid, the rows moved onto the met3
-  tracks, met4 blockages in the free ring inside the edges, which made it
-  worse), so the miss stays with its best figure.
-- Antennas: 84 nets. The nets that the detailed route leaves open already
-  carry diodes, which repair_antennas on routed wires cannot add to
-  (GRT-0243).
-- Electrical and setup: 285 pins over the slew limit at ss and setup at
-  -0.707 ns on a ring-to-core crossing, on nets that the global route's
-  antenna rounds rerouted the long way round. The ECO stage cannot run
-  repair_timing on the routed database, where it crashes in the global
-  router's state.
+  SRAMs' obstructions, at the clk1 pins of port 1 and along the data
+  edges, at the same places after every ECO round. Three attempts have
+  been made (the data edges set back from the tile grid, the rows moved
+  onto the met3 tracks, met4 blockages in the free ring inside the edges,
+  which made it worse), so the miss stays with its best figure. Sign-off
+  DRC, which reads the SRAMs as black boxes, reports none of them.
+- Setup: -1.216 ns on 8 endpoints of a ring-to-core crossing (run 20:
+  -0.707 ns). The ECO stage's setup repair reaches +0.072 ns on its own
+  extraction, but its new global route of the nets over a limit then
+  sends some of them round detours (33 nets longer, 24 shorter), two of
+  them on the worst path.
+- Electrical: 280 pins over the slew limit at ss and 3 drivers over their
+  capacitance limit, on long routes between the channels.
 - Not in signoff/pending: CI takes 20 minutes of steps on an idle machine
-  and up to 39 on a loaded one, mostly the global placer's timing-driven
+  and 22 to 39 on a loaded one, mostly the global placer's timing-driven
   repair and rebuffering (record 09, section 1).
 
 ## Release 1.0
@@ -142,10 +142,13 @@ command's early constraint check on the placed database. It ends with a line
 signoff/pending is reported as open. On a clean clone of commit 8ba9d8a,
 with an empty HOME and 3 flow threads, on a machine with no other flow run,
 it gave `10 passed, 0 failed`, its steps taking 20 minutes (1,208 s), 17 of
-them in the flow through detailed placement (global placement 651 s). On
-earlier clean clones (a25c069, 88a9ea8 and c579c0c) the steps took 34 to
-39 minutes, the one of 88a9ea8 beside an 11-thread run, so CI meets its
-20-minute aim only on an idle machine.
+them in the flow through detailed placement (global placement 651 s). A
+clean clone of 6257689, the last commit that changes the flow, gave
+`10 passed, 0 failed` in 22 minutes of steps (1,318 s, the flow through
+detailed placement 1,111 s) beside run 21 at 11 threads. On earlier clean
+clones (a25c069, 88a9ea8 and c579c0c) the steps took 34 to 39 minutes, the
+one of 88a9ea8 beside an 11-thread run, so CI meets its 20-minute aim only
+on an idle machine.
 
     make signoff
 
