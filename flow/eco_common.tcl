@@ -86,14 +86,66 @@ proc report_markers {report} {
     return $count
 }
 
+# Total length of a list of guides (layer, via layer, box), counted along
+# each guide box
+proc guide_length {guides} {
+    set total 0
+    foreach guide $guides {
+        lassign $guide layer via x0 y0 x1 y1
+        set total [expr {$total + max($x1 - $x0, $y1 - $y0)}]
+    }
+    return $total
+}
+
+proc net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $guides
+}
+
 # Closes the global router's incremental pass and routes every net that has
 # no wires. The incremental pass reroutes only the nets whose cells it saw
 # change: a net whose wires were taken off kept its 446 old guides on run
 # 20's database (coef_path/net4302, 6,650 um), and the detailed router
 # followed them again. The full global route with its overflow iterations
-# routes only the nets without wires (85 new guides for that net).
+# routes only the nets without wires (85 new guides for that net). It sees
+# the routed block as congested, though, and in run 21 it sent 33 nets
+# round detours (coef_access_data[28]: 1,202 to 3,210 um, on the worst setup
+# path). A net whose new guides run more than eco_guide_growth times the
+# length of its old ones therefore keeps its old guides; on run 20's
+# database that kept 48 of 87 nets and left no net more than 100 um longer
+# than before the stage.
+set ::eco_guide_growth 1.15
 proc route_unrouted {tag} {
+    set block [ord::get_db_block]
+    set old [dict create]
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set guides [net_guides $net]
+        if {[llength $guides] > 0} { dict set old [$net getName] $guides }
+    }
     global_route -end_incremental
     global_route -congestion_iterations 30 -allow_congestion -verbose \
         -congestion_report_file $::env(FLOW_RESULTS)/reports/5_3_congestion_$tag.rpt
+    set kept 0
+    dict for {name guides} $old {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set old_length [guide_length $guides]
+        set new_length [guide_length [net_guides $net]]
+        if {$new_length <= $::eco_guide_growth * $old_length} continue
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1
+            odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        incr kept
+        puts [format "eco: %s keeps its old guides, %.0f um against %.0f um" $name \
+            [expr {$old_length / 1000.0}] [expr {$new_length / 1000.0}]]
+    }
+    puts "eco: $tag, [dict size $old] nets routed again, $kept of them on their old guides"
 }
