@@ -301,7 +301,48 @@ The layout picture of run 21, drawn by scripts/layout_picture.py from its
 final database (6_final.odb) with the fill left out, is
 runs/pictures/run21_units.png.
 
-6. What is left
+6. Probe 21g: old guides against detours
+========================================
+
+Probe 21g ran the ECO stage of 6257689 on run 20's routed database at 8
+threads, with one change: before each full global route the stage saves the
+guides of the nets without wires, and a net whose new guides run more than
+1.15 times the length of its old ones gets its old guides back. The first
+route kept 48 of 87 nets on their old guides:
+
+.. code-block:: text
+
+   eco probe: coef_access_data\[28\] keeps its old guides, 1552 um against 3997 um
+   eco probe: gen_memory\[1\].coef_port/net2156 keeps its old guides, 1455 um against 6336 um
+   eco probe: eco, 87 nets without wires, 48 keep their old guides
+
+After the first route no net was more than 100 um longer than after the
+detailed route, and 17 were shorter (26.1 mm in all), against 33 longer and
+24 shorter in run 21. ``coef_access_data[28]`` ended at 1,218 um (run 21:
+3,210 um), ``gen_memory[1].coef_port/net2156`` at 1,238 um (4,209 um),
+``coef_path/net4302`` at 1,779 um (1,788 um). The router ended at 35
+markers after each route, and the antenna rounds needed three rounds
+(97, 4 and 1 pins) before a fourth found none. The stage's result on its
+own extraction, against run 21's:
+
+=====================================  ==============  ==============
+Figure                                 Run 21          Probe 21g
+=====================================  ==============  ==============
+Pins over a slew or capacitance limit  78              37
+Setup slack (ss)                       -0.677 ns       +0.077 ns
+Hold slack (ff)                        +0.051 ns       +0.049 ns
+Antenna nets                           0               0
+Router markers                         35              35
+Nets longer by more than 100 um        33 (17.3 mm)    1 (0.2 mm)
+Nets shorter by more than 100 um       24 (25.0 mm)    24 (27.9 mm)
+=====================================  ==============  ==============
+
+The lengths compare the stage's result with the detailed route. The probe
+made no final stage, GDS or sign-off run; its figures are the ECO stage's
+own, on the nominal extraction, which read fewer slew misses than the
+sign-off command's in runs 20 and 21.
+
+7. What is left
 ===============
 
 The antenna class is closed by the ECO stage's rounds. Setup and slew got
@@ -314,10 +355,10 @@ and the ECO stage's result, 24 nets became shorter (25.0 mm in all:
 3,210 um, ``gen_memory[1].coef_port/net2156`` 3,512 to 4,209 um). The
 worst setup path runs through both of the last two, and the setup repair,
 which had reached +0.072 ns on the stage's extraction, ran before the
-reroute. Not tried:
+reroute. Probe 21g (section 6) keeps the old guides of a net whose new
+global route is longer, and the flow does so since commit 5b96d99. Not
+tried:
 
-- keeping a net's old guides when the new global route is longer than its
-  old wire (probe 21a's old guides gave ``coef_access_data[28]`` 674 um);
 - a setup and slew repair after the last round, with one more round for
   the nets that it changes;
 - an extraction for the stage's repair like the sign-off command's at ss

@@ -61,7 +61,7 @@ and the clone was moved forward to 6257689 before its ECO stage, with make
 rerunning only that stage and the ones after it; the commits between
 change only the ECO stage's scripts and its stamp line. Every stage before
 the ECO stage gave the same figures as run 20's (the placement is the same
-file). Since 6257689 the flow has not changed. `make signoff` ended
+file). `make signoff` ended
 `11 passed, 1 failed` (signoff), and the sign-off command printed
 
     SIGNOFF FAIL parowan_ec (not signed off): 26 passed; failed: antenna, record; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels
@@ -88,6 +88,13 @@ run 21, antennas. The ECO stage now repairs setup inside the global
 router's incremental pass, and its antenna rounds, each in a session of its
 own, put a diode or a buffer beside every pin over a rule on the routed
 wires (84 nets in run 20, 0 in run 21).
+
+Since run 21 the flow has changed once. Commit 5b96d99 lets a net that the
+ECO stage routes again keep its old guides when the new global route is
+more than 1.15 times as long; on run 20's routed database (probe 21g,
+record 11, section 6) the stage then ended on its own extraction with setup
++0.077 ns (run 21: -0.677 ns) and 37 pins over a limit (78). No sign-off
+run has been made on that commit, so the figures above are run 21's.
 
 Open, each listed in signoff/pending with its figure and cause:
 - Routing: 35 met4 spacing markers between the router's wires and the
