@@ -9,8 +9,9 @@ Run 21 and Its Probes: Setup Repair, Antenna and Marker Rounds
 Run 20 left routing (35 router markers), antennas (84 nets), slack (setup
 -0.707 ns) and electrical (285 slew pins at ss) open. The probes below ran
 on copies of run 20's routed database (5_2_detail_route.odb) at 4 or 8
-threads, and run 21 is ``make signoff`` on a clean clone with the ECO
-stage that they supported.
+threads, run 21 is ``make signoff`` on a clean clone with the ECO stage
+that they supported, and run 22 is run 21's clone moved forward to the ECO
+stage of probe 21g.
 
 1. Setup repair inside the incremental global route
 ===================================================
@@ -342,11 +343,62 @@ made no final stage, GDS or sign-off run; its figures are the ECO stage's
 own, on the nominal extraction, which read fewer slew misses than the
 sign-off command's in runs 20 and 21.
 
-7. What is left
+7. Run 22
+=========
+
+Run 22 is run 21's clone moved forward to commit 3f10746 (the ECO stage of
+5b96d99 and documents) with ``FLOW_THREADS=11 JOBS=11 make signoff``: make
+found every stage before the ECO stage up to date and reran the ECO stage
+(3,522 s) and everything after it. The ECO stage repeated probe 21g's
+figures exactly (48 of 87 nets on their old guides; 37 pins over a limit,
+setup +0.077 ns, hold +0.049 ns, no antenna net, 35 router markers). A CI
+run on a clean clone of 3f10746 ran beside it at 3 threads.
+
+``make signoff`` ended ``11 passed, 1 failed`` (signoff), and the sign-off
+command printed:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/ss_100C_1v60: 260 pins over; worst ANTENNA_3754/DIODE 1.63 ns
+   OPEN  slack        setup/func/ss_100C_1v60: -0.18156 ns, ring_bridge/core_cmd_line[0]
+                      to scheduler/core_done_block[12]; 5 of 21955 endpoints miss
+   OPEN  routing      rules/Metal_Spacing/met4: 35
+   FAIL  record       fail setup_slack_ns: -0.18156, recorded as -1.2164 (within 0.252)
+   SIGNOFF FAIL parowan_ec (not signed off): 27 passed; failed: record;
+         open: routing, slack, electrical; not applicable: frozen, rebuilt, levels
+
+The pending rows took run 22's figures in commit 92736e0. The figures
+against run 21:
+
+===========================  ==============  ==============
+Figure                       Run 21          Run 22
+===========================  ==============  ==============
+Setup slack (ss)             -1.216 ns       -0.182 ns
+Setup endpoints missing      8               5
+Hold slack                   +0.045 ns       +0.043 ns
+Cell area                    618,350 um2     618,340 um2
+Wire                         2.503 m         2.482 m
+Power                        130.7 mW        130.6 mW
+Router markers               35              35
+Antenna nets                 0               0
+Slew pins over (ss)          280             260
+Slew pins over (tt, ff)      30, 4           0, 0
+Capacitance pins over (ss)   3               0
+DRC markers                  0               0
+LVS shorts, opens            0, 0            0, 0
+===========================  ==============  ==============
+
+The worst setup path is no longer a detour: it is a ring-to-core crossing
+bounded to 6 ns through eleven cells, one of them a nand2_1 that takes
+0.96 ns behind the 354 fF net of ``wire5342``. The 260 slew pins lie on 18
+nets, the worst ``gen_memory[1].coef_port/net5018`` (2,171 um, 36 diodes,
+1.63 ns).
+
+8. What is left
 ===============
 
-The antenna class is closed by the ECO stage's rounds. Setup and slew got
-no better: the stage routes every net over a limit again from a fresh
+The antenna class is closed by the ECO stage's rounds. In run 21 setup and
+slew got no better: the stage routes every net over a limit again from a fresh
 global route, and the global router, which sees the routed block as
 congested, sends some of them round detours. Between the detailed route
 and the ECO stage's result, 24 nets became shorter (25.0 mm in all:
@@ -369,3 +421,9 @@ tried:
 
 The router's 35 markers stand at the same places after every round
 (section 3); they are spacing to the SRAM abstract's obstruction.
+
+Run 22 (section 7) leaves setup at -0.182 ns on a crossing path with a
+slow nand2_1, where the ECO stage's nominal extraction reads +0.077 ns, and
+260 slew pins at ss on 18 long routes with many diodes: the maximum
+extraction for the stage's repair, a repair after the last round and
+repeaters on those routes are the next steps.

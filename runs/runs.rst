@@ -55,6 +55,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 21e    21a, rounds in own sessions    ECO probe          +0.060    0           +0.053    -         35     -
 21     clean clone, ECO rounds        sign-off           -1.216    -2.880      +0.045    0         35     596,867 um2
 21g    21 with old guides kept        ECO probe          +0.077    0           +0.049    -         35     -
+22     21 moved forward, old guides   sign-off           -0.182    -0.407      +0.043    0         35     596,867 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -87,6 +88,6 @@ area that of the clock-tree repair. Runs 20a to 20 are recorded in
 (5_2_detail_route.odb): their slack is the ECO stage's, on its nominal
 extraction, after the setup repair (21a, 21c) or at the end (21e, 21g), and
 their DRC count the router's markers after the last round. Run 21f, a test
-of the incremental global route on two nets, has no row. Run 21's figures
-are those of run 20's columns. Runs 21a to 21 are recorded in
+of the incremental global route on two nets, has no row. Run 21's and run 22's figures
+are those of run 20's columns. Runs 21a to 22 are recorded in
 11-run21.rst.
