@@ -367,8 +367,11 @@ command printed:
    SIGNOFF FAIL parowan_ec (not signed off): 27 passed; failed: record;
          open: routing, slack, electrical; not applicable: frozen, rebuilt, levels
 
-The pending rows took run 22's figures in commit 92736e0. The figures
-against run 21:
+The pending rows took run 22's figures in commit 92736e0, and ``signoff
+run --record`` on the same build then wrote runs/signoff.csv, which is
+committed as written, and printed ``SIGNOFF OPEN parowan_ec (not signed
+off): 27 passed; open: routing, slack, electrical; not applicable: frozen,
+rebuilt, levels, record``. The figures against run 21:
 
 ===========================  ==============  ==============
 Figure                       Run 21          Run 22

@@ -70,8 +70,11 @@ passed, 1 failed` (signoff), and the sign-off command printed
     SIGNOFF FAIL parowan_ec (not signed off): 27 passed; failed: record; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels
 
 The record failed only because runs/signoff.csv held run 21's figures.
-Commit 92736e0 gives the pending rows run 22's figures; runs/signoff.csv
-still holds run 21's figures, written by run 21's `--record` run.
+Commit 92736e0 gives the pending rows run 22's figures, and `signoff run
+signoff/parowan_ec.toml --record` on the same build wrote runs/signoff.csv,
+which is committed as written, and printed
+
+    SIGNOFF OPEN parowan_ec (not signed off): 27 passed; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, record
 
 Run 21 (the ECO stage without old guides) had printed `SIGNOFF OPEN
 parowan_ec (not signed off): 27 passed; open: routing, slack, electrical`
