@@ -57,6 +57,19 @@ ECO_HOLD_MARGIN      = 0.05
 # stands well under the limit with one diode. Each round after the first
 # mends the nets that the one before routed again, and one round may route
 # the nets at the router's markers again instead (eco.tcl says when).
-ECO_ROUTE_ROUNDS     = 4
+ECO_ROUTE_ROUNDS     = 6
 ECO_DIODE_RATIO      = 1200
 ECO_ANTENNA_BUFFER   = sky130_fd_sc_hd__buf_8
+
+# Repeaters of the ECO stage on nets over their slew limit whose route runs
+# long (eco.tcl): one each ECO_REPEATER_LENGTH um of route at most. A buf_16
+# behind 2,171 um of met1 and met2 (gen_memory[1].coef_port/net5018 in run
+# 22) read 1.63 ns at ss on the kit's maximum rules, where the limit is
+# 1.25 ns; slew grows about with the square of the length, so 1,000 um
+# steps leave that route near 0.35 ns a step.
+ECO_REPEATER_LENGTH  = 1000
+ECO_REPEATER_BUFFER  = sky130_fd_sc_hd__buf_8
+
+# Repair rounds of the ECO stage after the first pass (eco_round.tcl): the
+# nets that a pass routes again can come back on detours, over a limit.
+ECO_REPAIR_ROUNDS    = 2

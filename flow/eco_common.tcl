@@ -2,16 +2,28 @@
 # eco_common.tcl  Procedures of the ECO stage and its rounds
 # =============================================================================
 
-# Extraction runs in a child session (eco_extract.tcl says why). The repair
+# Extraction runs in child sessions (eco_extract.tcl says why), one for
+# each corner of the repair and both at once: the slow corner on the kit's
+# maximum rules, the fast one on its minimum rules. On the nominal rules
+# alone, run 22's stage read 37 pins over a limit and setup at +0.077 ns
+# where the sign-off command read 260 pins and -0.182 ns. The repair
 # estimates the nets that it changes from wire-load models (EST-0027), since
 # the resizer takes no placement estimate beside a SPEF (EST-0104).
 proc read_extracted {odb tag} {
-    set spef $::env(FLOW_RESULTS)/5_3_eco_$tag.spef
-    set ::env(ECO_EXTRACT_ODB)  $odb
-    set ::env(ECO_EXTRACT_SPEF) $spef
-    exec openroad -no_splash -no_init -exit $::eco_dir/eco_extract.tcl \
-        > $::env(FLOW_RESULTS)/logs/5_3_eco_extract_$tag.log 2>@1
-    read_spef $spef
+    set logs $::env(FLOW_RESULTS)/logs
+    set script {}
+    foreach corner {ss ff} {
+        set spef $::env(FLOW_RESULTS)/5_3_eco_${tag}_$corner.spef
+        file delete $spef
+        append script [format {env ECO_EXTRACT_ODB=%s ECO_EXTRACT_SPEF=%s ECO_EXTRACT_RULES=%s             openroad -no_splash -no_init -exit %s > %s 2>&1 & %s=$!; }             $odb $spef $::env(ECO_RULES_$corner) $::eco_dir/eco_extract.tcl             $logs/5_3_eco_extract_${tag}_$corner.log $corner]
+    }
+    append script {wait $ss && wait $ff}
+    if {[catch {exec sh -c $script} message]} {
+        error "eco: extraction for $tag failed ($message); see $logs/5_3_eco_extract_${tag}_*.log"
+    }
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(FLOW_RESULTS)/5_3_eco_${tag}_$corner.spef
+    }
 }
 
 # Pins over their slew or capacitance limit at either corner, and the worst
@@ -119,7 +131,10 @@ proc net_guides {net} {
 # length of its old ones therefore keeps its old guides; on run 20's
 # database that kept 48 of 87 nets and left no net more than 100 um longer
 # than before the stage.
+# A net in ::eco_forced_guides (the repeater chains) always gets its old
+# guides back.
 set ::eco_guide_growth 1.15
+set ::eco_forced_guides [dict create]
 proc route_unrouted {tag} {
     set block [ord::get_db_block]
     set old [dict create]
@@ -137,15 +152,277 @@ proc route_unrouted {tag} {
         if {$net eq "NULL"} continue
         set old_length [guide_length $guides]
         set new_length [guide_length [net_guides $net]]
-        if {$new_length <= $::eco_guide_growth * $old_length} continue
+        set forced [dict exists $::eco_forced_guides $name]
+        if {!$forced && $new_length <= $::eco_guide_growth * $old_length} continue
         foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
         foreach guide $guides {
             lassign $guide layer via x0 y0 x1 y1
             odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
         }
         incr kept
-        puts [format "eco: %s keeps its old guides, %.0f um against %.0f um" $name \
+        puts [format "eco: %s keeps its old guides%s, %.0f um against %.0f um" $name [expr {$forced ? " (repeater chain)" : ""}] \
             [expr {$old_length / 1000.0}] [expr {$new_length / 1000.0}]]
     }
     puts "eco: $tag, [dict size $old] nets routed again, $kept of them on their old guides"
+}
+
+# =============================================================================
+# Nets over a limit
+# =============================================================================
+
+# Names of the nets of the pins that a violator report lists
+proc violating_nets {report} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set pin   [lindex [split [string trim $line]] 0]
+        set slash [string last / $pin]
+        set inst  [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for $pin in $report"
+        }
+        set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "eco: no net on $pin in $report"
+        }
+        dict set names [[$term getNet] getName] 1
+    }
+    close $in
+    return [dict keys $names]
+}
+
+# =============================================================================
+# Repeaters on long routes
+# =============================================================================
+
+# The repair buffers a net along an estimate from its pins, so a net that
+# stays over its slew limit after it is most often a route far longer than
+# its pins' spread, which the repair can only resize (run 22: 260 pins at ss
+# on 18 nets, coef_path/net4321 3,027 um between pins 703 um apart). Such a
+# net gets a chain of repeaters along its own route, one each
+# ECO_REPEATER_LENGTH at most (eco_repeaters.py finds the points), and the
+# nets of the chain keep the route's guides, with guides added between each
+# point and its legalized repeater, and at each of their cells that the
+# repair resized or the legalizer moved. Nets with a cell that the repair
+# added are left out (their wires no longer reach all their pins), and so
+# are clock nets.
+#
+# place_repeaters writes the plan and places the repeaters, unconnected, so
+# that they are legalized before any pin joins a net (the rule of the
+# antenna rounds); connect_repeaters then joins the chains.
+proc place_repeaters {before tag} {
+    set block [ord::get_db_block]
+    set report $::env(FLOW_RESULTS)/reports/5_3_eco_${tag}_slew.rpt
+    report_check_types -max_slew -violators > $report
+    set names {}
+    foreach name [violating_nets $report] {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set old 1
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![[$inst getMaster] isBlock] && ![dict exists $before [$inst getName]]} { set old 0; break }
+        }
+        if {$old} { lappend names $name }
+    }
+    puts "eco: $tag, [llength $names] nets over the slew limit with no new cell on them"
+    if {![llength $names]} { return {} }
+    set base $::env(FLOW_RESULTS)/5_3_eco_${tag}_repeaters
+    set out [open $base.nets w]
+    puts $out [join $names \n]
+    close $out
+    file delete $base.txt
+    write_db $base.odb
+    set ::env(ECO_REPEATER_ODB) $base.odb
+    set ::env(ECO_REPEATER_NETS) $base.nets
+    set ::env(ECO_REPEATER_OUT) $base.txt
+    if {[catch {exec openroad -python -no_splash -exit $::eco_dir/eco_repeaters.py \
+            > $::env(FLOW_RESULTS)/logs/5_3_eco_${tag}_repeaters.log 2>@1} message]} {
+        error "eco: eco_repeaters.py failed ($message); see logs/5_3_eco_${tag}_repeaters.log"
+    }
+    file delete $base.odb
+    set master [[ord::get_db] findMaster $::env(ECO_REPEATER_BUFFER)]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set plan {}
+    set in [open $base.txt]
+    while {[gets $in line] >= 0} {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            net {
+                set net [$block findNet [lindex $fields 1]]
+                if {$net eq "NULL"} { error "eco: no net [lindex $fields 1] in $base.txt" }
+                lappend plan [list net $net]
+            }
+            repeater {
+                lassign [lrange $fields 1 2] x y
+                set cell [odb::dbInst_create $block $master eco_repeater_${tag}_[incr ::eco_repeaters]]
+                $cell setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+                $cell setPlacementStatus PLACED
+                lappend plan [list repeater $cell $x $y]
+            }
+            load {
+                lassign [lrange $fields 1 3] owner inst_name pin
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} { error "eco: no instance $inst_name in $base.txt" }
+                set term [$inst findITerm $pin]
+                if {$term eq "NULL"} { error "eco: no pin $inst_name/$pin in $base.txt" }
+                lappend plan [list load $owner $term]
+            }
+            default { error "eco: unparsed line '$line' in $base.txt" }
+        }
+    }
+    close $in
+    return $plan
+}
+set ::eco_repeaters 0
+
+# Guides on every layer over a cell's box and a point, one global-route
+# cell wider all round (two toward the upper edges, which the snap cuts)
+proc stack_box {stack tech pitch box x y} {
+    set x0 [expr {(min($x, [$box xMin]) / $pitch - 1) * $pitch}]
+    set y0 [expr {(min($y, [$box yMin]) / $pitch - 1) * $pitch}]
+    set x1 [expr {(max($x, [$box xMax]) / $pitch + 2) * $pitch}]
+    set y1 [expr {(max($y, [$box yMax]) / $pitch + 2) * $pitch}]
+    set list {}
+    foreach {layer via} $stack {
+        lappend list [list [$tech findLayer $layer] [$tech findLayer $via] $x0 $y0 $x1 $y1]
+    }
+    return $list
+}
+
+# Joins the chains of a plan, after legalization, and gives every net of a
+# chain the old route's guides, with a box on every layer at each repeater
+# from the point on the route to the legalized cell, a global-route cell
+# wider all round, so that the router can reach the repeater's pins from
+# the route.
+proc connect_repeaters {plan before} {
+    set tech  [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set grid  [[$block getGCellGrid] getGridX]
+    set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set stack {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4}
+    set guides [dict create]
+    set count 0; set nets 0; set moved 0
+    foreach step $plan {
+        switch -- [lindex $step 0] {
+            net {
+                set net [lindex $step 1]
+                set driven $net
+                set chain [list $net]
+                set old [net_guides $net]
+                dict set guides [$net getName] $old
+                foreach term [$net getITerms] {
+                    set inst [$term getInst]
+                    if {[[$inst getMaster] isBlock] || [unchanged $before $inst]} continue
+                    set box [$inst getBBox]
+                    dict set guides [$net getName] [concat [dict get $guides [$net getName]] \
+                        [stack_box $stack $tech $pitch $box [$box xMin] [$box yMin]]]
+                }
+                incr nets
+            }
+            repeater {
+                lassign $step - cell x y
+                set output [odb::dbNet_create $block [$cell getName]_net]
+                [$cell findITerm A] connect $driven
+                [$cell findITerm X] connect $output
+                dict set guides [$output getName] [dict get $guides [[lindex $chain 0] getName]]
+                set boxes [stack_box $stack $tech $pitch [$cell getBBox] $x $y]
+                foreach name [list [$driven getName] [$output getName]] {
+                    dict set guides $name [concat [dict get $guides $name] $boxes]
+                }
+                lappend chain $output
+                set driven $output
+                incr count
+            }
+            load {
+                lassign $step - owner term
+                $term disconnect
+                $term connect [lindex $chain $owner]
+                incr moved
+            }
+        }
+    }
+    dict for {name list} $guides {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        foreach guide $list {
+            lassign $guide layer via x0 y0 x1 y1
+            odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        dict set ::eco_forced_guides $name 1
+    }
+    puts "eco: $count repeaters on $nets nets, $moved loads moved to them"
+}
+
+# =============================================================================
+# Repair pass
+# =============================================================================
+
+# One pass of repair on extracted parasitics, with repeaters, legalization
+# and the global route of every net that it touched; the caller runs the
+# detailed route. violating: nets over a limit on the extraction, which are
+# routed again whether the repair changed them or not (most of them are
+# detours left by the global route's antenna rounds: run 19's net5140 ran
+# 3,751 um between pins within 20 um of each other).
+proc repair_pass {tag violating} {
+    set block [ord::get_db_block]
+    # The fill holds the decap cells too, which remove_fillers leaves in
+    # place (their class is CORE), so every cell of the fill list is removed.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} { odb::dbInst_destroy $inst }
+    }
+    set before [cell_states]
+
+    # The global router's incremental state stands while the resizer works,
+    # so that its moves on routed nets find the router's grid (without it,
+    # repair_timing crashed in GlobalRouter::getPinGridPositions and
+    # GlobalRouter::addDirtyNet in run 20).
+    global_route -start_incremental
+    # Test inputs free for the electrical repair and scan_en free for hold,
+    # as after the global route
+    set test_ports [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 $test_ports
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max_buffer_percent 2
+    puts "eco: $tag, after setup repair [format %.3f [sta::worst_slack -corner ss -max]] ns at ss"
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
+    set_case_analysis 0 [get_ports scan_en]
+    set plan [place_repeaters $before $tag]
+
+    # Only new and resized cells may move; the removed fill leaves the room.
+    legalize_changed $before
+    connect_repeaters $plan $before
+
+    # The wires of every net with a new, resized or moved cell go, and so do
+    # those of the nets over a limit; the global route then routes every net
+    # without wires (route_unrouted).
+    set changed 0
+    set dirty [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[unchanged $before $inst]} continue
+        incr changed
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set dirty [$net getName] $net
+        }
+    }
+    foreach name $violating {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set dirty $name $net }
+    }
+    foreach net [dict values $dirty] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: $tag, $changed cells new, resized or moved, [llength $violating] nets over a limit, [dict size $dirty] nets to route again"
+    route_unrouted $tag
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
 }

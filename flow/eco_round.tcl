@@ -168,17 +168,35 @@ proc marker_round {report route_args} {
 # Round
 # =============================================================================
 
-# An antenna round while a net breaks a rule; else a marker round if the
-# router's last route left more markers than ECO_MARKER_LIMIT (-1: no
-# marker round); else nothing. The kind of round goes to a file for the
-# stage.
+# An antenna round while a net breaks a rule; else a repair round while
+# ECO_REPAIR_LEFT is above 0 and a net is over a limit or a slack is
+# negative; else a marker round if the router's last route left more
+# markers than ECO_MARKER_LIMIT (-1: no marker round); else nothing. The
+# kind of round goes to a file for the stage.
 set route_args [list -output_drc $reports/5_3_route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter $::env(DRT_END_ITERATION)]
 set kind none
 if {[check_antennas -report_file $reports/5_3_antennas_[expr {$round - 1}].rpt]} {
     antenna_round $round $reports/5_3_antennas_[expr {$round - 1}].rpt $route_args
     set kind antenna
-} elseif {$::env(ECO_MARKER_LIMIT) >= 0 && [report_markers $::env(ECO_DRC_IN)] > $::env(ECO_MARKER_LIMIT)} {
+}
+# A repair round while repair rounds are left and the extraction of the
+# round's database shows a net over a limit or a negative slack. In the
+# ECO stage's probe on run 21's routed database, the nets that the first
+# pass routed again came back over the limit on new detours (net2672:
+# 3,064 um, 3.29 ns at ss), and one of them set the worst setup slack
+# (coef_access_data[19], -0.193 ns), where the first pass's repeaters had
+# mended the nets that it found.
+if {$kind eq "none" && $::env(ECO_REPAIR_LEFT) > 0} {
+    read_extracted $::env(ECO_ROUND_IN) round_$round
+    if {[misses round_$round]} {
+        repair_pass repair_$round [violating_nets $reports/5_3_eco_round_$round.rpt]
+        detailed_route {*}$route_args
+        set kind repair
+    }
+}
+if {$kind eq "none" && $::env(ECO_MARKER_LIMIT) >= 0 &&
+        [report_markers $::env(ECO_DRC_IN)] > $::env(ECO_MARKER_LIMIT)} {
     marker_round $::env(ECO_DRC_IN) $route_args
     set kind marker
 }

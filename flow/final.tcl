@@ -23,6 +23,8 @@ write_verilog $final/parowan_ec.v
 # Timing on extracted parasitics
 # =============================================================================
 
+source [file dirname [info script]]/cut_rc.tcl
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 write_spef $::env(FLOW_RESULTS)/6_final.spef

@@ -58,6 +58,7 @@ endef
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_FINAL) \
            FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+           ECO_RULES_ss=$(VIEWS_RULES_ss) ECO_RULES_ff=$(VIEWS_RULES_ff) \
            $(foreach name,$(FLOW_SETTINGS),$(name)="$($(name))")
 
 define flow_stage
@@ -210,7 +211,8 @@ eco: $(ECO_ODB)
 
 $(FLOW_RESULTS)/5_3_eco.inputs: flow-force | $(DRT_ODB)
 	$(call flow_stamp,$(DRT_ODB) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_round.tcl \
-	    $(FLOW_DIR)/eco_extract.tcl \
+	    $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_repeaters.py $(FLOW_DIR)/cut_rc.tcl \
+	    $(VIEWS_RULES_ss) $(VIEWS_RULES_ff) \
 	    $(CLOSURE_COMMON) $(FLOW_DIR)/route.mk)
 $(ECO_ODB): $(FLOW_RESULTS)/5_3_eco.inputs
 	$(call flow_stage,5_3_eco,eco)
@@ -227,7 +229,7 @@ final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
 $(FLOW_RESULTS)/6_final.inputs: flow-force | $(ECO_ODB)
-	$(call flow_stamp,$(ECO_ODB) $(FLOW_DIR)/final.tcl $(CLOSURE_COMMON))
+	$(call flow_stamp,$(ECO_ODB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/cut_rc.tcl $(CLOSURE_COMMON))
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.inputs
 	$(call flow_stage,6_final,final)
 

@@ -111,7 +111,7 @@ $(VIEWS_NETLIST): $(FLOW_RESULTS)/views_netlist.inputs
 	$(call views_check,verilog)
 
 $(SPEF_STAMPS): $(FLOW_RESULTS)/views_spef_%.inputs: flow-force | $(VIEWS_ODB) $(SRAM_VIEWS)
-	$(call flow_stamp,$(VIEWS_ODB) $(FLOW_DIR)/views_spef.tcl $(call views_rc,$*) $(call views_liberty,$*))
+	$(call flow_stamp,$(VIEWS_ODB) $(FLOW_DIR)/views_spef.tcl $(FLOW_DIR)/cut_rc.tcl $(call views_rc,$*) $(call views_liberty,$*))
 $(VIEWS_SPEFS): $(VIEWS_DIR)/parowan_ec_%.spef: $(FLOW_RESULTS)/views_spef_%.inputs
 	$(call views_stage,views_spef_$*,views_spef,VIEWS_CORNER=$* VIEWS_OUT=$@)
 	$(call views_check,spef)

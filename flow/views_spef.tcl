@@ -21,6 +21,8 @@ if {$::env(VIEWS_PARASITICS) eq "placement"} {
     if {!$routed} {
         error "views_spef: [file tail $::env(VIEWS_ODB)] has no routed net; VIEWS_PARASITICS=placement gives early views"
     }
+    source [file dirname [info script]]/cut_rc.tcl
+    set_cut_resistances
     extract_parasitics -ext_model_file $::env(VIEWS_RULES_$corner)
     write_spef $::env(VIEWS_OUT)
 }
