@@ -56,6 +56,10 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 21     clean clone, ECO rounds        sign-off           -1.216    -2.880      +0.045    0         35     596,867 um2
 21g    21 with old guides kept        ECO probe          +0.077    0           +0.049    -         35     -
 22     21 moved forward, old guides   sign-off           -0.182    -0.407      +0.043    0         35     596,867 um2
+23a    22, sign-off rules, repeaters  ECO probe          -0.193    -0.193      +0.062    -         35     -
+23b    23a, one repair round          ECO probe          +0.047    0           +0.062    -         35     -
+23c    fd2065b's whole ECO stage      ECO probe          +0.058    0           +0.062    -         35     -
+23     clean clone of fd2065b         sign-off           +0.058    0           +0.062    0         35     596,867 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -90,4 +94,10 @@ extraction, after the setup repair (21a, 21c) or at the end (21e, 21g), and
 their DRC count the router's markers after the last round. Run 21f, a test
 of the incremental global route on two nets, has no row. Run 21's and run 22's figures
 are those of run 20's columns. Runs 21a to 22 are recorded in
-11-run21.rst.
+11-run21.rst. Runs 23a to 23c are ECO stages or rounds on run 21's routed
+database at 11 threads; their slack is the ECO stage's at the end, on its
+extraction at the sign-off rules (the kit's maximum rules at ss and minimum
+rules at ff, with cut resistances), and their DRC count the router's
+markers after the last round. Run 23's figures are those of run 20's
+columns. Runs 23a to 23 are recorded in "Run 23 and Its Probes: Sign-off
+Extraction, Repeaters, Repair Rounds".

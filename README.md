@@ -14,10 +14,9 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Final block of run 21, cells by unit](runs/pictures/run21_units.png)
+![Final block of run 23, cells by unit](runs/pictures/run23_units.png)
 
-The picture shows the final block of run 21 (run 22 has the same placement
-and differs only in the ECO stage's few cells), drawn by
+The picture shows the final block of run 23, drawn by
 scripts/layout_picture.py from its final database with the fill left out:
 coefficient stores in the north row, history stores in the south row, the
 stream inputs on the west edge and the residual outputs on the east edge,
@@ -25,9 +24,9 @@ with the cells coloured by unit.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 22,
-`make signoff` on run 21's clean clone moved forward to commit 3f10746
-(section Status), unless another source is named.
+The table compares the specification's targets with the figures of run 23,
+`make signoff` on a clean clone of commit fd2065b (section Status), unless
+another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,11 +34,11 @@ The table compares the specification's targets with the figures of run 22,
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | sign-off goals |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | sign-off goals |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | -0.182 ns on 5 of 21,955 endpoints (a ring-to-core crossing bounded to 6 ns) | sign-off slack |
-| Hold, every corner | >= 0 | +0.043 ns | sign-off slack |
-| Port registers against the mean clock arrival | 500 ps | 0.227 ns at ss | `make report-clocks` |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.058 ns | sign-off slack |
+| Hold, every corner | >= 0 | +0.062 ns | sign-off slack |
+| Port registers against the mean clock arrival | 500 ps | 0.225 ns at ss | `make report-clocks` |
 | Clock-pin slew at tt | 150 ps | 0.132 ns | `make report-clocks` |
-| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | 260 pins over at ss (worst 1.63 ns), none at tt or ff, no driver over capacitance; clock nets within | sign-off electrical |
+| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | no pin over at any corner, no driver over capacitance | sign-off electrical |
 | Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
 | Starting utilization | 48% | 48.18% | `make check-floorplan` |
 | Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
@@ -50,35 +49,29 @@ The table compares the specification's targets with the figures of run 22,
 | DRC and LVS | clean | clean (0 markers, 0 shorts, 0 opens) | sign-off drc, lvs |
 | Cells | about 39,000 | 38,183 logic cells (40,830 with buffers and ties) | sign-off size |
 | Static IR drop per rail | 3% | 0.016% (the grid fed over all its top straps, the command's default) | sign-off ir |
-| Power at the workload, tt | none given | 130.6 mW | sign-off power |
+| Power at the workload, tt | none given | 130.7 mW | sign-off power |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 ## Status
 
-The design is not signed off. Run 22 is run 21's clone moved forward to
-commit 3f10746 and `FLOW_THREADS=11 JOBS=11 make signoff` again, which
-reran the ECO stage (commit 5b96d99: a net that the stage routes again
-keeps its old guides when the new global route is more than 1.15 times as
-long) and everything after it; both runs are recorded in
-runs/11-run21.rst. Run 21 is `make signoff` on a clean clone, in a folder
-of its own with the locked limits beside it, started on 9ac024d and moved
-forward to 6257689 before its ECO stage; every stage before the ECO stage
-gave the same figures as run 20's (the placement is the same file). Since
-3f10746 the flow has not changed. Run 22's `make signoff` ended `11
-passed, 1 failed` (signoff), and the sign-off command printed
+The design is not signed off: one item, routing, stays open. Run 23 is
+`FLOW_THREADS=11 JOBS=11 make signoff` on a clean clone of commit fd2065b,
+in a folder of its own with the locked limits beside it and an empty build
+folder, run without interruption; it is recorded in the run record "Run 23
+and Its Probes: Sign-off Extraction, Repeaters, Repair Rounds" (runs/).
+Every stage before the ECO stage gave the same figures as run 21's. `make
+signoff` ended `11 passed, 1 failed` (signoff), and the sign-off command
+printed
 
-    SIGNOFF FAIL parowan_ec (not signed off): 27 passed; failed: record; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL parowan_ec (not signed off): 28 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels
 
-The record failed only because runs/signoff.csv held run 21's figures.
-Commit 92736e0 gives the pending rows run 22's figures, and `signoff run
-signoff/parowan_ec.toml --record` on the same build wrote runs/signoff.csv,
-which is committed as written, and printed
+Slack and electrical failed only because their pending rows matched
+nothing: both pass at every corner in both modes. Commit 29477a5 removes
+the two rows, and `signoff run signoff/parowan_ec.toml --record` on the
+same build wrote runs/signoff.csv, which is committed as written, and
+printed
 
-    SIGNOFF OPEN parowan_ec (not signed off): 27 passed; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, record
-
-Run 21 (the ECO stage without old guides) had printed `SIGNOFF OPEN
-parowan_ec (not signed off): 27 passed; open: routing, slack, electrical`
-after its `--record` run, with setup at -1.216 ns and 280 slew pins.
+    SIGNOFF OPEN parowan_ec (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL, frozen at commit e20ccf6; the
@@ -88,28 +81,24 @@ of both modes, with the transition limits derived in the specification
 scan, clock trees, repairs, antenna repair, fill and an ECO stage on the
 routed database, and the hand-off views, read back under an empty top
 level at every corner; the own checks, each seen to fail on a planted fault
-in every sign-off run (8 of 8); the integration notes; DRC, LVS and, since
-run 21, antennas. The ECO stage now repairs setup inside the global
-router's incremental pass, routes again the nets over a limit on new or, if
-shorter, old guides, and its antenna rounds, each in a session of its own,
-put a diode or a buffer beside every pin over a rule on the routed wires
-(84 nets in run 20, 0 in runs 21 and 22).
+in every sign-off run (8 of 8); the integration notes; DRC, LVS, antennas
+and, since run 23, setup, hold and the transition and capacitance limits.
+The ECO stage extracts at the sign-off command's rules (the kit's maximum
+rules at ss and minimum rules at ff, with the cut resistances of its
+technology LEF), puts chains of repeaters along routes that run far longer
+than their pins' spread, and repairs again in up to two rounds after the
+first pass; its antenna rounds put a diode or a buffer beside every pin
+over a rule on the routed wires.
 
-Open, each listed in signoff/pending with its figure and cause:
+Open, listed in signoff/pending with its figure and cause:
 - Routing: 35 met4 spacing markers between the router's wires and the
   SRAMs' obstructions, at the clk1 pins of port 1 and along the data
-  edges, at the same places after every ECO round. Three attempts have
-  been made (the data edges set back from the tile grid, the rows moved
-  onto the met3 tracks, met4 blockages in the free ring inside the edges,
-  which made it worse), so the miss stays with its best figure. Sign-off
-  DRC, which reads the SRAMs as black boxes, reports none of them.
-- Setup: -0.182 ns on 5 endpoints of a ring-to-core crossing bounded to
-  6 ns, through eleven cells (run 21: -1.216 ns, run 20: -0.707 ns). The
-  ECO stage reads +0.077 ns on its own nominal extraction; the sign-off
-  command's maximum extraction at ss reads 0.26 ns lower.
-- Electrical: 260 pins over the slew limit at ss (worst 1.63 ns), none at
-  tt or ff, on 18 long routes between the channels, most of them with
-  many diodes; no driver over its capacitance limit.
+  edges, at the same places after every ECO round and in runs 21 to 23.
+  Three attempts have been made (the data edges set back from the tile
+  grid, the rows moved onto the met3 tracks, met4 blockages in the free
+  ring inside the edges, which made it worse), so the miss stays with its
+  best figure. Sign-off DRC, which reads the SRAMs as black boxes,
+  reports none of them.
 - Not in signoff/pending: CI takes 20 minutes of steps on an idle machine
   and 22 to 39 on a loaded one, mostly the global placer's timing-driven
   repair and rebuffering (record 09, section 1).
@@ -149,10 +138,11 @@ signoff/pending is reported as open. On a clean clone of commit 8ba9d8a,
 with an empty HOME and 3 flow threads, on a machine with no other flow run,
 it gave `10 passed, 0 failed`, its steps taking 20 minutes (1,208 s), 17 of
 them in the flow through detailed placement (global placement 651 s). A
-clean clone of 6257689 gave `10 passed, 0 failed` in 22 minutes of steps
-(1,318 s, the flow through detailed placement 1,111 s) beside run 21 at 11
-threads, and a clean clone of 3f10746, the last commit that changes the
-flow, gave the same in 26 minutes (1,553 s) beside run 22's ECO stage. On earlier clean
+clean clone of fd2065b, the last commit that changes the flow, gave `10
+passed, 0 failed` in 25 minutes of steps (1,510 s, the flow through
+detailed placement 1,277 s) beside run 23 at 11 threads; clean clones of
+6257689 and 3f10746 gave the same in 1,318 s and 1,553 s beside runs 21 and
+22. On earlier clean
 clones (a25c069, 88a9ea8 and c579c0c) the steps took 34 to 39 minutes, the
 one of 88a9ea8 beside an 11-thread run, so CI meets its 20-minute aim only
 on an idle machine.
