@@ -173,11 +173,45 @@ places as in runs 21 and 22 (the violation lists' coordinates compared).
 The picture runs/pictures/run23_units.png is drawn from run 23's final
 database.
 
-5. What is left
+5. Probe 23d: the router's markers against the SRAM's layout
+=============================================================
+
+The sign-off DRC reads the SRAMs as black boxes, so it cannot say whether
+the router's 35 markers, which are spacing between its met4 wires and the
+SRAM abstract's met4 obstruction, stand near real metal. The probe read the
+35 marker points of run 23 (the routing check's violation list), mapped
+each into its macro's own frame from the instance's orientation (R90, R270,
+MXR90 or MYR90) and origin in the final database, and searched the kit's
+GDS of sky130_sram_1kbyte_1rw1r_32x256_8 for met4 drawing shapes (layer
+71/20) in square windows of growing half-size around each point, up to
+2 um.
+
+=========================  =======  ====================================
+Markers                    Count    Nearest met4 in the GDS
+=========================  =======  ====================================
+Data and clk0 pins         19       a pin strip, 0.62 um away
+                                    (found at a half-size of 0.8 um)
+clk1 pins of port 1        16       a pin strip, 0.96 to 1.17 um away
+                                    (found at 1.0 or 1.5 um)
+=========================  =======  ====================================
+
+No other met4 shape lies within 2 um of any marker. The abstract's
+obstruction there (for the first marker, rectangles from y = 0.62 um, such
+as 30.22 0.62 76.92 1.66 in the macro's frame) covers met4 that the macro
+does not draw, so in the layout as drawn the router's wires keep at least
+0.62 um from the SRAM's met4, above the 0.4 um wide-metal spacing. This is
+a reading of the kit's GDS, not a DRC run on the merged layout; the miss
+stays in signoff/pending.
+
+6. What is left
 ===============
 
 Routing stays open with its 35 markers, after three attempts (the record "Run 21 and Its Probes: Setup Repair,
-Antenna and Marker Rounds", section 3, and signoff/pending). Noticed and left as they are:
+Antenna and Marker Rounds", section 3, and signoff/pending). Probe 23d
+finds no met4 of the SRAM's drawn layout within 0.6 um of any marker; an
+abstract with the met4 obstruction taken from the macro's own shapes, or a
+DRC run on the layout merged with the SRAM's GDS, was not tried. Noticed
+and left as they are:
 
 - The repeater chains keep the old routes' guides, so they mend the slew of
   a detour but not its length: ``coef_path/net4302`` still runs some

@@ -98,7 +98,9 @@ Open, listed in signoff/pending with its figure and cause:
   grid, the rows moved onto the met3 tracks, met4 blockages in the free
   ring inside the edges, which made it worse), so the miss stays with its
   best figure. Sign-off DRC, which reads the SRAMs as black boxes,
-  reports none of them.
+  reports none of them, and a probe of run 23's markers against the kit's
+  SRAM GDS found no met4 of the macro within 0.6 um of any of them: the
+  abstract's obstruction covers met4 that the macro does not draw.
 - Not in signoff/pending: CI takes 20 minutes of steps on an idle machine
   and 22 to 39 on a loaded one, mostly the global placer's timing-driven
   repair and rebuffering (record 09, section 1).
