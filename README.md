@@ -101,9 +101,9 @@ Open, listed in signoff/pending with its figure and cause:
   reports none of them, and a probe of run 23's markers against the kit's
   SRAM GDS found no met4 of the macro within 0.6 um of any of them: the
   abstract's obstruction covers met4 that the macro does not draw.
-- Not in signoff/pending: CI takes 20 minutes of steps on an idle machine
-  and 22 to 39 on a loaded one, mostly the global placer's timing-driven
-  repair and rebuffering (record 09, section 1).
+- Not in signoff/pending: CI takes 20 to 31 minutes of steps on an idle
+  machine and 22 to 39 on a loaded one, mostly the global placer's
+  timing-driven repair and rebuffering (record 09, section 1).
 
 ## Release 1.0
 
@@ -144,10 +144,12 @@ clean clone of fd2065b, the last commit that changes the flow, gave `10
 passed, 0 failed` in 25 minutes of steps (1,510 s, the flow through
 detailed placement 1,277 s) beside run 23 at 11 threads; clean clones of
 6257689 and 3f10746 gave the same in 1,318 s and 1,553 s beside runs 21 and
-22. On earlier clean
+22. A clean clone of 7eaa9a2, alone on the machine, gave `10 passed, 0
+failed` in 31 minutes of steps (1,849 s, global placement 1,015 s). On
+earlier clean
 clones (a25c069, 88a9ea8 and c579c0c) the steps took 34 to 39 minutes, the
-one of 88a9ea8 beside an 11-thread run, so CI meets its 20-minute aim only
-on an idle machine.
+one of 88a9ea8 beside an 11-thread run, so CI meets its 20-minute aim at
+best on an idle machine, and not on every one.
 
     make signoff
 
