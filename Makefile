@@ -8,7 +8,7 @@ CONFIG  := signoff/parowan_ec.toml
 JOBS    ?= 8
 
 .PHONY: all ci vectors model-test bench mutants early xcheck xcheck-netlist \
-        check-coef-path check-cells check-scan-shift signoff signoff-run clean
+        check-coef-path check-cells check-scan-shift check-sram-drc signoff signoff-run clean
 
 all: place
 
@@ -57,6 +57,9 @@ check-cells: $(SYNTH_NETLIST)
 
 check-scan-shift: $(FINAL_ODB)
 	scripts/scan_shift/run.sh $(FINAL_ODB)
+
+check-sram-drc: $(FINAL_GDS)
+	scripts/check_sram_drc.sh $(FINAL_GDS) build/parowan_ec/checks/sram_drc
 
 # =============================================================================
 # Continuous integration and full sign-off

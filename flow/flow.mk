@@ -78,7 +78,7 @@ flow-force:
 # =============================================================================
 
 $(FLOW_VIEWS).inputs: flow-force
-	$(call flow_stamp,$(FLOW_DIR)/setup.sh)
+	$(call flow_stamp,$(FLOW_DIR)/setup.sh $(FLOW_DIR)/sram_abstract.py)
 
 $(FLOW_VIEWS)/views.list: $(FLOW_VIEWS).inputs
 	$(FLOW_DIR)/setup.sh $(FLOW_VIEWS)

@@ -40,7 +40,15 @@ awk '
     /DIRECTION INPUT/                { input = 1 }
     { print }
     input && /DIRECTION INPUT/       { print "      ANTENNAGATEAREA 0.06 ;" }
-' "$out.new/lef/$macro.lef" > "$out.new/patched/$macro.lef"
+' "$out.new/lef/$macro.lef" > "$out.new/patched/$macro.antenna.lef"
+
+# met4 obstruction at the pin edges from the macro's own met4
+# The kit's abstract fills the met4 between the pins of the two pin edges
+# with obstruction where the GDS draws no metal (sram_abstract.py says how).
+klayout -b -r "$(dirname "$0")/sram_abstract.py" \
+    -rd lef_in="$out.new/patched/$macro.antenna.lef" -rd gds="$out.new/gds/$macro.gds" \
+    -rd lef_out="$out.new/patched/$macro.lef" -rd macro="$macro"
+rm "$out.new/patched/$macro.antenna.lef"
 
 # Address and mask slew limit of 0.5 ns
 # No cell of the library drives a net at the view's 0.04 ns at the slow

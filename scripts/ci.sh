@@ -117,6 +117,7 @@ signoff)
     step floorplan    make check-floorplan
     step sram         make check-withdrawn-sram
     layout_step scan-shift make check-scan-shift
+    layout_step sram-drc   make check-sram-drc
     layout_step clocks     make report-clocks
 
     # The sign-off command, every group, mode and corner

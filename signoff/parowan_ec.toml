@@ -147,6 +147,13 @@ command = "scripts/scan_shift/run.sh build/parowan_ec/final/parowan_ec.odb"
 says    = "FAIL scan_shift: chain 3"
 needs   = ["build/parowan_ec/final/parowan_ec.odb"]
 
+[[fault]]
+name    = "sram_edge_met4"
+build   = "klayout -b -r faults/sram_edge_met4.py -rd gds=build/parowan_ec/final/parowan_ec.gds"
+command = "scripts/check_sram_drc.sh build/parowan_ec/final/parowan_ec.gds build/sram_drc"
+says    = "FAIL, 1 markers inside the windows"
+needs   = ["build/parowan_ec/final/parowan_ec.gds"]
+
 # One mode and corner of the clock report, as views.mk runs it
 [[fault]]
 name    = "clock_leaf_weak"
