@@ -129,4 +129,9 @@ F8     The data pins' centres stand 0.15 um off    high      Each macro row stan
        via on a track overhangs the pin toward a             centres on met3 tracks.
        neighbour 0.3 um away (16 m4.2 markers at
        sign-off, run 19).
+F9     The kit's SRAM abstract fills met4          high      The run-time abstract takes the met4        Router markers of run 24,
+       between the pins of both pin edges with               obstruction in the two pin bands from the   ``make check-sram-drc``
+       obstruction where the macro's GDS draws               macro's GDS (SRAM abstract in the
+       none; the router kept 0.4 um from it and              specification), and the layout along each
+       left 35 met4 markers (runs 21 to 23).                 pin edge is checked with the SRAMs' GDS.
 =====  ==========================================  ========  ==========================================  ===================================

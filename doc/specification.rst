@@ -445,6 +445,35 @@ bars run east to west, and the macro grids land met5 straps on those bars.
 Signals use met1 to met4 only. The static IR drop of each rail must stay within
 3% of the supply with 8 mW in each accessed SRAM.
 
+6.6 SRAM abstract
+-----------------
+
+The flow, the views and the sign-off command read one run-time copy of the
+SRAM's LEF, written by the set-up script from the kit's. It differs from the
+kit's in two ways:
+
+- Every input pin states the antenna gate area of one small gate
+  (0.06 um2), since the kit's LEF states none and the router would otherwise
+  leave the nets into the macro unprotected.
+- The met4 obstruction in the two pin bands is the macro's own met4. The
+  kit's obstruction covers met4 over the whole macro inside a 0.62 um ring,
+  and along the two edges that carry the met4 signal pins it fills the
+  1.04 um between the ring and the large middle obstruction with rectangles
+  up to 0.6 um from each pin. The macro's GDS draws no met4 there: between
+  the pin strips of those edges it has none. In the two bands (below
+  y = 1.66 um and above y = 395.84 um in the macro's frame) the copy's
+  obstruction is the GDS's met4 (layer 71/20, all levels of its hierarchy)
+  less the pin shapes, which leaves the pin strips' continuation beyond each
+  pin. Elsewhere it is the kit's. The obstruction falls from 184,842 um2 to
+  184,049 um2.
+
+The router keeps the wide-metal spacing of 0.4 um to an obstruction, which
+the kit's filling made it break where a wire leaves a pin along the ring.
+Because the sign-off DRC reads the SRAMs as black boxes with their pins only,
+``make check-sram-drc`` runs the kit's back-end rules on the layout along
+each pin edge with the SRAMs' full GDS (Own Checks in the Parowan-EC
+verification plan).
+
 7. Timing
 =========
 

@@ -99,6 +99,8 @@ Make target                    Check
 ``check-withdrawn-sram``       No instance or view of the 32x512 macro in the build
 ``check-cells``                Synthesized cell count against the specification's estimate
 ``check-scan-shift``           Scan chains of the final database, traced and shifted
+``check-sram-drc``             The kit's back-end DRC rules along each SRAM pin edge, on the
+                               layout with the SRAMs' own GDS
 ``report-clocks``              Clock latency at the port registers and clock-pin slew, both
                                modes, three corners
 =============================  ==================================================================
@@ -345,12 +347,34 @@ Check                     Fault                      Bad input                  
                                                      ``tx_ready`` register changed   over the SDC's limit and over
                                                      to clkbuf_1 in the final        0.150 ns
                                                      database
+``check-sram-drc``        ``sram_edge_met4``         A 0.3 x 1.0 um met4 rectangle   ``m4.2``, 1 marker inside the
+                                                     0.2 um from the ``dout0[27]``   windows (on run 23's GDS, by
+                                                     pin strip of one SRAM, in the   hand; 0 markers without the
+                                                     streamed GDS                    rectangle)
 ========================  =========================  ==============================  ===================================
 
 The faults check was run alone on a copy of run 18's build with the
 committed flow and passed all 8 faults in 353 s. The scan shift fault sets
 that time, because its clean and faulted runs take about 2.5 and 3.5
 minutes. Every other fault takes less than 2.5 minutes for both runs.
+
+4.8 SRAM pin edges
+------------------
+
+The sign-off DRC reads the SRAMs as black boxes with their pins only, and
+the router keeps to the SRAM abstract, whose met4 obstruction in the pin
+bands comes from the macro's GDS (SRAM abstract in the Parowan-EC
+specification). ``scripts/check_sram_drc.sh`` checks what neither sees: it
+cuts two windows for each SRAM from the streamed GDS, which holds the
+SRAMs' full GDS, one along each pin edge from 3 um outside the macro to
+5 um inside it and 3 um beyond each end, and runs the kit's KLayout deck
+with its back-end rules (metals, vias, pins as metal) on the 16 windows.
+The cut makes false markers at each window's edge, so markers that come
+within 0.5 um of a window's edge are counted apart and left out; every
+other marker fails the check, as does a deck that stops, a report that
+cannot be read or a marker whose place cannot be parsed. On run 23's GDS
+(made with the kit's abstract) the check found 0 markers inside the windows
+and 809 at their edges, in 12 s.
 
 5. Known Weaknesses
 ===================
