@@ -22,7 +22,13 @@ detailed_route {*}$route_args
 # Antennas
 # =============================================================================
 
-antenna_rounds $reports/5_2_route_drc.rpt $reports/5_2_antennas.rpt $route_args
+# The nets that break an antenna rule on the detailed route are only
+# reported here; the ECO stage's antenna rounds mend them on the routed
+# wires, one diode or buffer beside each pin with every other cell locked.
+# repair_antennas on a route without violations (run 24) put 652 diodes in
+# the rows and the legalizer then failed on 72 cells (DPL-0036), so the
+# stage's own round, antenna_rounds in rows.tcl, is not called.
+check_antennas -report_file $reports/5_2_antennas.rpt
 
 global_connect
 check_placement -verbose
