@@ -132,8 +132,31 @@ proc net_guides {net} {
 # database that kept 48 of 87 nets and left no net more than 100 um longer
 # than before the stage.
 # A net in ::eco_forced_guides (the repeater chains) always gets its old
-# guides back.
+# guides back. A net with a pin that no old guide reaches keeps its new
+# guides: in run 24 the setup repair cloned two loads onto
+# gen_memory[1].coef_port/net2161 some 800 um west of its old guides, the
+# detailed router left the guides to reach them and ran through two SRAMs
+# (62 shorts on met1 to met3).
 set ::eco_guide_growth 1.15
+
+# True when every pin of the net touches one of the guides
+proc guides_reach_pins {net guides} {
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    foreach box $boxes {
+        set reached 0
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1
+            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} { return 0 }
+    }
+    return 1
+}
 set ::eco_forced_guides [dict create]
 proc route_unrouted {tag} {
     set block [ord::get_db_block]
@@ -154,6 +177,11 @@ proc route_unrouted {tag} {
         set new_length [guide_length [net_guides $net]]
         set forced [dict exists $::eco_forced_guides $name]
         if {!$forced && $new_length <= $::eco_guide_growth * $old_length} continue
+        if {!$forced && ![guides_reach_pins $net $guides]} {
+            puts [format "eco: %s takes its new guides, since its old ones miss a pin, %.0f um against %.0f um" \
+                $name [expr {$old_length / 1000.0}] [expr {$new_length / 1000.0}]]
+            continue
+        }
         foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
         foreach guide $guides {
             lassign $guide layer via x0 y0 x1 y1
