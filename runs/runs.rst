@@ -60,6 +60,9 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 23b    23a, one repair round          ECO probe          +0.047    0           +0.062    -         35     -
 23c    fd2065b's whole ECO stage      ECO probe          +0.058    0           +0.062    -         35     -
 23     clean clone of fd2065b         sign-off           +0.058    0           +0.062    0         35     596,867 um2
+24a    23's route, GDS-derived SRAM   DRC probe          -         -           -         -         0      -
+       abstract
+24     clean clone of 79a40b4         detailed route     -         -           -         0         0      596,867 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -100,4 +103,9 @@ extraction at the sign-off rules (the kit's maximum rules at ss and minimum
 rules at ff, with cut resistances), and their DRC count the router's
 markers after the last round. Run 23's figures are those of run 20's
 columns. Runs 23a to 23 are recorded in "Run 23 and Its Probes: Sign-off
-Extraction, Repeaters, Repair Rounds".
+Extraction, Repeaters, Repair Rounds". Run 24a is the router's checker on run 23's routed
+layout read with the SRAM abstract whose met4 obstruction in the pin bands
+comes from the macro's GDS. Run 24's row gives the detailed route of its
+second start (the stage's own markers and the global route's overflow).
+Runs 24a and 24 are recorded in "Run 24 and Its Probes: SRAM Abstract from
+Its GDS".

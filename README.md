@@ -44,7 +44,7 @@ another source is named.
 | Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
 | Read register to SRAM data pin (review R10) | about 100 um | 32 um | `make check-floorplan` |
 | Global routing | no overflow | 0 | global-route stage |
-| Detailed routing | no violation | 35 met4 spacing markers at the SRAM edges, no short | sign-off routing |
+| Detailed routing | no violation | 35 met4 spacing markers at the SRAM edges, no short (with the kit's SRAM abstract; 0 with the abstract of commit 79a40b4, probe 24a) | sign-off routing |
 | Antennas | no violation | 0 nets | sign-off antenna |
 | DRC and LVS | clean | clean (0 markers, 0 shorts, 0 opens) | sign-off drc, lvs |
 | Cells | about 39,000 | 38,183 logic cells (40,830 with buffers and ties) | sign-off size |
@@ -54,7 +54,21 @@ another source is named.
 
 ## Status
 
-The design is not signed off: one item, routing, stays open. Run 23 is
+The design is not signed off. Since run 23, commit 79a40b4 takes the met4
+obstruction of the SRAM abstract in its two pin bands from the macro's own
+GDS (specification 6.6), adds `make check-sram-drc`, the kit's back-end DRC
+rules along the SRAM pin edges on the layout with the SRAMs' GDS, and
+removes the routing row of signoff/pending. Probe 24a read run 23's routed
+layout with the new abstract: the router's checker found 0 markers (35 with
+the kit's). Run 24, `make signoff` on a clean clone of 79a40b4, is not
+finished: its detailed route ended with no violation for the first time,
+and its two stops, one in the detailed route's antenna round and one on a
+net that the ECO stage routed through two SRAMs, were fixed in af2860a and
+0a9920d ("Run 24 and Its Probes: SRAM Abstract from Its GDS", runs/). The
+figures below are still run 23's, and no sign-off verdict of the current
+commit is on record.
+
+Run 23 is
 `FLOW_THREADS=11 JOBS=11 make signoff` on a clean clone of commit fd2065b,
 in a folder of its own with the locked limits beside it and an empty build
 folder, run without interruption; it is recorded in the run record "Run 23
@@ -90,8 +104,8 @@ than their pins' spread, and repairs again in up to two rounds after the
 first pass; its antenna rounds put a diode or a buffer beside every pin
 over a rule on the routed wires.
 
-Open, listed in signoff/pending with its figure and cause:
-- Routing: 35 met4 spacing markers between the router's wires and the
+Open:
+- Routing, no longer in signoff/pending: run 23 had 35 met4 spacing markers between the router's wires and the
   SRAMs' obstructions, at the clk1 pins of port 1 and along the data
   edges, at the same places after every ECO round and in runs 21 to 23.
   Three attempts have been made (the data edges set back from the tile
@@ -100,7 +114,8 @@ Open, listed in signoff/pending with its figure and cause:
   best figure. Sign-off DRC, which reads the SRAMs as black boxes,
   reports none of them, and a probe of run 23's markers against the kit's
   SRAM GDS found no met4 of the macro within 0.6 um of any of them: the
-  abstract's obstruction covers met4 that the macro does not draw.
+  abstract's obstruction covers met4 that the macro does not draw. The
+  fourth attempt, the abstract of 79a40b4, awaits run 24's verdict.
 - Not in signoff/pending: CI takes 20 to 31 minutes of steps on an idle
   machine and 22 to 39 on a loaded one, mostly the global placer's
   timing-driven repair and rebuffering (record 09, section 1).
