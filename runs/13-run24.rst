@@ -150,4 +150,19 @@ database. The clone was moved forward to 0a9920d and ``make signoff``
 started again at 11:01, with every stage up to the detailed route up to
 date.
 
-The result of the third start is not recorded yet.
+In the third start the ECO stage's first pass and its two antenna rounds
+each ended with 0 router markers (111 and 9 pins mended), and 22 nets took
+their new guides because an old guide missed a new diode's or buffer's pin.
+The extraction before the first repair round then read 222 pins over a
+limit, setup -2.252 ns at ss and hold -0.134 ns at ff, and that round's
+global route of the touched nets stopped the stage:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: eco_round.tcl, 197 GRT-0232
+
+``make signoff`` ended ``6 passed, 7 failed`` (gds and every step that
+needs the layout). Run 24 gave no sign-off verdict. Not done: the cause of
+the timing loss (likely the 22 new, longer routes of the antenna rounds)
+and of the congestion stop were not read.

@@ -62,7 +62,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 23     clean clone of fd2065b         sign-off           +0.058    0           +0.062    0         35     596,867 um2
 24a    23's route, GDS-derived SRAM   DRC probe          -         -           -         -         0      -
        abstract
-24     clean clone of 79a40b4         detailed route     -         -           -         0         0      596,867 um2
+24     clean clone of 79a40b4         ECO (stopped)      -         -           -         0         0      596,867 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack

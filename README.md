@@ -64,9 +64,13 @@ the kit's). Run 24, `make signoff` on a clean clone of 79a40b4, is not
 finished: its detailed route ended with no violation for the first time,
 and its two stops, one in the detailed route's antenna round and one on a
 net that the ECO stage routed through two SRAMs, were fixed in af2860a and
-0a9920d ("Run 24 and Its Probes: SRAM Abstract from Its GDS", runs/). The
-figures below are still run 23's, and no sign-off verdict of the current
-commit is on record.
+0a9920d ("Run 24 and Its Probes: SRAM Abstract from Its GDS", runs/). Its
+third start stopped in the ECO stage's first repair round (GRT-0232,
+congestion too high) after the antenna rounds had left setup at -2.252 ns
+and 222 pins over a limit on the stage's extraction, so `make signoff`
+ended `6 passed, 7 failed` and run 24 has no verdict. The figures below
+are still run 23's, and no sign-off verdict of the current commit is on
+record.
 
 Run 23 is
 `FLOW_THREADS=11 JOBS=11 make signoff` on a clean clone of commit fd2065b,
