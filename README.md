@@ -99,7 +99,7 @@ of both modes, with the transition limits derived in the specification
 scan, clock trees, repairs, antenna repair, fill and an ECO stage on the
 routed database, and the hand-off views, read back under an empty top
 level at every corner; the own checks, each seen to fail on a planted fault
-in every sign-off run (8 of 8); the integration notes; DRC, LVS, antennas
+in every sign-off run (8 of 8 in run 23; `check-sram-drc` and its fault, added since, were run by hand only); the integration notes; DRC, LVS, antennas
 and, since run 23, setup, hold and the transition and capacitance limits.
 The ECO stage extracts at the sign-off command's rules (the kit's maximum
 rules at ss and minimum rules at ff, with the cut resistances of its
