@@ -132,30 +132,59 @@ proc net_guides {net} {
 # database that kept 48 of 87 nets and left no net more than 100 um longer
 # than before the stage.
 # A net in ::eco_forced_guides (the repeater chains) always gets its old
-# guides back. A net with a pin that no old guide reaches keeps its new
-# guides: in run 24 the setup repair cloned two loads onto
+# guides back, and so does a clock net whose old guides reach its pins: in
+# run 24 the antenna rounds routed clknet_leaf_166_clk_regs and
+# clknet_leaf_520_clk_regs again on new guides (614 to 973 um, 366 to
+# 455 um), and a capture latency grew by 0.206 ns at ff, which turned a scan
+# link's hold slack from +0.071 to -0.136 ns.
+# A pin that the old guides miss by at most eco_guide_reach um (a diode or a
+# buffer legalized beside the pin that it serves, a resized cell moved by
+# the legalizer; about eight global-route cells) gets a box on every layer from the pin to the nearest old
+# guide, a global-route cell wider all round. In run 24 the antenna rounds
+# sent 22 nets onto their new guides because such a pin missed the old ones
+# (residual_stage/net3237: 911 um of old guides against 1,270 um of new),
+# and the repair round after them read setup at -2.252 ns at ss.
+# A net with a pin farther from its old guides keeps its new guides: in
+# run 24 the setup repair cloned two loads onto
 # gen_memory[1].coef_port/net2161 some 800 um west of its old guides, the
 # detailed router left the guides to reach them and ran through two SRAMs
 # (62 shorts on met1 to met3).
 set ::eco_guide_growth 1.15
+set ::eco_guide_reach 50
+set ::eco_stack {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4}
 
-# True when every pin of the net touches one of the guides
-proc guides_reach_pins {net guides} {
+# Boxes that join each pin of the net to the nearest of the guides, for the
+# pins that no guide touches; "far" when a pin lies more than
+# eco_guide_reach um from every guide
+proc guide_patches {net guides} {
+    set tech  [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set grid  [[$block getGCellGrid] getGridX]
+    set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set reach [expr {$::eco_guide_reach * [$block getDbUnitsPerMicron]}]
     set boxes {}
     foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
     foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    set patches {}
     foreach box $boxes {
-        set reached 0
+        set best -1
         foreach guide $guides {
             lassign $guide layer via x0 y0 x1 y1
-            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-                set reached 1
-                break
+            set dx [expr {max(0, max($x0 - [$box xMax], [$box xMin] - $x1))}]
+            set dy [expr {max(0, max($y0 - [$box yMax], [$box yMin] - $y1))}]
+            if {$best < 0 || $dx + $dy < $best} {
+                set best [expr {$dx + $dy}]
+                # The point of the guide nearest to the pin's box
+                set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, $x0), $x1)}]
+                set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, $y0), $y1)}]
             }
+            if {$best == 0} break
         }
-        if {!$reached} { return 0 }
+        if {$best == 0} continue
+        if {$best < 0 || $best > $reach} { return far }
+        set patches [concat $patches [stack_box $::eco_stack $tech $pitch $box $px $py]]
     }
-    return 1
+    return $patches
 }
 set ::eco_forced_guides [dict create]
 proc route_unrouted {tag} {
@@ -166,7 +195,10 @@ proc route_unrouted {tag} {
         set guides [net_guides $net]
         if {[llength $guides] > 0} { dict set old [$net getName] $guides }
     }
-    global_route -end_incremental
+    # The routed block is congested in the global router's view, so the
+    # incremental route too runs with -allow_congestion: without it, run 24's
+    # repair round stopped with GRT-0232.
+    global_route -end_incremental -allow_congestion
     global_route -congestion_iterations 30 -allow_congestion -verbose \
         -congestion_report_file $::env(FLOW_RESULTS)/reports/5_3_congestion_$tag.rpt
     set kept 0
@@ -176,19 +208,26 @@ proc route_unrouted {tag} {
         set old_length [guide_length $guides]
         set new_length [guide_length [net_guides $net]]
         set forced [dict exists $::eco_forced_guides $name]
-        if {!$forced && $new_length <= $::eco_guide_growth * $old_length} continue
-        if {!$forced && ![guides_reach_pins $net $guides]} {
-            puts [format "eco: %s takes its new guides, since its old ones miss a pin, %.0f um against %.0f um" \
-                $name [expr {$old_length / 1000.0}] [expr {$new_length / 1000.0}]]
-            continue
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        if {!$forced && !$clock && $new_length <= $::eco_guide_growth * $old_length} continue
+        set patches {}
+        if {!$forced} {
+            set patches [guide_patches $net $guides]
+            if {$patches eq "far"} {
+                puts [format "eco: %s takes its new guides, since its old ones miss a pin by more than %s um, %.0f um against %.0f um" \
+                    $name $::eco_guide_reach [expr {$old_length / 1000.0}] [expr {$new_length / 1000.0}]]
+                continue
+            }
         }
         foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-        foreach guide $guides {
+        foreach guide [concat $guides $patches] {
             lassign $guide layer via x0 y0 x1 y1
             odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
         }
         incr kept
-        puts [format "eco: %s keeps its old guides%s, %.0f um against %.0f um" $name [expr {$forced ? " (repeater chain)" : ""}] \
+        set why [expr {$forced ? " (repeater chain)" : ($clock ? " (clock net)" : "")}]
+        set added [expr {[llength $patches] ? ", [expr {[llength $patches] / 5}] pins joined to them" : ""}]
+        puts [format "eco: %s keeps its old guides%s%s, %.0f um against %.0f um" $name $why $added \
             [expr {$old_length / 1000.0}] [expr {$new_length / 1000.0}]]
     }
     puts "eco: $tag, [dict size $old] nets routed again, $kept of them on their old guides"
@@ -240,6 +279,36 @@ proc violating_nets {report} {
 # place_repeaters writes the plan and places the repeaters, unconnected, so
 # that they are legalized before any pin joins a net (the rule of the
 # antenna rounds); connect_repeaters then joins the chains.
+# Nets on the worst path to each endpoint with negative setup slack at ss,
+# with no new cell on them and not in the list given; clock nets are left
+# out. eco_repeaters.py leaves alone those whose route is shorter than
+# ECO_REPEATER_LENGTH. In run 24 the four failing paths of the detailed
+# route (to gen_memory[*].coef_port/write_data[*], -1.083 ns at worst) each
+# ran through one or two routes of 2,200 to 2,600 um.
+proc failing_path_nets {before skip} {
+    set found [dict create]
+    foreach name $skip { dict set found $name 0 }
+    foreach end [find_timing_paths -path_delay max -corner ss -slack_max 0 -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            if {![$pin is_driver]} continue
+            set net [sta::sta_to_db_net [$pin net]]
+            if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
+            dict set found [$net getName] 0
+            if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+            set old 1
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {![[$inst getMaster] isBlock] && ![dict exists $before [$inst getName]]} { set old 0; break }
+            }
+            if {$old} { dict set found [$net getName] 1 }
+        }
+    }
+    set names {}
+    dict for {name take} $found { if {$take} { lappend names $name } }
+    return $names
+}
+
 proc place_repeaters {before tag} {
     set block [ord::get_db_block]
     set report $::env(FLOW_RESULTS)/reports/5_3_eco_${tag}_slew.rpt
@@ -256,6 +325,9 @@ proc place_repeaters {before tag} {
         if {$old} { lappend names $name }
     }
     puts "eco: $tag, [llength $names] nets over the slew limit with no new cell on them"
+    set long [failing_path_nets $before $names]
+    puts "eco: $tag, [llength $long] more nets on failing setup paths with no new cell on them"
+    set names [concat $names $long]
     if {![llength $names]} { return {} }
     set base $::env(FLOW_RESULTS)/5_3_eco_${tag}_repeaters
     set out [open $base.nets w]
@@ -331,7 +403,7 @@ proc connect_repeaters {plan before} {
     set block [ord::get_db_block]
     set grid  [[$block getGCellGrid] getGridX]
     set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
-    set stack {li1 met1 met1 met2 met2 met3 met3 met4 met4 met4}
+    set stack $::eco_stack
     set guides [dict create]
     set count 0; set nets 0; set moved 0
     foreach step $plan {
@@ -415,7 +487,15 @@ proc repair_pass {tag violating} {
     unset_case_analysis $test_ports
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     set_case_analysis 0 $test_ports
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max_buffer_percent 2
+    # Setup is repaired by sizing and pin swaps only. The resizer estimates
+    # the nets that it changes from wire-load models, which cannot see the
+    # routes: in run 24 it cloned gen_memory[1].coef_port/wire5027 onto two
+    # loads 870 um west of its driver's net, which then ran 4,504 um instead
+    # of 2,568 um, and the path through it went from -0.805 to -1.985 ns.
+    # Long routes on failing paths get repeaters along the route instead
+    # (place_repeaters).
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -max_buffer_percent 2 \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal
     puts "eco: $tag, after setup repair [format %.3f [sta::worst_slack -corner ss -max]] ns at ss"
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
