@@ -30,6 +30,10 @@ top=parowan_ec
 [ -f "$deck" ] || { echo "check_sram_drc: FAIL, no deck $deck"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
+# The deck writes a relative report path under the input's folder (run 25
+# stopped on build/.../sram_drc/build/.../beol.lyrdb), so the folder is made
+# absolute.
+out=$(cd "$out" && pwd)
 
 klayout -b -r "$here/sram_edge_clip.py" -rd gds="$gds" -rd out="$out/edges.gds" \
     -rd window_list="$out/windows.txt" -rd macro="$macro" -rd top="$top" || {
