@@ -90,7 +90,7 @@ North row, upper bar  1             1,360.34            1,356.94
 North strip           1             1,368.96            1,365.76
 ====================  ============  ==================  ==================
 
-The static IR drop of run 23 is 0.016% of the supply (at most 0.28 mV on
+The static IR drop of run 25 is 0.0096% of the supply (at most 0.173 mV on
 either rail), a block-only figure. The sign-off command's IR check holds every met5 pin
 shape of each net at the ideal supply, its default when no feed points are
 given, and the project gives it no bump or pad sources. Each strap is a pin
@@ -192,7 +192,7 @@ chip simulation of the chains needs the final netlist.
 7. Power
 ========
 
-The power of run 23 is 130.7 mW, the sign-off command's figure for the
+The power of run 25 is 130.8 mW, the sign-off command's figure for the
 final netlist with extracted parasitics in functional mode at tt_025C_1v80.
 Its activity is that of the testbench run ``test=workload`` (four lines at
 full rate with adaptation, 36 line-blocks each, ``clk`` at 12.580 ns and
@@ -208,7 +208,7 @@ Inputs are registered at the port and outputs leave from registers, except
 ``res_ready``, which passes one gate level. The time left outside the block
 for each port group is the specification's (section 7.2), and the ring ports
 have half a ring period (25 ns) outside the block on each side. The
-following table is generated from the views of run 23 and gives each port
+following table is generated from the views of run 25 and gives each port
 group's figure in the hand-off Liberty models beside its budget.
 
 .. include:: integration_timing.rst
@@ -248,6 +248,6 @@ supply pins as plain inputs and no output pin capacitance.
 10. Sign-off Status
 ===================
 
-The block is not signed off, and the views of run 23 come from a layout
-with one open item (35 router markers at the SRAM edges). It is listed in
-the Status section of the Parowan-EC overview.
+The sign-off command printed SIGNOFF PASS for the layout of run 25, whose
+views these notes describe. How that run was made, and which verdicts are
+still to come, is given in the Status section of the Parowan-EC overview.

@@ -348,13 +348,17 @@ Check                     Fault                      Bad input                  
                                                      to clkbuf_1 in the final        0.150 ns
                                                      database
 ``check-sram-drc``        ``sram_edge_met4``         A 0.3 x 1.0 um met4 rectangle   ``m4.2``, 1 marker inside the
-                                                     0.2 um from the ``dout0[27]``   windows (on run 23's GDS, by
-                                                     pin strip of one SRAM, in the   hand; 0 markers without the
-                                                     streamed GDS                    rectangle)
+                                                     0.2 um from the ``dout0[27]``   windows (by hand on run 23's
+                                                     pin strip of one SRAM, in the   and run 25's GDS; 0 markers
+                                                     streamed GDS                    without the rectangle)
 ========================  =========================  ==============================  ===================================
 
 The faults check was run alone on a copy of run 18's build with the
-committed flow and passed all 8 faults in 353 s. The scan shift fault sets
+committed flow and passed all 8 faults in 353 s. In run 25 the sign-off
+command's faults check passed all 9 in 339 s (at commit 2591ab7; at
+3e33baf it stopped on ``sram_edge_met4`` because the check itself failed
+without the fault, on a relative report path that the kit's deck wrote
+under the input's folder). The scan shift fault sets
 that time, because its clean and faulted runs take about 2.5 and 3.5
 minutes. Every other fault takes less than 2.5 minutes for both runs.
 
@@ -374,7 +378,8 @@ within 0.5 um of a window's edge are counted apart and left out; every
 other marker fails the check, as does a deck that stops, a report that
 cannot be read or a marker whose place cannot be parsed. On run 23's GDS
 (made with the kit's abstract) the check found 0 markers inside the windows
-and 809 at their edges, in 12 s.
+and 809 at their edges, in 12 s; on run 25's GDS, 0 inside and 806 at the
+edges.
 
 5. Known Weaknesses
 ===================

@@ -179,3 +179,17 @@ scripts/layout_picture.py from run 25's final database.
 Against run 23: setup +0.053 ns (+0.058), hold +0.070 ns (+0.062), router
 markers 0 (35), cell area 619,955 um2 (619,084), wire 2.515 m (2.502 m),
 power 130.8 mW (130.7 mW), excepted endpoints 2,426 (2,424).
+
+With the clone moved forward to 256909a (the record above and the
+committed runs/signoff.csv), ``FLOW_THREADS=11 JOBS=11 make signoff`` found
+every stage up to date, ran every own check (sram-drc: ``PASS``, 13 s) and
+the sign-off command, and ended ``13 passed, 0 failed``:
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 287 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels
+
+The port timing table of the integration notes was written again from run
+25's views (``make integration-timing``).

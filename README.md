@@ -14,9 +14,9 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Final block of run 23, cells by unit](runs/pictures/run23_units.png)
+![Final block of run 25, cells by unit](runs/pictures/run25_units.png)
 
-The picture shows the final block of run 23, drawn by
+The picture shows the final block of run 25, drawn by
 scripts/layout_picture.py from its final database with the fill left out:
 coefficient stores in the north row, history stores in the south row, the
 stream inputs on the west edge and the residual outputs on the east edge,
@@ -24,9 +24,9 @@ with the cells coloured by unit.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 23,
-`make signoff` on a clean clone of commit fd2065b (section Status), unless
-another source is named.
+The table compares the specification's targets with the figures of run 25
+(section Status): the layout of commit 3e33baf, checked by the sign-off
+command at commit 2591ab7, unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,62 +34,57 @@ another source is named.
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | sign-off goals |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | sign-off goals |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.058 ns | sign-off slack |
-| Hold, every corner | >= 0 | +0.062 ns | sign-off slack |
-| Port registers against the mean clock arrival | 500 ps | 0.225 ns at ss | `make report-clocks` |
-| Clock-pin slew at tt | 150 ps | 0.132 ns | `make report-clocks` |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.053 ns | sign-off slack |
+| Hold, every corner | >= 0 | +0.070 ns | sign-off slack |
+| Port registers against the mean clock arrival | 500 ps | 0.442 ns at ss (0.229 ns at tt) | `make report-clocks` |
+| Clock-pin slew at tt | 150 ps | 0.134 ns | `make report-clocks` |
 | Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | no pin over at any corner, no driver over capacitance | sign-off electrical |
 | Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
 | Starting utilization | 48% | 48.18% | `make check-floorplan` |
 | Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
 | Read register to SRAM data pin (review R10) | about 100 um | 32 um | `make check-floorplan` |
 | Global routing | no overflow | 0 | global-route stage |
-| Detailed routing | no violation | 35 met4 spacing markers at the SRAM edges, no short (with the kit's SRAM abstract; 0 with the abstract of commit 79a40b4, probe 24a) | sign-off routing |
+| Detailed routing | no violation | 0 violations, 0 shorts, 0 opens; 0 markers inside the SRAM edge windows | sign-off routing, `make check-sram-drc` |
 | Antennas | no violation | 0 nets | sign-off antenna |
 | DRC and LVS | clean | clean (0 markers, 0 shorts, 0 opens) | sign-off drc, lvs |
 | Cells | about 39,000 | 38,183 logic cells (40,830 with buffers and ties) | sign-off size |
-| Static IR drop per rail | 3% | 0.016% (the grid fed over all its top straps, the command's default) | sign-off ir |
-| Power at the workload, tt | none given | 130.7 mW | sign-off power |
+| Static IR drop per rail | 3% | 0.0096% (the grid fed over all its top straps, the command's default) | sign-off ir |
+| Power at the workload, tt | none given | 130.8 mW | sign-off power |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 ## Status
 
-The design is not signed off. Since run 23, commit 79a40b4 takes the met4
-obstruction of the SRAM abstract in its two pin bands from the macro's own
-GDS (specification 6.6), adds `make check-sram-drc`, the kit's back-end DRC
-rules along the SRAM pin edges on the layout with the SRAMs' GDS, and
-removes the routing row of signoff/pending. Probe 24a read run 23's routed
-layout with the new abstract: the router's checker found 0 markers (35 with
-the kit's). Run 24, `make signoff` on a clean clone of 79a40b4, is not
-finished: its detailed route ended with no violation for the first time,
-and its two stops, one in the detailed route's antenna round and one on a
-net that the ECO stage routed through two SRAMs, were fixed in af2860a and
-0a9920d ("Run 24 and Its Probes: SRAM Abstract from Its GDS", runs/). Its
-third start stopped in the ECO stage's first repair round (GRT-0232,
-congestion too high) after the antenna rounds had left setup at -2.252 ns
-and 222 pins over a limit on the stage's extraction, so `make signoff`
-ended `6 passed, 7 failed` and run 24 has no verdict. The figures below
-are still run 23's, and no sign-off verdict of the current commit is on
-record.
+The sign-off command has printed SIGNOFF PASS for parowan_ec on run 25's
+layout, in both modes at every corner, at the 48% outline:
 
-Run 23 is
-`FLOW_THREADS=11 JOBS=11 make signoff` on a clean clone of commit fd2065b,
-in a folder of its own with the locked limits beside it and an empty build
-folder, run without interruption; it is recorded in the run record "Run 23
-and Its Probes: Sign-off Extraction, Repeaters, Repair Rounds" (runs/).
-Every stage before the ECO stage gave the same figures as run 21's. `make
-signoff` ended `11 passed, 1 failed` (signoff), and the sign-off command
-printed
+    SIGNOFF PASS parowan_ec: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-    SIGNOFF FAIL parowan_ec (not signed off): 28 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels
+Run 25 is recorded in "Run 25 and Its Probe: the ECO Stage on Run 24's
+Route" (runs/). It is not one uninterrupted `make signoff` from an empty
+build. Its folder is run 24's: a clean clone of commit 79a40b4 with an empty
+build folder and the locked limits beside it, moved forward with `git pull`
+to af2860a, 0a9920d, 3e33baf, 2591ab7 and 256909a. Every `make` call there
+reran each stage whose inputs' content had changed and found the others up
+to date; no stage was run by hand. Synthesis through the clock tree ran
+once, at 79a40b4; the global route ran at 79a40b4, the detailed route at
+af2860a, and the ECO stage and everything after it at 3e33baf.
+`make signoff` at 3e33baf ended `11 passed, 2 failed`: the sign-off command
+passed every class of the layout (routing, antennas, DRC, LVS, slack,
+electrical, IR, power) and failed only its faults item, on a bug of
+`make check-sram-drc` (a relative report path, fixed in 2591ab7), and its
+record item, which compared with run 23's figures. `signoff run
+signoff/parowan_ec.toml -j 11 --record` on the same build at 2591ab7 printed
+the line above and wrote runs/signoff.csv, which is committed as written.
+`FLOW_THREADS=11 JOBS=11 make signoff` at 256909a on the same build then
+found every stage up to date, ran every own check and the sign-off command,
+and ended `13 passed, 0 failed`, with
 
-Slack and electrical failed only because their pending rows matched
-nothing: both pass at every corner in both modes. Commit 29477a5 removes
-the two rows, and `signoff run signoff/parowan_ec.toml --record` on the
-same build wrote runs/signoff.csv, which is committed as written, and
-printed
+    SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels
 
-    SIGNOFF OPEN parowan_ec (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
+The block is signed off at commit 256909a on run 25's build. Run 26, the
+same `make signoff` on a clean clone of 256909a from an empty build folder,
+has not finished, so no verdict of one uninterrupted run from a clean
+checkout is on record.
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL, frozen at commit e20ccf6; the
@@ -99,30 +94,33 @@ of both modes, with the transition limits derived in the specification
 scan, clock trees, repairs, antenna repair, fill and an ECO stage on the
 routed database, and the hand-off views, read back under an empty top
 level at every corner; the own checks, each seen to fail on a planted fault
-in every sign-off run (8 of 8 in run 23; `check-sram-drc` and its fault, added since, were run by hand only); the integration notes; DRC, LVS, antennas
-and, since run 23, setup, hold and the transition and capacitance limits.
-The ECO stage extracts at the sign-off command's rules (the kit's maximum
-rules at ss and minimum rules at ff, with the cut resistances of its
-technology LEF), puts chains of repeaters along routes that run far longer
-than their pins' spread, and repairs again in up to two rounds after the
-first pass; its antenna rounds put a diode or a buffer beside every pin
-over a rule on the routed wires.
+in the sign-off command's faults check (9 of 9 in run 25); the integration
+notes; routing, antennas, DRC, LVS, setup, hold and the transition and
+capacitance limits. The SRAM abstract takes its met4 obstruction in the
+pin bands from the macro's GDS (specification 6.6), and `make
+check-sram-drc` runs the kit's back-end rules along the SRAM pin edges with
+the SRAMs' own GDS (0 markers inside its windows on run 25's layout). The
+ECO stage extracts at the sign-off command's rules (the kit's maximum rules
+at ss and minimum rules at ff, with the cut resistances of its technology
+LEF), repairs setup by sizing only, puts chains of repeaters along routes
+that run far longer than their pins' spread and along failing paths,
+keeps the old routes' guides where a new pin lies near them, and repairs
+again in up to two rounds after the first pass; its antenna rounds put a
+diode or a buffer beside every pin over a rule on the routed wires.
 
 Open:
-- Routing, no longer in signoff/pending: run 23 had 35 met4 spacing markers between the router's wires and the
-  SRAMs' obstructions, at the clk1 pins of port 1 and along the data
-  edges, at the same places after every ECO round and in runs 21 to 23.
-  Three attempts have been made (the data edges set back from the tile
-  grid, the rows moved onto the met3 tracks, met4 blockages in the free
-  ring inside the edges, which made it worse), so the miss stays with its
-  best figure. Sign-off DRC, which reads the SRAMs as black boxes,
-  reports none of them, and a probe of run 23's markers against the kit's
-  SRAM GDS found no met4 of the macro within 0.6 um of any of them: the
-  abstract's obstruction covers met4 that the macro does not draw. The
-  fourth attempt, the abstract of 79a40b4, awaits run 24's verdict.
 - Not in signoff/pending: CI takes 20 to 31 minutes of steps on an idle
   machine and 22 to 39 on a loaded one, mostly the global placer's
-  timing-driven repair and rebuffering (record 09, section 1).
+  timing-driven repair and rebuffering ("Run 19 and Its Probes: Sign-off
+  Misses at Their Cause", section 1); the last
+  landed CI run took 1,298 s.
+- Setup at ss has +0.053 ns of margin on the ring_clk to clk crossing
+  into `gen_memory[1].coef_port/write_data[16]`, whose route leaves the
+  channel between the coefficient stores of lines 2 and 3 at the north
+  edge and runs round the north and east margins of the die into the band
+  ("Run 25 and Its Probe: the ECO Stage on Run 24's Route", section 1).
+  The congestion of that channel behind the global route's detour was not
+  read, and the floorplan was not changed for it.
 
 ## Release 1.0
 
@@ -176,7 +174,8 @@ rebuilds the layout from the RTL through the clock tree, routing and GDS,
 writes the hand-off views and reads them back (`make views`, described in
 doc/integration.rst), runs the own checks (model, X check on the RTL and on
 the views' netlist, coefficient path, cell count, floorplan, withdrawn macro,
-scan shift on the final netlist, clock report) and then the sign-off command
+scan shift on the final netlist, back-end rules along the SRAM pin edges,
+clock report) and then the sign-off command
 on every group, mode and corner. It takes hours and runs outside CI. When the
 `gds` step fails, the steps that need the layout are reported as failed
 without running. The design is one level, so there is no flat-timing script.
