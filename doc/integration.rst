@@ -249,5 +249,6 @@ supply pins as plain inputs and no output pin capacitance.
 ===================
 
 The sign-off command printed SIGNOFF PASS for the layout of run 25, whose
-views these notes describe. How that run was made, and which verdicts are
-still to come, is given in the Status section of the Parowan-EC overview.
+views these notes describe, and for run 26, which rebuilt the same layout
+from a clean checkout. Both runs are described in the Status section of
+the Parowan-EC overview.

@@ -193,3 +193,26 @@ the sign-off command, and ended ``13 passed, 0 failed``:
 
 The port timing table of the integration notes was written again from run
 25's views (``make integration-timing``).
+
+4. Run 26
+=========
+
+Run 26 is ``FLOW_THREADS=11 JOBS=11 make signoff`` on a clean clone of
+256909a in a folder of its own, with the locked limits beside it as CI has
+them and an empty build folder, run without interruption from 17:45 to
+20:26. The synthesized netlist's SHA-256 and the logs from the resize
+stage to the global route (paths and times left out) equal run 24's; the
+detailed route ended with no violation after the same iteration counts;
+the ECO stage printed the same lines as run 25's (2,840 s at 11 threads).
+The final netlist and DEF equal run 25's, paths aside. Stage times:
+global placement 880 s, global route 1,464 s, detailed route 2,308 s, ECO
+2,840 s, the gds step with synthesis 8,062 s, the sign-off command 1,159 s.
+``make signoff`` ended ``13 passed, 0 failed``:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 535 s
+   PASS  drc          3 of 3 items passed, 857 s
+   PASS  faults       9 of 9 items passed, 290 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels

@@ -65,6 +65,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 24     clean clone of 79a40b4         ECO (stopped)      -         -           -         0         0      596,867 um2
 24b    24's ECO databases read        timing probe       -1.985    -           -0.136    -         -      -
 25     24's route, ECO of 3e33baf     sign-off           +0.053    0           +0.070    0         0      596,867 um2
+26     clean clone of 256909a         sign-off           +0.053    0           +0.070    0         0      596,867 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -114,5 +115,6 @@ Its GDS". Run 24b read run 24's first ECO database with the stage's
 extraction; its slack is the worst setup and hold there. Run 25 ran the ECO
 stage of 3e33baf and every step after it on run 24's detailed route; its
 slack is the sign-off command's, its DRC count the router's markers after
-the ECO stage, and its area that of the clock-tree repair. Runs 24b and 25
-are recorded in "Run 25 and Its Probe: the ECO Stage on Run 24's Route".
+the ECO stage, and its area that of the clock-tree repair; run 26's figures
+are taken the same way. Runs 24b to 26 are recorded in "Run 25 and Its
+Probe: the ECO Stage on Run 24's Route".

@@ -54,37 +54,26 @@ command at commit 2591ab7, unless another source is named.
 
 ## Status
 
-The sign-off command has printed SIGNOFF PASS for parowan_ec on run 25's
-layout, in both modes at every corner, at the 48% outline:
-
-    SIGNOFF PASS parowan_ec: 30 passed; not applicable: frozen, rebuilt, levels, record
-
-Run 25 is recorded in "Run 25 and Its Probe: the ECO Stage on Run 24's
-Route" (runs/). It is not one uninterrupted `make signoff` from an empty
-build. Its folder is run 24's: a clean clone of commit 79a40b4 with an empty
-build folder and the locked limits beside it, moved forward with `git pull`
-to af2860a, 0a9920d, 3e33baf, 2591ab7 and 256909a. Every `make` call there
-reran each stage whose inputs' content had changed and found the others up
-to date; no stage was run by hand. Synthesis through the clock tree ran
-once, at 79a40b4; the global route ran at 79a40b4, the detailed route at
-af2860a, and the ECO stage and everything after it at 3e33baf.
-`make signoff` at 3e33baf ended `11 passed, 2 failed`: the sign-off command
-passed every class of the layout (routing, antennas, DRC, LVS, slack,
-electrical, IR, power) and failed only its faults item, on a bug of
-`make check-sram-drc` (a relative report path, fixed in 2591ab7), and its
-record item, which compared with run 23's figures. `signoff run
-signoff/parowan_ec.toml -j 11 --record` on the same build at 2591ab7 printed
-the line above and wrote runs/signoff.csv, which is committed as written.
-`FLOW_THREADS=11 JOBS=11 make signoff` at 256909a on the same build then
-found every stage up to date, ran every own check and the sign-off command,
-and ended `13 passed, 0 failed`, with
+The block is signed off at commit 256909a. Run 26, `FLOW_THREADS=11
+JOBS=11 make signoff` on a clean clone of 256909a in a folder of its own,
+with the locked limits beside it as CI has them and an empty build folder,
+run without interruption (2 h 41 min), ended `13 passed, 0 failed`, and the
+sign-off command printed
 
     SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels
 
-The block is signed off at commit 256909a on run 25's build. Run 26, the
-same `make signoff` on a clean clone of 256909a from an empty build folder,
-has not finished, so no verdict of one uninterrupted run from a clean
-checkout is on record.
+in both modes at every corner, at the 48% outline. Its final netlist and
+DEF are identical to run 25's (paths aside), and every figure that the
+command records equals run 25's. Commits after 256909a change documents
+only.
+
+Run 25 is run 24's folder (a clean clone of 79a40b4 with an empty build
+folder), moved forward with `git pull`; each `make` call reran only the
+stages whose inputs' content had changed. It gave the figures of the table
+above (the layout of 3e33baf's ECO stage), runs/signoff.csv (written by
+`signoff run signoff/parowan_ec.toml --record` at 2591ab7) and the picture.
+Runs 25 and 26 are recorded in "Run 25 and Its Probe: the ECO Stage on Run
+24's Route" (runs/).
 
 Closed: specification, interface and review table; the reference model and
 its vector sets; the full-size RTL, frozen at commit e20ccf6; the
