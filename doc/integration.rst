@@ -13,8 +13,8 @@ Parowan-EC is delivered as one hard block, ``parowan_ec``, with its GDS, LEF
 abstract, Liberty timing models for each corner, the final netlist, SPEF and
 the functional SDC. The chip holds eight copies, one for each group of four
 lines, chained on one register ring. Measured figures name their run in the
-Parowan-EC Run Table. Run 19 is a complete build from one commit, from which
-the views were written.
+Parowan-EC Run Table. The views described here are those of run 27, the
+release run of release 1.1, a complete build from a clean checkout.
 
 2. Outline and Pins
 ===================
@@ -90,7 +90,7 @@ North row, upper bar  1             1,360.34            1,356.94
 North strip           1             1,368.96            1,365.76
 ====================  ============  ==================  ==================
 
-The static IR drop of run 25 is 0.0096% of the supply (at most 0.173 mV on
+The static IR drop of run 27 is 0.0096% of the supply (at most 0.173 mV on
 either rail), a block-only figure. The sign-off command's IR check holds every met5 pin
 shape of each net at the ideal supply, its default when no feed points are
 given, and the project gives it no bump or pad sources. Each strap is a pin
@@ -192,7 +192,7 @@ chip simulation of the chains needs the final netlist.
 7. Power
 ========
 
-The power of run 25 is 130.8 mW, the sign-off command's figure for the
+The power of run 27 is 130.8 mW, the sign-off command's figure for the
 final netlist with extracted parasitics in functional mode at tt_025C_1v80.
 Its activity is that of the testbench run ``test=workload`` (four lines at
 full rate with adaptation, 36 line-blocks each, ``clk`` at 12.580 ns and
@@ -208,7 +208,7 @@ Inputs are registered at the port and outputs leave from registers, except
 ``res_ready``, which passes one gate level. The time left outside the block
 for each port group is the specification's (section 7.2), and the ring ports
 have half a ring period (25 ns) outside the block on each side. The
-following table is generated from the views of run 25 and gives each port
+following table is generated from the views of run 27 and gives each port
 group's figure in the hand-off Liberty models beside its budget.
 
 .. include:: integration_timing.rst
@@ -248,7 +248,6 @@ supply pins as plain inputs and no output pin capacitance.
 10. Sign-off Status
 ===================
 
-The sign-off command printed SIGNOFF PASS for the layout of run 25, whose
-views these notes describe, and for run 26, which rebuilt the same layout
-from a clean checkout. Both runs are described in the Status section of
-the Parowan-EC overview.
+The sign-off command printed SIGNOFF PASS for the layout of run 27, whose
+views these notes describe, both in a full run and with ``--release``. The
+run is described in the Releases section of the Parowan-EC overview.

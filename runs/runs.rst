@@ -66,6 +66,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 24b    24's ECO databases read        timing probe       -1.985    -           -0.136    -         -      -
 25     24's route, ECO of 3e33baf     sign-off           +0.053    0           +0.070    0         0      596,867 um2
 26     clean clone of 256909a         sign-off           +0.053    0           +0.070    0         0      596,867 um2
+27     release run, 163200a           release sign-off   +0.053    0           +0.070    0         0      596,867 um2
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -117,4 +118,29 @@ stage of 3e33baf and every step after it on run 24's detailed route; its
 slack is the sign-off command's, its DRC count the router's markers after
 the ECO stage, and its area that of the clock-tree repair; run 26's figures
 are taken the same way. Runs 24b to 26 are recorded in "Run 25 and Its
-Probe: the ECO Stage on Run 24's Route".
+Probe: the ECO Stage on Run 24's Route". Run 27, the release run of release 1.1 at the
+Makefile's settings, is recorded in "Run 27: the Release Run of Release
+1.1"; its figures are taken as run 26's.
+
+CI Times
+========
+
+The test command ``make ci`` was timed on clean clones with an empty HOME and
+3 flow threads. The following table lists those timings, in seconds of
+steps. The last landed CI run took 1,517 s.
+
+=========  ==========================  ========  ============================
+Commit     Machine                     Steps s   Flow through detailed place
+=========  ==========================  ========  ============================
+8ba9d8a    no other flow run           1,208     global placement 651 s
+7eaa9a2    no other flow run           1,849     global placement 1,015 s
+6257689    beside run 21 (11 threads)  1,318     1,111 s
+3f10746    beside an ECO run           1,553     -
+fd2065b    beside run 23 (11 threads)  1,510     1,277 s
+af2860a    beside run 24               2,161     -
+=========  ==========================  ========  ============================
+
+Clean clones of a25c069, 88a9ea8 and c579c0c took 34 to 39 minutes of
+steps, the one of 88a9ea8 beside an 11-thread run. Every timing above ended
+``10 passed, 0 failed``. CI meets its 20-minute aim at best on an idle
+machine, and not on every one.

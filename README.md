@@ -14,19 +14,19 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-![Final block of run 25, cells by unit](runs/pictures/run25_units.png)
+<img src="runs/pictures/run27_units.png" alt="Final block of run 27, cells by unit" width="600">
 
-The picture shows the final block of run 25, drawn by
-scripts/layout_picture.py from its final database with the fill left out:
-coefficient stores in the north row, history stores in the south row, the
-stream inputs on the west edge and the residual outputs on the east edge,
-with the cells coloured by unit.
+The picture shows the final block of run 27, the release run of release
+1.1, drawn by scripts/layout_picture.py from its final database with the
+fill left out: coefficient stores in the north row, history stores in the
+south row, the stream inputs on the west edge and the residual outputs on
+the east edge, with the cells coloured by unit.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 25
-(section Status): the layout of commit 3e33baf, checked by the sign-off
-command at commit 2591ab7, unless another source is named.
+The table compares the specification's targets with the figures of run 27,
+the release run of release 1.1 (section Releases), unless another source is
+named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,84 +52,66 @@ command at commit 2591ab7, unless another source is named.
 | Power at the workload, tt | none given | 130.8 mW | sign-off power |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
-## Status
+## Releases
 
-The block is signed off at commit 256909a. Run 26, `FLOW_THREADS=11
-JOBS=11 make signoff` on a clean clone of 256909a in a folder of its own,
-with the locked limits beside it as CI has them and an empty build folder,
-run without interruption (2 h 41 min), ended `13 passed, 0 failed`, and the
-sign-off command printed
+### Release 1.1
+
+Release 1.1 is the signed-off block. Its layout, RTL, constraints and flow
+are those of commit 256909a; the commits after it change documents only.
+Run 27, the release run, is `make signoff` with the Makefile's own settings
+(8 flow threads, 8 jobs) on a clean clone of commit 163200a in a folder of
+its own, with the locked limits beside it as CI has them and an empty build
+folder. It ran without interruption in 2 h 46 min and ended `13 passed, 0 failed`, with
 
     SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels
 
-in both modes at every corner, at the 48% outline. Its final netlist and
-DEF are identical to run 25's (paths aside), and every figure that the
-command records equals run 25's. Commits after 256909a change documents
-only.
+and `signoff run signoff/parowan_ec.toml --release` on the same build printed
 
-Run 25 is run 24's folder (a clean clone of 79a40b4 with an empty build
-folder), moved forward with `git pull`; each `make` call reran only the
-stages whose inputs' content had changed. It gave the figures of the table
-above (the layout of 3e33baf's ECO stage), runs/signoff.csv (written by
-`signoff run signoff/parowan_ec.toml --record` at 2591ab7) and the picture.
-Runs 25 and 26 are recorded in "Run 25 and Its Probe: the ECO Stage on Run
-24's Route" (runs/).
+    SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels
 
-Closed: specification, interface and review table; the reference model and
-its vector sets; the full-size RTL, frozen at commit e20ccf6; the
-self-checking testbench, with coverage and mutants in CI; the constraints
-of both modes, with the transition limits derived in the specification
-(section 7.3); the crossing entries; the flow from synthesis to GDS with
-scan, clock trees, repairs, antenna repair, fill and an ECO stage on the
-routed database, and the hand-off views, read back under an empty top
-level at every corner; the own checks, each seen to fail on a planted fault
-in the sign-off command's faults check (9 of 9 in run 25); the integration
-notes; routing, antennas, DRC, LVS, setup, hold and the transition and
-capacitance limits. The SRAM abstract takes its met4 obstruction in the
-pin bands from the macro's GDS (specification 6.6), and `make
-check-sram-drc` runs the kit's back-end rules along the SRAM pin edges with
-the SRAMs' own GDS (0 markers inside its windows on run 25's layout). The
-ECO stage extracts at the sign-off command's rules (the kit's maximum rules
-at ss and minimum rules at ff, with the cut resistances of its technology
-LEF), repairs setup by sizing only, puts chains of repeaters along routes
-that run far longer than their pins' spread and along failing paths,
-keeps the old routes' guides where a new pin lies near them, and repairs
-again in up to two rounds after the first pass; its antenna rounds put a
-diode or a buffer beside every pin over a rule on the routed wires.
+The release commit differs from 163200a only in the README, the run records,
+the picture and the integration notes. Run 27 is recorded in "Run 27: the
+Release Run of Release 1.1" (runs/).
+
+Release 1.1 contains the RTL (frozen at e20ccf6), the reference model and
+its vector sets, the self-checking testbench, the constraints of both
+modes, the flow from synthesis to GDS with its ECO stage on the routed
+database, the hand-off views that `make views` writes from the build (GDS,
+LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC), the own checks with
+their planted faults, the sign-off configuration and the documents. No view
+is committed.
+
+Closed: every target in the table above; routing, antennas, DRC, LVS,
+setup, hold, transition and capacitance at every corner in both modes; the
+own checks, each seen to fail on its planted fault (9 of 9 in run 27).
+signoff/pending is empty.
 
 Open:
-- Not in signoff/pending: CI takes 20 to 31 minutes of steps on an idle
-  machine and 22 to 39 on a loaded one, mostly the global placer's
-  timing-driven repair and rebuffering ("Run 19 and Its Probes: Sign-off
-  Misses at Their Cause", section 1); the last
-  landed CI run took 1,298 s.
-- Setup at ss has +0.053 ns of margin on the ring_clk to clk crossing
-  into `gen_memory[1].coef_port/write_data[16]`, whose route leaves the
+- Setup at ss has +0.053 ns of margin, on the ring_clk to clk crossing
+  into `gen_memory[1].coef_port/write_data[16]`. Its route leaves the
   channel between the coefficient stores of lines 2 and 3 at the north
-  edge and runs round the north and east margins of the die into the band
-  ("Run 25 and Its Probe: the ECO Stage on Run 24's Route", section 1).
-  The congestion of that channel behind the global route's detour was not
-  read, and the floorplan was not changed for it.
+  edge and runs round the north and east margins of the die into the band,
+  through repeaters that the ECO stage adds. The detailed route before the
+  ECO stage fails setup on four such endpoints and holds ten nets routed
+  more than three times their pins' spread. The next job takes this up.
+- CI's steps take longer than the 20-minute aim (1,517 s in the last
+  landed CI run), mostly in the global placer's timing-driven repair.
 
-## Release 1.0
+Release notes:
+- The block signs off (run 27, `--release`); release 1.0 did not.
+- The ECO stage repairs setup by sizing only, puts repeaters on long
+  routes and on failing paths, and keeps old routes' guides near new pins.
+- The SRAM abstract's met4 obstruction in the pin bands comes from the
+  macro's GDS; `make check-sram-drc` checks the pin edges with the
+  SRAMs' own GDS.
+- The integration notes' port timing, power and IR figures are run 27's.
 
-Release 1.0 holds the RTL (frozen at e20ccf6), the testbench and vectors,
-the constraints, the flow that builds the layout and the hand-off views
-(GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC), the own checks
-with their planted faults, the sign-off configuration and the documents.
-No view is committed: `make views` writes them from the build. The release
-run is run 19 (layout of commit 0f41d2b), on which `signoff run
-signoff/parowan_ec.toml --release` was run with the configuration, pending
-list and record of commit c579c0c, and printed
+### Release 1.0
 
-    SIGNOFF FAIL parowan_ec (not signed off): 25 passed; failed: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels
-
-The block is not signed off. The release bars fail every item that is open
-under signoff/pending: routing (120 met4 and 1 met3 spacing, 1 short),
-antennas (94 nets), DRC (17 markers), LVS (1 short), setup (-1.002 ns on
-one crossing) and slew (385 pins at ss). The record, faults, lock, bench,
-equivalence, crossings, timing constraints, clocks, power and IR checks
-pass. The views check fails on the two short strap pairs in the strips.
+Release 1.0 (run 19, layout of commit 0f41d2b) is not signed off:
+`signoff run signoff/parowan_ec.toml --release` printed `SIGNOFF FAIL`,
+with routing, antennas, DRC, LVS, setup and slew open. It is recorded in
+"Run 19 and Its Probes: Sign-off Misses at Their Cause".
 
 ## Use
 
@@ -142,20 +124,9 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. On a clean clone of commit 8ba9d8a,
-with an empty HOME and 3 flow threads, on a machine with no other flow run,
-it gave `10 passed, 0 failed`, its steps taking 20 minutes (1,208 s), 17 of
-them in the flow through detailed placement (global placement 651 s). A
-clean clone of fd2065b, the last commit that changes the flow, gave `10
-passed, 0 failed` in 25 minutes of steps (1,510 s, the flow through
-detailed placement 1,277 s) beside run 23 at 11 threads; clean clones of
-6257689 and 3f10746 gave the same in 1,318 s and 1,553 s beside runs 21 and
-22. A clean clone of 7eaa9a2, alone on the machine, gave `10 passed, 0
-failed` in 31 minutes of steps (1,849 s, global placement 1,015 s). On
-earlier clean
-clones (a25c069, 88a9ea8 and c579c0c) the steps took 34 to 39 minutes, the
-one of 88a9ea8 beside an 11-thread run, so CI meets its 20-minute aim at
-best on an idle machine, and not on every one.
+signoff/pending is reported as open. The last landed CI run took 1,517 s,
+longer than the 20-minute aim; earlier CI times are listed in the run table
+(runs/).
 
     make signoff
 
