@@ -67,28 +67,21 @@ else, and the abstract has no met5 obstruction between them.
 
 The block's supply pins are its met5 straps, which run east to west across
 the full die width and end on the west and east edges, where the chip's
-met5 straps join them. Every strap is 1.60 um wide. A VPWR and VGND pair is
-laid on each macro supply bar, one pair along the middle of each strip
-beyond the macro rows, and ordinary pairs at a pitch of 27.20 um, VGND and
-VPWR 13.60 um apart, fill the three spans between the bars. Each span is
-centred on its own, so the straps are not on one grid across the block, and
-the chip's straps must meet them at the heights in the following table
-(centres in um on the power grid of run 20, i from 0 to the pair count less
-one, 54 full-width straps of each net).
+met5 straps join them. Every strap is 1.60 um wide. The straps repeat at a
+pitch of 27.245 um counted from the die's south edge, three VPWR and three
+VGND in each pitch, so a chip grid of that pitch and phase continues
+straight across every copy of the block that stands on a multiple of the
+pitch. One pair of each pitch lies on the macros' lower supply bars, one on
+their upper bars and one in the strips beyond the macro rows (power grid in
+the Parowan-EC specification). The centres are given in the following table
+(i from 0 up to the die's north edge, 151 full-width straps of each net).
 
-====================  ============  ==================  ==================
-Group                 Pairs         VGND centres        VPWR centres
-====================  ============  ==================  ==================
-South strip           1             6.24                3.04
-South row, lower bar  1             13.26               16.66
-South span            17            26.52 + 27.20 i     40.12 + 27.20 i
-South row, upper bar  1             488.58              485.18
-Band span             14            503.20 + 27.20 i    516.80 + 27.20 i
-North row, lower bar  1             885.02              888.42
-North span            17            898.28 + 27.20 i    911.88 + 27.20 i
-North row, upper bar  1             1,360.34            1,356.94
-North strip           1             1,368.96            1,365.76
-====================  ============  ==================  ==================
+======  ==================================================
+Net     Strap centres in um
+======  ==================================================
+VPWR    4.015 + 27.245 i, 16.66 + 27.245 i, 22.015 + 27.245 i
+VGND    7.415 + 27.245 i, 13.26 + 27.245 i, 25.415 + 27.245 i
+======  ==================================================
 
 The static IR drop of run 25 is 0.0096% of the supply (at most 0.173 mV on
 either rail), a block-only figure. The sign-off command's IR check holds every met5 pin

@@ -445,6 +445,42 @@ bars run east to west, and the macro grids land met5 straps on those bars.
 Signals use met1 to met4 only. The static IR drop of each rail must stay within
 3% of the supply with 8 mW in each accessed SRAM.
 
+The chip's met5 straps can continue across every copy of the block only if
+the block's straps repeat at one pitch and phase. Each macro has four bars,
+which lie at the following heights above its lower VGND bar.
+
+======  ==========  =========================
+Bar     Net         Height above the first
+======  ==========  =========================
+Lower   VGND        0
+Lower   VPWR        3.40 um
+Upper   VPWR        471.92 um
+Upper   VGND        475.32 um
+======  ==========  =========================
+
+A grid with one strap of each net per pitch p lands on all four bars only if
+p divides both 475.32 um (VGND to VGND) and 468.52 um (VPWR to VPWR). Their
+largest common divisor is 0.68 um, so no such grid exists at a usable pitch.
+The grid therefore holds three strap pairs in each pitch: one at the lower
+bars' offsets, one at the upper bars' offsets, and one midway between the
+upper pair and the next pitch's lower pair, where the strips beyond the
+macro rows fall. The pitch is the distance between the two rows' lower VGND
+bars (871.76 um) over 32, rounded to the 0.005 um grid, so that both rows
+stand on the phase. Straps are 1.60 um wide, and the centres are counted
+from the die's south edge, as in the following table.
+
+======  ================================
+Net     Strap centres, i from 0
+======  ================================
+VPWR    4.015 + 27.245 i, 16.66 + 27.245 i, 22.015 + 27.245 i
+VGND    7.415 + 27.245 i, 13.26 + 27.245 i, 25.415 + 27.245 i
+======  ================================
+
+The north row's bars lie 0.08 um below their straps' centres, well within
+the bars' 1.74 um height. The flow lays this grid when ``STRAP_GRID`` is
+``pitch`` and stops if a bar has no strap of its own net above it, and the
+abstract check holds the LEF's supply pins to the table.
+
 6.6 SRAM abstract
 -----------------
 

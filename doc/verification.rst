@@ -351,6 +351,14 @@ Check                     Fault                      Bad input                  
                                                      0.2 um from the ``dout0[27]``   windows (by hand on run 23's
                                                      pin strip of one SRAM, in the   and run 25's GDS; 0 markers
                                                      streamed GDS                    without the rectangle)
+``check-detours-final``   ``detour_moved_load``      The load of the first two-pin   ``detours`` fails, the planted net
+                                                     net of 600 um or more moved     listed (by hand on run 26's final
+                                                     beside its driver in the final  database: ``coef_access_data[12]``,
+                                                     database                        1,174 um against 8.6 um)
+abstract check of         ``strap_off_pitch``        One full-width VPWR strap of    ``strap grid`` fails, VPWR at
+``make views``                                       the LEF moved 1.0 um north      1,358.020 um off the grid (by hand
+                                                                                     on an abstract of the grid written
+                                                                                     at the power-grid stage)
 ========================  =========================  ==============================  ===================================
 
 The faults check was run alone on a copy of run 18's build with the
@@ -380,6 +388,29 @@ cannot be read or a marker whose place cannot be parsed. On run 23's GDS
 (made with the kit's abstract) the check found 0 markers inside the windows
 and 809 at their edges, in 12 s; on run 25's GDS, 0 inside and 806 at the
 edges.
+
+4.9 Detours
+-----------
+
+``scripts/check_detours.py`` reads a routed database and lists every signal
+net, clock nets included, whose routed length exceeds three times the
+half-perimeter of its pins plus 500 um. A net without a wire, a pin without
+a place or an unreadable database fails the check. ``make signoff`` runs it
+on the detailed route before the ECO stage (``make check-detours-route``)
+and on the final route (``make check-detours-final``). On run 26's
+databases it listed 10 nets before the ECO stage and 1 after it, in about
+2 s each, and failed, so both steps stand in signoff/pending.
+
+4.10 Strap grid
+---------------
+
+With ``STRAP_GRID`` set to ``pitch``, the abstract check of ``make views``
+(``scripts/check_abstract.py``) holds every met5 supply pin of the LEF to
+the pitch and strap centres that the settings give (power grid in the
+Parowan-EC specification), and requires a strap at every centre that fits
+on the die. On the abstract of run 26, whose straps follow the spans
+between the macro bars, it failed as expected (VPWR at 3.040 um off the
+grid, no strap at 4.015 um).
 
 5. Known Weaknesses
 ===================

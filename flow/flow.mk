@@ -263,4 +263,17 @@ check-withdrawn-sram: $(PLACED_ODB)
 	$(PROJECT_DIR)/scripts/check_no_withdrawn_sram.sh $(SYNTH_NETLIST) $(FLOW_VIEWS)/views.list \
 	    $(FLOW_BUILD)/orfs/results/sky130hd/parowan_ec/base/1_synth.odb $(wildcard $(FLOW_RESULTS)/*.odb)
 
+# Routes longer than three times their pins' spread plus 500 um, on the
+# detailed route before the ECO stage and on the final route
+.PHONY: check-detours-route check-detours-final
+check-detours-route: $(DRT_ODB)
+	@mkdir -p $(FLOW_BUILD)/checks
+	openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_detours.py \
+	    $(DRT_ODB) $(FLOW_BUILD)/checks/detours_route.txt
+
+check-detours-final: $(FINAL_ODB)
+	@mkdir -p $(FLOW_BUILD)/checks
+	openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/check_detours.py \
+	    $(FINAL_ODB) $(FLOW_BUILD)/checks/detours_final.txt
+
 include $(FLOW_DIR)/views.mk

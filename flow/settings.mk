@@ -45,6 +45,12 @@ TAP_DISTANCE        = 14
 ROW_MIN_WIDTH       = 14
 SIGNAL_LAYERS       = met1 met4
 SUPPLY_LAYER        = met5
+# met5 straps: spans, laid between the macro bars of each span, or pitch,
+# one pitch and phase from the die's south edge (specification, power grid),
+# with the strap centres of the first pitch in pairs
+STRAP_GRID          = pitch
+STRAP_PITCH         = 27.245
+STRAP_CENTRES       = VPWR 4.015 VGND 7.415 VGND 13.26 VPWR 16.66 VPWR 22.015 VGND 25.415
 
 # =============================================================================
 # Placement

@@ -12,6 +12,9 @@ import odb
 import utl
 from openroad import Design, Tech
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from odb_file import read_block  # noqa: E402
+
 # Physical cells are left out everywhere: taps, fill, decap, antenna diodes
 # and spacers. The flow's stage reports count decap cells, which only the
 # global-route stage adds.
@@ -39,23 +42,6 @@ def is_physical(master):
 # =============================================================================
 # Databases
 # =============================================================================
-
-# read_db aborts the whole process on a file that is not a database, so
-# the header is checked first to give a message instead.
-def read_stage(path):
-    path = Path(path)
-    if not path.is_file():
-        fail(f"{path} is missing")
-    with open(path, "rb") as stream:
-        if stream.read(8) != b"EHTABDAN":
-            fail(f"{path} is not an OpenDB database")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(path))
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no block")
-    return db, chip.getBlock()
-
 
 def read_netlist(netlist, lefs, top):
     for path in [netlist, *lefs]:
@@ -205,7 +191,7 @@ def main():
     if options.netlist:
         sources.append(("synthesis", None, lambda: read_netlist(options.netlist, options.lef, options.top)))
     for path in options.stages:
-        sources.append((Path(path).stem, path, lambda path=path: read_stage(path)))
+        sources.append((Path(path).stem, path, lambda path=path: read_block(path, "cell_area_growth")))
 
     totals = []
     previous = None

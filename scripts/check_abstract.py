@@ -213,6 +213,33 @@ def main():
               + (f"; layout straps without a pin at y {missing[:3]}" if missing else "")
               + (f"; pin straps not in the layout at y {extra[:3]}" if extra else ""))
 
+    # The straps on one pitch and phase from the die's south edge
+    if settings.get("STRAP_GRID") == "pitch":
+        pitch = float(settings.get("STRAP_PITCH", "0"))
+        words = settings.get("STRAP_CENTRES", "").split()
+        centres = {}
+        for name, centre in zip(words[0::2], words[1::2]):
+            centres.setdefault(name, []).append(float(centre))
+        off_grid, absent = [], []
+        for name in ("VPWR", "VGND"):
+            pins = [box for layer, box in shapes.get(name, []) if layer == supply_layer]
+            ys = sorted({(box[1] + box[3]) / 2 for box in pins})
+            half = max((box[3] - box[1]) / 2 for box in pins) if pins else 0.0
+            for y in ys:
+                if not any(abs((y - c + pitch / 2) % pitch - pitch / 2) < 0.003 for c in centres.get(name, [])):
+                    off_grid.append(f"{name} at {y:.3f}")
+            for c in centres.get(name, []):
+                count = 0
+                while c + count * pitch + half <= height:
+                    y = c + count * pitch
+                    if not any(abs(y - pin) < 0.003 for pin in ys):
+                        absent.append(f"{name} at {y:.3f}")
+                    count += 1
+        check("strap grid", pitch > 0 and set(centres) == {"VPWR", "VGND"} and not off_grid and not absent,
+              f"pitch {pitch:g} um, centres {settings.get('STRAP_CENTRES', '')} from the south edge"
+              + (f"; off the grid: {', '.join(off_grid[:4])}" if off_grid else "")
+              + (f"; no strap at {', '.join(absent[:4])}" if absent else ""))
+
     failed = results.count(False)
     print(f"check_abstract: {len(results) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

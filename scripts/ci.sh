@@ -118,6 +118,8 @@ signoff)
     step sram         make check-withdrawn-sram
     layout_step scan-shift make check-scan-shift
     layout_step sram-drc   make check-sram-drc
+    layout_step detours-route make check-detours-route
+    layout_step detours-final make check-detours-final
     layout_step clocks     make report-clocks
 
     # The sign-off command, every group, mode and corner

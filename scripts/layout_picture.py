@@ -8,7 +8,9 @@ from pathlib import Path
 
 import klayout.db as kdb
 import klayout.lay as lay
-import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from odb_file import read_block  # noqa: E402
 
 WIDTH       = 1200
 LARGEST     = 300_000
@@ -53,22 +55,6 @@ PORTS = [
 def fail(message):
     print(f"layout_picture: {message}", file=sys.stderr)
     sys.exit(1)
-
-
-# read_db aborts the whole process on a file that is not a database, so
-# the header is checked first to give a message instead.
-def read_block(path):
-    path = Path(path)
-    if not path.is_file():
-        fail(f"{path} is missing")
-    with open(path, "rb") as stream:
-        if stream.read(8) != b"EHTABDAN":
-            fail(f"{path} is not an OpenDB database")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(path))
-    if db.getChip() is None or db.getChip().getBlock() is None:
-        fail(f"{path} holds no block")
-    return db, db.getChip().getBlock()
 
 
 def unit_of(name):
@@ -116,7 +102,7 @@ def main():
     if not Path(picture).parent.is_dir():
         fail(f"no folder for {picture}")
 
-    db, block = read_block(database)
+    db, block = read_block(database, "layout_picture")
     if block.getDbUnitsPerMicron() != 1000:
         fail(f"{database} has {block.getDbUnitsPerMicron()} units per micron, not 1000")
 
