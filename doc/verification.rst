@@ -351,10 +351,6 @@ Check                     Fault                      Bad input                  
                                                      0.2 um from the ``dout0[27]``   windows (by hand on run 23's
                                                      pin strip of one SRAM, in the   and run 25's GDS; 0 markers
                                                      streamed GDS                    without the rectangle)
-``check-detours-final``   ``detour_moved_load``      The load of the first two-pin   ``detours`` fails, the planted net
-                                                     net of 600 um or more moved     listed (by hand on run 26's final
-                                                     beside its driver in the final  database: ``coef_access_data[12]``,
-                                                     database                        1,174 um against 8.6 um)
 abstract check of         ``strap_off_pitch``        One full-width VPWR strap of    ``strap grid`` fails, VPWR at
 ``make views``                                       the LEF moved 1.0 um north      1,358.020 um off the grid (by hand
                                                                                      on an abstract of the grid written
@@ -399,7 +395,12 @@ a place or an unreadable database fails the check. ``make signoff`` runs it
 on the detailed route before the ECO stage (``make check-detours-route``)
 and on the final route (``make check-detours-final``). On run 26's
 databases it listed 10 nets before the ECO stage and 1 after it, in about
-2 s each, and failed, so both steps stand in signoff/pending.
+2 s each, and failed, so both steps stand in signoff/pending. On a copy of
+run 26's final database with the load of a two-pin net of 1,174 um moved
+beside its driver it listed that net too (8.6 um of pin spread). The check
+has no planted fault in the sign-off configuration yet, because the
+command's faults check needs it to pass on the clean build first, and it
+fails there while detours remain.
 
 4.10 Strap grid
 ---------------

@@ -155,13 +155,6 @@ says    = "FAIL, 1 markers inside the windows"
 needs   = ["build/parowan_ec/final/parowan_ec.gds"]
 
 [[fault]]
-name    = "detour_moved_load"
-build   = "openroad -python -no_splash -exit faults/detour_moved_load.py build/parowan_ec/final/parowan_ec.odb"
-command = "openroad -python -no_splash -exit scripts/check_detours.py build/parowan_ec/final/parowan_ec.odb build/detours.txt"
-says    = "FAIL  detours"
-needs   = ["build/parowan_ec/final/parowan_ec.odb"]
-
-[[fault]]
 name    = "strap_off_pitch"
 build   = "python3 faults/strap_off_pitch.py build/parowan_ec/views/parowan_ec.lef"
 command = "openroad -python -no_splash -exit scripts/check_abstract.py /opt/orfs/flow/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef build/parowan_ec/views/parowan_ec.lef flow/settings.mk build/parowan_ec/final/parowan_ec.odb"
