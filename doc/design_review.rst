@@ -143,9 +143,9 @@ F10    The channel of lines 2 and 3 is full on     high      Open. The cause is 
        (probe 27a), and the crossing paths of                lowest 100 um of each channel (probe
        release 1.1 rest on repeaters on them.                27b) is recorded with its result.
 F11    One strap of each net per pitch cannot      medium    Three strap pairs in each pitch of          ``make views`` (abstract check,
-       lie on all four bars of a turned macro:               27.245 um from the die's south edge, one    strap grid), planted fault
-       the VGND bars are 475.32 um apart and                 on the lower bars, one on the upper bars,   ``strap_off_pitch``
-       the VPWR bars 468.52 um, and those                    one in the strips (power grid in the
+       lie on all four bars of a turned macro:               27.245 um from the die's south edge, one    strap grid, with the pitch
+       the VGND bars are 475.32 um apart and                 on the lower bars, one on the upper bars,   grid; by hand with a moved
+       the VPWR bars 468.52 um, and those                    one in the strips (power grid in the        strap, probe 27d)
        distances share no divisor above                      specification). Laid with STRAP_GRID =
        0.68 um (probe 27d).                                  pitch, not yet in a signed-off run.
 =====  ==========================================  ========  ==========================================  ===================================

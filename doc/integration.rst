@@ -67,7 +67,30 @@ else, and the abstract has no met5 obstruction between them.
 
 The block's supply pins are its met5 straps, which run east to west across
 the full die width and end on the west and east edges, where the chip's
-met5 straps join them. Every strap is 1.60 um wide. The straps repeat at a
+met5 straps join them. Every strap is 1.60 um wide. A VPWR and VGND pair is
+laid on each macro supply bar, one pair along the middle of each strip
+beyond the macro rows, and ordinary pairs at a pitch of 27.20 um, VGND and
+VPWR 13.60 um apart, fill the three spans between the bars. Each span is
+centred on its own, so the straps are not on one grid across the block, and
+the chip's straps must meet them at the heights in the following table
+(centres in um on the power grid of run 20, i from 0 to the pair count less
+one, 54 full-width straps of each net).
+
+====================  ============  ==================  ==================
+Group                 Pairs         VGND centres        VPWR centres
+====================  ============  ==================  ==================
+South strip           1             6.24                3.04
+South row, lower bar  1             13.26               16.66
+South span            17            26.52 + 27.20 i     40.12 + 27.20 i
+South row, upper bar  1             488.58              485.18
+Band span             14            503.20 + 27.20 i    516.80 + 27.20 i
+North row, lower bar  1             885.02              888.42
+North span            17            898.28 + 27.20 i    911.88 + 27.20 i
+North row, upper bar  1             1,360.34            1,356.94
+North strip           1             1,368.96            1,365.76
+====================  ============  ==================  ==================
+
+With ``STRAP_GRID`` set to ``pitch`` the flow lays the straps instead at a
 pitch of 27.245 um counted from the die's south edge, three VPWR and three
 VGND in each pitch, so a chip grid of that pitch and phase continues
 straight across every copy of the block that stands on a multiple of the

@@ -351,10 +351,6 @@ Check                     Fault                      Bad input                  
                                                      0.2 um from the ``dout0[27]``   windows (by hand on run 23's
                                                      pin strip of one SRAM, in the   and run 25's GDS; 0 markers
                                                      streamed GDS                    without the rectangle)
-abstract check of         ``strap_off_pitch``        One full-width VPWR strap of    ``strap grid`` fails, VPWR at
-``make views``                                       the LEF moved 1.0 um north      1,358.020 um off the grid (by hand
-                                                                                     on an abstract of the grid written
-                                                                                     at the power-grid stage)
 ========================  =========================  ==============================  ===================================
 
 The faults check was run alone on a copy of run 18's build with the
@@ -411,7 +407,12 @@ the pitch and strap centres that the settings give (power grid in the
 Parowan-EC specification), and requires a strap at every centre that fits
 on the die. On the abstract of run 26, whose straps follow the spans
 between the macro bars, it failed as expected (VPWR at 3.040 um off the
-grid, no strap at 4.015 um).
+grid, no strap at 4.015 um). It also failed on an abstract written from a
+power-grid database laid at the pitch, with one VPWR strap moved 1.0 um
+north (VPWR at 1,358.020 um off the grid), and passed without the move.
+``faults/strap_off_pitch.py`` plants that move. It is not yet a fault of the
+sign-off configuration, because the item runs only with the pitch grid,
+which is not the flow's default until a run signs off with it.
 
 5. Known Weaknesses
 ===================

@@ -48,7 +48,7 @@ SUPPLY_LAYER        = met5
 # met5 straps: spans, laid between the macro bars of each span, or pitch,
 # one pitch and phase from the die's south edge (specification, power grid),
 # with the strap centres of the first pitch in pairs
-STRAP_GRID          = pitch
+STRAP_GRID          = spans
 STRAP_PITCH         = 27.245
 STRAP_CENTRES       = VPWR 4.015 VGND 7.415 VGND 13.26 VPWR 16.66 VPWR 22.015 VGND 25.415
 

@@ -154,13 +154,6 @@ command = "scripts/check_sram_drc.sh build/parowan_ec/final/parowan_ec.gds build
 says    = "FAIL, 1 markers inside the windows"
 needs   = ["build/parowan_ec/final/parowan_ec.gds"]
 
-[[fault]]
-name    = "strap_off_pitch"
-build   = "python3 faults/strap_off_pitch.py build/parowan_ec/views/parowan_ec.lef"
-command = "openroad -python -no_splash -exit scripts/check_abstract.py /opt/orfs/flow/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef build/parowan_ec/views/parowan_ec.lef flow/settings.mk build/parowan_ec/final/parowan_ec.odb"
-says    = "FAIL  strap grid"
-needs   = ["build/parowan_ec/views/parowan_ec.lef", "build/parowan_ec/final/parowan_ec.odb"]
-
 # One mode and corner of the clock report, as views.mk runs it
 [[fault]]
 name    = "clock_leaf_weak"
