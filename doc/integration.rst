@@ -90,7 +90,23 @@ North row, upper bar  1             1,360.34            1,356.94
 North strip           1             1,368.96            1,365.76
 ====================  ============  ==================  ==================
 
-The static IR drop of run 27 is 0.0096% of the supply (at most 0.173 mV on
+With ``STRAP_GRID`` set to ``pitch`` the flow lays the straps instead at a
+pitch of 27.245 um counted from the die's south edge, three VPWR and three
+VGND in each pitch, so a chip grid of that pitch and phase continues
+straight across every copy of the block that stands on a multiple of the
+pitch. One pair of each pitch lies on the macros' lower supply bars, one on
+their upper bars and one in the strips beyond the macro rows (power grid in
+the Parowan-EC specification). The centres are given in the following table
+(i from 0 up to the die's north edge, 151 full-width straps of each net).
+
+======  ==================================================
+Net     Strap centres in um
+======  ==================================================
+VPWR    4.015 + 27.245 i, 16.66 + 27.245 i, 22.015 + 27.245 i
+VGND    7.415 + 27.245 i, 13.26 + 27.245 i, 25.415 + 27.245 i
+======  ==================================================
+
+The static IR drop of run 27, on the spans grid, is 0.0096% of the supply (at most 0.173 mV on
 either rail), a block-only figure. The sign-off command's IR check holds every met5 pin
 shape of each net at the ideal supply, its default when no feed points are
 given, and the project gives it no bump or pad sources. Each strap is a pin

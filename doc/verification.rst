@@ -381,6 +381,39 @@ cannot be read or a marker whose place cannot be parsed. On run 23's GDS
 and 809 at their edges, in 12 s; on run 25's GDS, 0 inside and 806 at the
 edges.
 
+4.9 Detours
+-----------
+
+``scripts/check_detours.py`` reads a routed database and lists every signal
+net, clock nets included, whose routed length exceeds three times the
+half-perimeter of its pins plus 500 um. A net without a wire, a pin without
+a place or an unreadable database fails the check. ``make signoff`` runs it
+on the detailed route before the ECO stage (``make check-detours-route``)
+and on the final route (``make check-detours-final``). On run 26's
+databases it listed 10 nets before the ECO stage and 1 after it, in about
+2 s each, and failed, so both steps stand in signoff/pending. On a copy of
+run 26's final database with the load of a two-pin net of 1,174 um moved
+beside its driver it listed that net too (8.6 um of pin spread). The check
+has no planted fault in the sign-off configuration yet, because the
+command's faults check needs it to pass on the clean build first, and it
+fails there while detours remain.
+
+4.10 Strap grid
+---------------
+
+With ``STRAP_GRID`` set to ``pitch``, the abstract check of ``make views``
+(``scripts/check_abstract.py``) holds every met5 supply pin of the LEF to
+the pitch and strap centres that the settings give (power grid in the
+Parowan-EC specification), and requires a strap at every centre that fits
+on the die. On the abstract of run 26, whose straps follow the spans
+between the macro bars, it failed as expected (VPWR at 3.040 um off the
+grid, no strap at 4.015 um). It also failed on an abstract written from a
+power-grid database laid at the pitch, with one VPWR strap moved 1.0 um
+north (VPWR at 1,358.020 um off the grid), and passed without the move.
+``faults/strap_off_pitch.py`` plants that move. It is not yet a fault of the
+sign-off configuration, because the item runs only with the pitch grid,
+which is not the flow's default until a run signs off with it.
+
 5. Known Weaknesses
 ===================
 
