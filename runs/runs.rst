@@ -67,6 +67,11 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 25     24's route, ECO of 3e33baf     sign-off           +0.053    0           +0.070    0         0      596,867 um2
 26     clean clone of 256909a         sign-off           +0.053    0           +0.070    0         0      596,867 um2
 27     release run, 163200a           release sign-off   +0.053    0           +0.070    0         0      596,867 um2
+27a    26's databases read again      global route       +0.208    0           +0.023    0         -      -
+27b    27a, channel mouths blocked    global route       -         -           -         43        -      -
+27c    27a, diodes only               global route       -1.050    -           +0.065    0         -      -
+27d    26's taps, met5 on one pitch   power grid         -         -           -         -         -      -
+27e    27a, all met2 in the channels  global route       -         -           -         0         -      -
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -120,7 +125,12 @@ the ECO stage, and its area that of the clock-tree repair; run 26's figures
 are taken the same way. Runs 24b to 26 are recorded in "Run 25 and Its
 Probe: the ECO Stage on Run 24's Route". Run 27, the release run of release 1.1 at the
 Makefile's settings, is recorded in "Run 27: the Release Run of Release
-1.1"; its figures are taken as run 26's.
+1.1"; its figures are taken as run 26's. Runs 27a to 27e are probes beside it, recorded in
+"Probes 27a to 27e: Channel Mouths, Detours and the met5 Pitch": run 27a
+is run 26's global-route stage run again at 3 threads (its guides equal
+run 26's), its slack that at the end of the stage; 27b placed again from
+the floorplan and stopped in its first global route; 27c and 27e change
+one thing in 27a's stage, and 27e stopped after the first global route.
 
 CI Times
 ========

@@ -54,6 +54,37 @@ named.
 
 ## Releases
 
+### Main after release 1.1
+
+Main holds release 1.1 and the first steps of release 1.2, which is not
+made. With the flow's default settings it builds release 1.1's layout.
+
+- `make signoff` also runs `make check-detours-route` and `make
+  check-detours-final`, which list every signal net routed longer than
+  three times its pins' half-perimeter plus 500 um. On run 26's layout
+  (equal to run 27's) they list 10 nets before the ECO stage and 1 after
+  it, so both steps stand in signoff/pending, and `make signoff` reports
+  them as open.
+- `STRAP_GRID = pitch` lays the met5 straps on one pitch and phase from
+  the die's south edge, three strap pairs in each 27.245 um pitch, and the
+  abstract check holds the LEF's supply pins to it. One strap of each net
+  per pitch cannot land on all four bars of a turned macro (review finding
+  F11). The default stays `spans`, release 1.1's grid, until a run signs
+  off with the pitch grid: run 28, `make signoff` on a clean clone of
+  04c766c with the pitch grid at 6 flow threads, had not finished when
+  this was written.
+- "Probes 27a to 27e: Channel Mouths, Detours and the met5 Pitch" (runs/)
+  finds the channel of lines 2 and 3 full on both vertical layers from its
+  mouth to about 220 um up, and traces the detours to the first global
+  route (5 nets), its repairs and the antenna repair's jumpers (review
+  finding F10). A soft blockage over the channel mouths, antenna repair
+  with diodes only, and all met2 tracks in the channels did not remove
+  them.
+
+Open for release 1.2: the detours and the +0.053 ns setup margin that rests
+on them, timing before the ECO stage and a shorter ECO stage, the pitch
+grid in a signed-off run, and CI's time.
+
 ### Release 1.1
 
 Release 1.1 is the signed-off block. Its layout, RTL, constraints and flow
@@ -135,7 +166,7 @@ writes the hand-off views and reads them back (`make views`, described in
 doc/integration.rst), runs the own checks (model, X check on the RTL and on
 the views' netlist, coefficient path, cell count, floorplan, withdrawn macro,
 scan shift on the final netlist, back-end rules along the SRAM pin edges,
-clock report) and then the sign-off command
+detours on the detailed and final routes, clock report) and then the sign-off command
 on every group, mode and corner. It takes hours and runs outside CI. When the
 `gds` step fails, the steps that need the layout are reported as failed
 without running. The design is one level, so there is no flat-timing script.
