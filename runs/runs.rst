@@ -72,6 +72,7 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 27c    27a, diodes only               global route       -1.050    -           +0.065    0         -      -
 27d    26's taps, met5 on one pitch   power grid         -         -           -         -         -      -
 27e    27a, all met2 in the channels  global route       -         -           -         0         -      -
+28     clean clone, pitch grid        sign-off (fail)    +0.089    0           +0.100    0         0      -
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -130,7 +131,9 @@ Makefile's settings, is recorded in "Run 27: the Release Run of Release
 is run 26's global-route stage run again at 3 threads (its guides equal
 run 26's), its slack that at the end of the stage; 27b placed again from
 the floorplan and stopped in its first global route; 27c and 27e change
-one thing in 27a's stage, and 27e stopped after the first global route.
+one thing in 27a's stage, and 27e stopped after the first global route. Run 28, ``make signoff`` with the met5 grid on one pitch at 6
+threads, is recorded in the same record; its slack is the sign-off
+command's.
 
 CI Times
 ========
@@ -148,6 +151,7 @@ Commit     Machine                     Steps s   Flow through detailed place
 3f10746    beside an ECO run           1,553     -
 fd2065b    beside run 23 (11 threads)  1,510     1,277 s
 af2860a    beside run 24               2,161     -
+1fe4563    beside run 28 (6 threads)   1,475     1,258 s
 =========  ==========================  ========  ============================
 
 Clean clones of a25c069, 88a9ea8 and c579c0c took 34 to 39 minutes of

@@ -70,9 +70,15 @@ made. With the flow's default settings it builds release 1.1's layout.
   abstract check holds the LEF's supply pins to it. One strap of each net
   per pitch cannot land on all four bars of a turned macro (review finding
   F11). The default stays `spans`, release 1.1's grid, until a run signs
-  off with the pitch grid: run 28, `make signoff` on a clean clone of
-  04c766c with the pitch grid at 6 flow threads, had not finished when
-  this was written.
+  off with the pitch grid. Run 28, `make signoff` on a clean clone of
+  04c766c with the pitch grid at 6 flow threads, ended `12 passed, 1
+  failed` with `SIGNOFF FAIL parowan_ec (not signed off): 28 passed;
+  failed: electrical, faults, record`: the grid passed its own checks,
+  DRC, LVS and IR (0.0101%), but its layout, placed and routed at 6
+  threads, left one SRAM data pin at 1.292 ns of slew at ss (1.25 ns
+  allowed); the detour check's own planted fault, which cannot pass on the
+  clean build, has since been taken out; and the record holds run 27's
+  figures.
 - "Probes 27a to 27e: Channel Mouths, Detours and the met5 Pitch" (runs/)
   finds the channel of lines 2 and 3 full on both vertical layers from its
   mouth to about 220 um up, and traces the detours to the first global
@@ -156,8 +162,8 @@ through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
 signoff/pending is reported as open. The last landed CI run took 1,517 s,
-longer than the 20-minute aim; earlier CI times are listed in the run table
-(runs/).
+longer than the 20-minute aim; a clean clone of 1fe4563 took 1,475 s
+beside run 28, and earlier CI times are listed in the run table (runs/).
 
     make signoff
 
