@@ -19,9 +19,10 @@ targets.
 No.    Failing case                                Severity  Fix                                         Covered by
 =====  ==========================================  ========  ==========================================  ===================================
 R1     A ring load of a tap between the update's   high      Ring coefficient accesses of line L are     ``test=ring`` (loads into the
-       read and write of that tap is overwritten,            granted only while L neither filters nor    quarter under update, checked
-       so the store holds neither order.                     updates. The load takes effect from the     against the model)
-                                                             next line-block.
+       read and write of that tap is overwritten,            granted only while L has no started         quarter under update, checked
+       so the store holds neither order.                     line-block and is not in its update. The    against the model)
+                                                             load takes effect from the next
+                                                             line-block.
 R2     A ring change near a line-block start       medium    The acknowledge returns the block number    ``test=ring`` (changes in
        applies to block b or b+1 by clock phase,             at which the change takes effect, shown in  mid-traffic, LINE_STATUS checked)
        so no timeless model can match.                       LINE_STATUS. The model applies changes by
@@ -30,9 +31,10 @@ R3     One read path per memory type cannot carry  medium    One 32-bit read reg
        the filter, the window preload and the                by filter and update, own update selects,   (``sample_cycles``),
        update, and each switch loses 8 cycles.               a half-word hold register for lane 0 and a  ``test=latency``
                                                              shadow window loaded at the switch.
-R4     A transmit stream that lags the receive     high      Transmit sample n must come no later than   ``test=latency``,
-       stream pushes the last residual past 1,100            receive sample n. A lag adds to the         ``test=latency_lead``
-       cycles.                                               latency, as the interface states.
+R4     A transmit stream that lags the receive     high      Transmit sample n should come no later      ``test=latency``,
+       stream pushes the last residual past 1,100            than receive sample n. A lag, allowed up    ``test=latency_lead``
+       cycles.                                               to 16 samples, adds to the latency, as the
+                                                             interface states.
 R5     An asynchronous reset of one side clears    high      The held data registers of the bridge have  ``test=reset_ring``,
        the held command data while the other                 no reset. Only request, acknowledge and     ``test=reset_core``
        side still acts on them.                              busy are reset.

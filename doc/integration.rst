@@ -137,29 +137,33 @@ a hold check.
 time and released asynchronously, because each passes a two-flop reset
 synchronizer in its own domain. Each reset must stay low for at least 4
 periods of ``clk`` and 4 of ``ring_clk``, which is 200 ns in functional
-mode, and ``rst_n`` must stay high for at least 200 ns before it is asserted
+mode, and ``rst_n`` must stay high for at least 250 ns before it is asserted
 again (the specification, section 5.2). A copy whose ``ring_rst_n`` is low
-forwards no frames, so the whole ring stops until it is released, and the
-copy ignores ring words at the first two ``ring_clk`` edges after the
-release.
+forwards no frames, so the whole ring stops until it is released. The copy
+accepts ring words from the third or the fourth ``ring_clk`` edge after the
+release, so the controller sends its first word at the fourth.
 
 After both resets, software enables each line through the ring. A typical
 sequence is shown below.
 
-1. Release ``ring_rst_n`` and ``rst_n``. Wait for ``tx_ready`` and
-   ``rx_ready``, or read ``LINE_STATUS`` until ``core_reset`` is set, and
-   clear it.
+1. Release ``ring_rst_n`` and ``rst_n``, and wait for ``tx_ready`` and
+   ``rx_ready``. ``core_reset`` is no sign of this start, because it is set
+   only when ``rst_n`` rises after the ring is out of reset.
 2. Load the start coefficients of each line through ``COEF_ADDR``,
    ``COEF_WDATA`` and ``COEF_CTRL``, waiting for busy to clear after each.
 3. Write ``LINE_CONFIG`` of each line with enable, adapt and step.
 4. Start the streams.
 
-The streams of a line are paired by sample index, so two rules bind the
-sources. Transmit sample n of a line must be transferred no later than
-receive sample n of that line. After every ``rst_n`` both sources must
-restart every line at the same sample index and drop any sample of a pair
-whose other half was not transferred, because the block cannot restore a
-pairing that was lost outside it.
+The streams of a line are paired by sample index. Transmit sample n should
+be transferred no later than receive sample n, which the latency of the
+specification (section 3.2) assumes. A later one is allowed within a lag of
+16 samples and adds its lag to the latency, and an earlier one costs nothing
+within a lead of 192 samples (interface, section 2). These limits hold for
+enabled and disabled lines, and with them no pair of sources stops the
+streams. After every ``rst_n`` both sources must restart every line at the
+same sample index and drop any sample of a pair whose other half was not
+transferred, because the block cannot restore a pairing that was lost
+outside it.
 
 5. Register Ring
 ================

@@ -59,18 +59,32 @@ valid is high, and do not depend on valid in the same cycle.
 
 Sample ``n`` of line ``L`` is the ``n``-th transmit word (or receive word) with
 line tag ``L`` since the end of the last core reset, counted from 0. The two
-streams of a line are paired by that index. Transmit sample ``n`` must be
-transferred no later than receive sample ``n``. An earlier transmit sample is
-allowed and costs nothing while it lies within the history that the line still
-needs (specification, section 4.1), after which ``tx_ready`` holds it off. A later one adds its lag to the residual latency.
+streams of a line are paired by that index, and the sources keep two rules for
+every line, enabled or disabled:
 
-``tx_ready`` falls when the transmit word at the head of the input queue would
-overwrite history that line still needs (specification, section 4.1), or when
-the queue is full. ``rx_ready`` falls when the receive buffer of the line at
-the head of the queue is full, or when the queue is full. Because the streams
-are shared, a line that is held off holds off the other three lines of that
-stream. Disabled lines are never held off for long, because their blocks are
-retired as soon as they are ready.
+* Lead: transmit sample ``n`` is offered (``tx_valid`` high with it) only once
+  receive sample ``n - 192`` has been transferred.
+* Lag: receive sample ``n`` is offered only once transmit sample ``n - 16`` has
+  been transferred.
+
+Transmit sample ``n`` should be transferred no later than receive sample ``n``,
+which the latency of specification section 3.2 assumes. A later one is allowed
+within the lag and adds its lag to the latency. An earlier one costs nothing
+within the lead. With sources that keep both rules, ``tx_ready`` never holds a
+sample off for its history, the block takes every offered word within a
+bounded time while ``res_ready`` is not held low, and a source may wait for
+any transfer of the other stream that the rules allow it to wait for.
+
+``tx_ready`` falls when the input queue is full, which it is only while the
+word at its head waits for a free cycle of its line's history store. It also
+falls when the transmit word at the head of the queue would overwrite history
+that its line still needs (specification, section 4.1), which happens only to
+a source beyond the lead. ``rx_ready`` falls when the receive buffer of the
+line at the head of the queue is full, or when the queue is full. Because the
+streams are shared, a line that is held off holds off the other three lines of
+that stream. A source beyond the lead can therefore stop both streams for
+good, if its receive source waits for a transmit sample of another line that
+is queued behind the held word.
 
 ``res_valid`` rises with the first residual of a line-block and stays high
 until its 16 residuals have been transferred. Residuals leave in sample order
@@ -184,10 +198,18 @@ one counts, and all report the same ``B``.
 -----------------------------------
 
 The core carries out a coefficient command on the coefficient SRAM of the line
-only while that line is neither in its filter nor in its update, and returns
-the number ``B`` of the line's next line-block. A write is used by line-block
-``B`` and later. A read returns the word that line-block ``B`` will use. While
-the line is busy the command waits, at most about 512 cycles at full rate.
+only while the line has no started line-block and is not in its update, and
+returns the number ``B`` of the line's next line-block. A write is used by
+line-block ``B`` and later. A read returns the word that line-block ``B`` will
+use.
+
+While the line is busy the command waits. At full rate the wait is at most
+about 800 ``clk`` cycles: up to about 260 cycles from the start of the line's
+line-block to its filter (specification, section 2.4), 256 for the filter, the
+coefficient pipeline, and 256 for the update. Above the full rate the wait has
+no bound. When the line's next line-block is ready in the cycle in which its
+update ends, that line-block starts and wins over the command, so a line fed
+faster than the full rate keeps the command waiting until its input slows.
 
 4.4 Requests on one resource
 ----------------------------
@@ -200,9 +222,9 @@ Requests                                           Outcome
 Ring access and update on coefficient SRAM L       The ring access waits until the update has written its last
                                                    tap. It is never placed between the update's read and write
                                                    of a tap.
-Ring access and filter on coefficient SRAM L       The ring access is granted only before the filter of the next
-                                                   line-block starts. Grant and filter start are decided in the
-                                                   same cycle, with the filter first.
+Ring access and line-block start on coefficient    The ring access is granted only before the next line-block
+SRAM L                                             starts. Grant and line-block start are decided in the same
+                                                   cycle, with the line-block first.
 Transmit write and filter or update read on        Reads have priority. The write takes a free cycle of the
 history SRAM L                                     port. A read never returns a sample newer than the one the
                                                    pass needs, because samples are written in order to fresh

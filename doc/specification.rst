@@ -121,7 +121,10 @@ to the 32-bit signed range. The sum of 16 products fits in 32 bits.
 A line-block is ready when its 16 receive samples are in the line's receive
 buffer and its newest transmit sample ``x[16b + 15]`` is in the history store.
 The scheduler starts ready line-blocks one at a time in round-robin order of
-the lines, beginning after the line last started. The filter takes 256 cycles
+the lines, beginning after the line last started. A line-block starts when the
+scheduler picks it for the filter, which is as soon as it is ready and no
+started line-block waits for the filter, up to about 256 cycles before its
+filter begins. The filter takes 256 cycles
 for a line-block, and up to 4 cycles are lost at a switch between lines.
 
 The update of line-block ``(L, b)`` follows its filter in the correlator while
@@ -130,11 +133,12 @@ the update of ``(L, b)`` has written its last tap, so every residual of
 ``(L, b + 1)`` sees the updated taps. Lines without adaptation skip the
 update.
 
-A disabled line is never stalled and never stalls the other lines. Its
+A disabled line takes no filter time and never stalls the other lines. Its
 transmit and receive samples are accepted and counted, and its history is
 written, so the pairing of transmit sample ``n`` with receive sample ``n`` is
 kept. Each of its line-blocks is retired as soon as it is ready, without
-filter, update or residuals, and its block number advances.
+filter, update or residuals, and its block number advances. Its sources keep
+the same lead and lag as those of an enabled line (section 4.1).
 
 The enable, adapt and step of a line are sampled when a line-block starts or
 is retired, so a change takes effect at a line-block boundary. The block number
@@ -171,8 +175,8 @@ The residual latency of a line-block is the number of ``clk`` cycles from the
 transfer of its last receive sample to the transfer of its last residual, with
 ``res_ready`` held high. It is at most 1,100 cycles when transmit sample ``n``
 of a line is transferred no later than receive sample ``n`` of that line. A
-transmit stream that lags the receive stream adds its lag to the latency,
-cycle for cycle.
+later transmit sample, which the interface allows within its lag rule, adds
+its lag to the latency, cycle for cycle.
 
 The worst case has all four lines aligned. The last line served waits for the
 other three. The budget is derived in the table below.
@@ -212,9 +216,20 @@ and bits 31:16 when ``n`` is odd, sign-extended from 12 bits. Each transmit
 sample is written alone into its half-word by the byte write mask.
 
 A transmit sample ``n`` of line ``L`` is held off (``tx_ready`` low) while its
-write would overwrite sample ``n - 512`` that a started or pending filter or
-update pass of line ``L`` still needs. A pass over line-block ``b`` needs
-samples ``16b - 255`` to ``16b + 15``.
+write would overwrite sample ``n - 512`` that line ``L`` still needs. A pass
+over line-block ``b`` needs samples ``16b - 255`` to ``16b + 15``, so the write
+waits while ``n > 16b + 256``, where ``b`` is the oldest line-block of ``L``
+that has not finished. A line-block finishes when its update has written its
+last tap, or without adaptation when its residuals are written, or when it is
+retired. The same limit holds for a disabled line, so that its history is
+complete when it is enabled.
+
+The interface limits the lead of a transmit sample over the receive stream of
+its line to 192 samples, so that sources that keep it never meet this
+hold-off. A line holds at most 53 received samples beyond sample ``16b``: 16
+of line-block ``b`` in its update, 32 in the receive buffer, and 5 in the input
+register and queue. Transmit sample ``n`` is offered only after receive sample
+``n - 192``, so ``n <= 16b + 244``, 12 samples inside the limit.
 
 4.2 Coefficient store
 ---------------------
@@ -240,9 +255,9 @@ Coefficient SRAM L          Update of line L, one read and   None. A ring access
                             one write per tap                update's last write.
 ==========================  ===============================  =================================
 
-A ring read or write of line L's coefficients is granted only while line L is
-neither in its filter nor in its update, and never after the clear that
-follows a core reset has started and before it has finished. It takes effect
+A ring read or write of line L's coefficients is granted only while line L
+has no started line-block and is not in its update, and never after the clear
+that follows a core reset has started and before it has finished. It takes effect
 from the next line-block of line L, whose number is returned with the
 acknowledge.
 
@@ -291,10 +306,11 @@ Each reset must stay low for at least 4 periods of ``clk`` and 4 periods of
 synchronizer stages of the own domain and the two stages that carry the reset
 state to the other domain.
 
-After a release, ``rst_n`` must stay high for at least 4 periods of
-``ring_clk`` (200 ns) before it is asserted again. The ring side records the
-core's release up to about 175 ns after ``rst_n`` rises, and a core reset that
-starts sooner leaves ``STATUS.core_reset`` clear until its own release.
+After a release, ``rst_n`` must stay high for at least 5 periods of
+``ring_clk`` (250 ns) before it is asserted again. The ring side records the
+core's release up to about 244 ns after ``rst_n`` rises (verification, section
+5.2), and a core reset that starts sooner leaves ``STATUS.core_reset`` clear
+until its own release.
 
 The effect of each reset alone is given in the following table.
 
@@ -327,9 +343,17 @@ The first clock edges after a release behave as follows.
   ``rst_n`` rises, once the clear has finished and the configuration of all
   four lines has been loaded again. The first transfer is accepted in the
   first cycle in which ready is high. While ``ring_rst_n`` is held low the
-  configuration cannot be loaded, so the streams stay closed.
+  configuration cannot be loaded, so the streams stay closed. A ring reset
+  that begins after the four configurations were loaded does not close them.
+  The lines then run with the configuration loaded before it until the reset
+  configuration, which the bridge sends after the ring reset, takes effect at
+  the block number that it reports.
 * The ring node ignores words sampled at the first and second rising edges of
-  ``ring_clk`` after ``ring_rst_n`` rises, and accepts words from the third.
+  ``ring_clk`` after ``ring_rst_n`` rises, and accepts words from the third
+  or the fourth. A release that reaches the synchronizer within its recovery
+  window before an edge, or within the 6 ns that the SDC allows from the port,
+  is taken one edge later, so a controller sends its first word at the
+  fourth edge.
 * After either reset the bridge sends the configuration of all four lines to
   the core again. A command that was pending on the other side at the reset is
   completed first, so it is carried out whole or not at all.

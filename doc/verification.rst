@@ -476,13 +476,15 @@ output flop removed (``ec_sync.sv``)           detects its release. The first fl
 -----------------------------------------
 
 The specification sets ``core_reset`` whenever the core leaves a reset while
-the ring domain is out of reset (specification, section 5.2), and gives no
-minimum time out of reset. The core reset is released two ``clk`` edges after
-``rst_n`` rises, and the ring side records the release at the third
-``ring_clk`` edge after that, at most about 175 ns after ``rst_n`` rises. The
-RTL does not record a release when a new core reset starts before that edge.
-``core_reset`` then stays clear during the second reset and is set only at its
-release.
+the ring domain is out of reset (specification, section 5.2). The core reset is released at the second ``clk``
+edge after ``rst_n`` rises, and the ring side records the release at the third
+``ring_clk`` edge after that. A release that reaches a synchronizer within its
+recovery window before an edge, or within the 6 ns that the SDC allows from
+the port, is taken one edge later in each synchronizer. The release is
+therefore recorded at most about 6 + 3 x 12.58 + 4 x 50 = 244 ns after
+``rst_n`` rises. The RTL does not record a release when a new core reset
+starts before that edge. ``core_reset`` then stays clear during the second
+reset and is set only at its release.
 
 A copy of the testbench held ``rst_n`` low for 200 ns, released it, asserted it
 again after a gap swept from 10 to 260 ns in steps of 5 ns and read
@@ -503,8 +505,8 @@ The same copy of the testbench applied single core resets of 2 to 119 ns,
 far below the specification's minimum length, and both the RTL and the mutant
 set ``core_reset`` after every one of them.
 
-The specification therefore requires ``rst_n`` to stay high for at least 4
-periods of ``ring_clk`` after a release (section 5.2). Within that rule the
+The specification therefore requires ``rst_n`` to stay high for at least 5
+periods of ``ring_clk`` (250 ns) after a release (section 5.2). Within that rule the
 third survivor is equivalent to the RTL.
 
 5.3 Other checks
