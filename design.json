@@ -65,7 +65,8 @@
       "+test=reset_ring",
       "+test=reset_both +seed=3",
       "+test=commands",
-      "+test=reset_both +seed=5 +case=reset"
+      "+test=reset_both +seed=5 +case=reset",
+      "+test=pairing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,6 +33,19 @@ module parowan_ec_tb;
   localparam real RING_PHASE_NS  = 7.37;
   localparam real RESET_MIN_NS   = 200.0;
 
+  // Stream pairing limits and the pairing run. Within the limits a transmit
+  // word waits only for a free cycle of its history store, which the filter
+  // leaves every second cycle, so one sample period is ample. A receive word
+  // waits at most for the line-block in its line's full buffer to be filtered
+  // behind three others, 4 x 256 cycles plus four line switches of 4 cycles.
+  localparam int  LEAD_LIMIT     = 192;
+  localparam int  LAG_LIMIT      = 16;
+  localparam int  PAIRING_BLOCKS = 8;
+  localparam int  BUILD_BLOCKS   = 3;
+  localparam int  SETTLE_BLOCKS  = 2;
+  localparam int  TX_HOLD_LIMIT  = 72;
+  localparam int  RX_HOLD_LIMIT  = 1040;
+
   // register addresses
   localparam logic [7:0] LINE_CONFIG = 8'h00;
   localparam logic [7:0] COEF_ADDR   = 8'h01;
@@ -56,6 +69,7 @@ module parowan_ec_tb;
   localparam int SCHED_ALIGNED   = 1;
   localparam int SCHED_LEAD      = 2;
   localparam int SCHED_RANDOM    = 3;
+  localparam int SCHED_PAIRING   = 4;
 
   // ring output checks
   localparam int RING_FULL         = 0;
@@ -410,6 +424,10 @@ module parowan_ec_tb;
   int          rx_cur_n;
   int          rx_next         [LINES];
   int          rx_sent         [LINES];
+  int          lead_samples    [LINES];
+  int          lag_samples     [LINES];
+  int          tx_turn         = 0;
+  int          rx_turn         = 0;
 
   function automatic longint release_cycle(bit receive, int line, int n);
     longint at;
@@ -466,13 +484,49 @@ module parowan_ec_tb;
     return best;
   endfunction
 
+  // Pairing sources, with every line due at base_cycle + 72 n. A leading line
+  // offers transmit sample n once receive sample n - lead is in, a lagging
+  // line once receive sample n + lag - 1 is in, so each sits on its limit.
+  function automatic bit pair_tx_available(int line, int n);
+    int wanted;
+    if (n >= tx_limit[line] || n >= hold[line]) return 1'b0;
+    if (cycle < base_cycle + longint'(n - lead_samples[line]) * SAMPLE_CYCLES) return 1'b0;
+    if (lag_samples[line] > 0) begin
+      wanted = n + lag_samples[line] - 1;
+      if (wanted > rx_limit[line] - 1) wanted = rx_limit[line] - 1;
+      return rx_sent[line] > wanted;
+    end
+    return lead_samples[line] == 0 || rx_sent[line] > n - lead_samples[line];
+  endfunction
+
+  function automatic bit pair_rx_available(int line, int n);
+    if (n >= rx_limit[line] || n >= hold[line]) return 1'b0;
+    if (cycle < base_cycle + longint'(n) * SAMPLE_CYCLES) return 1'b0;
+    return tx_sent[line] > n - lag_samples[line];
+  endfunction
+
+  // transmit in round-robin order, receive in the fixed order 0 to 3
+  function automatic int pair_pick(bit receive);
+    int line;
+    for (int k = 0; k < LINES; k++) begin
+      line = ((receive ? rx_turn : tx_turn) + k) % LINES;
+      if (receive && rx_next[line] < rx_limit[line])
+        return pair_rx_available(line, rx_next[line]) ? line : -1;
+      if (!receive && pair_tx_available(line, tx_next[line]))
+        return line;
+    end
+    return -1;
+  endfunction
+
   always @(negedge clk) begin : sources
     int line;
 
     // transmit stream
     if (!tx_busy) begin
-      line = (random_gaps && rand32() % 3 == 0) ? -1 : pick_line(1'b0);
+      if (schedule == SCHED_PAIRING) line = pair_pick(1'b0);
+      else line = (random_gaps && rand32() % 3 == 0) ? -1 : pick_line(1'b0);
       if (line >= 0) begin
+        tx_turn     = (line + 1) % LINES;
         tx_busy     = 1'b1;
         tx_cur_line = line;
         tx_cur_n    = tx_next[line];
@@ -489,8 +543,10 @@ module parowan_ec_tb;
 
     // receive stream
     if (!rx_busy) begin
-      line = (random_gaps && rand32() % 3 == 0) ? -1 : pick_line(1'b1);
+      if (schedule == SCHED_PAIRING) line = pair_pick(1'b1);
+      else line = (random_gaps && rand32() % 3 == 0) ? -1 : pick_line(1'b1);
       if (line >= 0) begin
+        rx_turn     = (line + 1) % LINES;
         rx_busy     = 1'b1;
         rx_cur_line = line;
         rx_cur_n    = rx_next[line];
@@ -537,6 +593,19 @@ module parowan_ec_tb;
   longint      rx_last_cycle  [LINES];
   int          rx_beats       [LINES];
   int          sample_cycles_max = 0;
+
+  // pairing run: word waits, steady-state rate and the stall watchdog
+  int          tx_word_wait   = 0;
+  int          rx_word_wait   = 0;
+  int          tx_wait_max    = 0;
+  int          rx_wait_max    = 0;
+  int          steady_from    = NO_LIMIT;
+  longint      steady_first   [LINES];
+  longint      steady_last    [LINES];
+  int          steady_beats   [LINES];
+  int          late_max       = 0;
+  bit          stall_watch    = 1'b0;
+  longint      last_move      = 0;
 
   // core reset and clear
   bit          tx_up          = 1'b1;
@@ -633,9 +702,26 @@ module parowan_ec_tb;
     end
   endfunction
 
+  // a line-block is modelled once both halves of its last pair are in
+  function automatic void pair_complete(int line, int n);
+    if (n % lanes != lanes - 1) return;
+    rx_block_cycle[line * 65536 + n / lanes] = cycle;
+    model_block(line, n / lanes);
+  endfunction
+
+  function automatic void stall_report();
+    string counts = "";
+    for (int line = 0; line < LINES; line++)
+      counts = {counts, $sformatf(", line %0d tx %0d/%0d rx %0d/%0d", line,
+                                  tx_sent[line], tx_limit[line], rx_sent[line], rx_limit[line])};
+    fail($sformatf("no transmit or receive word moved for %0d cycles (tx_valid %b line %0d, rx_valid %b line %0d)%s",
+                   STALL_TIMEOUT, tx_valid, tx_line, rx_valid, rx_line, counts));
+  endfunction
+
   always @(posedge clk) begin : stream_monitor
     int line;
     int n;
+    int late;
     cycle++;
 
     // reset and clear
@@ -662,29 +748,59 @@ module parowan_ec_tb;
     if (rx_valid && !rx_ready) rx_held_cycles++;
     if (res_valid && !res_ready) res_held_cycles++;
 
+    // held-off cycles of each offered word
+    if (tx_busy && tx_valid && !tx_ready) tx_word_wait++;
+    if (rx_busy && rx_valid && !rx_ready) rx_word_wait++;
+    if (tx_word_wait > tx_wait_max) tx_wait_max = tx_word_wait;
+    if (rx_word_wait > rx_wait_max) rx_wait_max = rx_word_wait;
+    if (schedule == SCHED_PAIRING && tx_word_wait == TX_HOLD_LIMIT + 1)
+      fail($sformatf("transmit sample %0d of line %0d held off over %0d cycles", tx_cur_n, tx_cur_line, TX_HOLD_LIMIT));
+    if (schedule == SCHED_PAIRING && rx_word_wait == RX_HOLD_LIMIT + 1)
+      fail($sformatf("receive sample %0d of line %0d held off over %0d cycles", rx_cur_n, rx_cur_line, RX_HOLD_LIMIT));
+
     // transfers
     if (tx_valid && tx_ready) begin
+      line = tx_cur_line;
+      n    = tx_cur_n;
       if (!tx_busy) fail("transmit transfer without an offered sample");
-      tx_sent[tx_cur_line]++;
+      tx_word_wait = 0;
+      tx_sent[line]++;
       tx_busy = 1'b0;
+      if (rx_sent[line] > n) pair_complete(line, n);
     end
     if (rx_valid && rx_ready) begin
       line = rx_cur_line;
       n    = rx_cur_n;
       if (!rx_busy) fail("receive transfer without an offered sample");
-      if (tx_sent[line] <= n && !pair_relaxed)
+      if (tx_sent[line] <= n - lag_samples[line] && !pair_relaxed)
         fail($sformatf("bench sent receive sample %0d of line %0d ahead of its transmit sample", n, line));
+      rx_word_wait = 0;
       rx_sent[line]++;
       rx_busy = 1'b0;
-      if (n % lanes == lanes - 1) begin
-        rx_block_cycle[line * 65536 + n / lanes] = cycle;
-        model_block(line, n / lanes);
-      end
+      if (tx_sent[line] > n) pair_complete(line, n);
       if (rx_beats[line] == 0) rx_first_cycle[line] = cycle;
       rx_last_cycle[line] = cycle;
       rx_beats[line]++;
+
+      // rate after the lead has settled
+      if (n >= steady_from) begin
+        if (steady_beats[line] == 0) steady_first[line] = cycle;
+        steady_last[line] = cycle;
+        steady_beats[line]++;
+        late = int'(cycle - base_cycle) - n * SAMPLE_CYCLES;
+        if (late > late_max) late_max = late;
+      end
     end
     if (pair_relaxed && tx_sent[0] > 0) pair_relaxed = 1'b0;
+
+    // stall watchdog
+    if (stall_watch) begin
+      if ((tx_valid && tx_ready) || (rx_valid && rx_ready) || segment_done()) last_move = cycle;
+      else if (cycle - last_move >= STALL_TIMEOUT) begin
+        stall_report();
+        finish_run();
+      end
+    end
   end
 
   // ===========================================================================
@@ -1401,6 +1517,11 @@ module parowan_ec_tb;
     pair_relaxed = preoffer;
     burst_open   = 1'b0;
     res_waiting  = 1'b0;
+    tx_word_wait = 0;
+    rx_word_wait = 0;
+    tx_turn      = 0;
+    rx_turn      = 0;
+    steady_from  = NO_LIMIT;
     rx_block_cycle.delete();
     model_coef_at.delete();
     for (int line = 0; line < LINES; line++) begin
@@ -1408,6 +1529,9 @@ module parowan_ec_tb;
       tx_sent[line]      = 0;
       rx_next[line]      = 0;
       rx_sent[line]      = 0;
+      lead_samples[line] = 0;
+      lag_samples[line]  = 0;
+      steady_beats[line] = 0;
       shift[line]        = 0;
       hold[line]         = (preoffer && line == 0) ? 1 : 0;
       tx_limit[line]     = (segment < segment_count) ? lanes * segment_blocks[segment] : 0;
@@ -1837,6 +1961,82 @@ module parowan_ec_tb;
   endtask
 
   // ===========================================================================
+  // Pairing run
+  // ===========================================================================
+
+  int lead_option = LEAD_LIMIT;
+
+  // Line 0 leads from the clear when lead_block is 0, else from that block on.
+  task automatic pairing_part(int part, logic [LINES-1:0] enable, logic [LINES-1:0] adapt, int lead_block, int lag_line);
+    string      what;
+    logic [6:0] setting [LINES];
+    real        rate;
+    real        rate_max;
+    what = $sformatf("pairing part %0d", part);
+
+    // both resets and the configuration
+    if (part > 0) begin
+      reset_pulse(RESET_MIN_NS, 1'b1, segment_count + part, 1'b0);
+      ring_idle(RING_IGNORED + 1);
+      wait_ready(what);
+    end else
+      sources_restart(segment_count, 1'b0);
+    for (int line = 0; line < LINES; line++) begin
+      setting[line] = {5'(rand_range(6, 12)), adapt[line], enable[line]};
+      reg_write(LINE_CONFIG, line, {25'd0, setting[line]});
+    end
+    for (int line = 0; line < LINES; line++) status_wait(line, 0, what);
+
+    // Traffic. The extra transmit samples of the leading line and receive
+    // samples of the lagging line keep both on their limits to the last pair.
+    tx_wait_max = 0;
+    rx_wait_max = 0;
+    late_max    = 0;
+    latency_max = 0;
+    base_cycle  = cycle + 2;
+    steady_from = lanes * (lead_block + SETTLE_BLOCKS);
+    for (int line = 0; line < LINES; line++) begin
+      tx_limit[line]    = lanes * PAIRING_BLOCKS + ((line == 0) ? lead_option : 0);
+      rx_limit[line]    = lanes * PAIRING_BLOCKS + ((line == lag_line) ? LAG_LIMIT - 1 : 0);
+      lag_samples[line] = (line == lag_line) ? LAG_LIMIT : 0;
+      hold[line]        = NO_LIMIT;
+    end
+    last_move   = cycle;
+    stall_watch = 1'b1;
+    while (rx_sent[0] < lanes * lead_block) @(posedge clk);
+    lead_samples[0] = lead_option;
+    wait_segment_done(what);
+    stall_watch = 1'b0;
+
+    // rate over the steady part
+    rate_max = 0.0;
+    for (int line = 0; line < LINES; line++) begin
+      if (steady_beats[line] < 2) begin
+        fail($sformatf("%s: line %0d has %0d receive samples in the steady part", what, line, steady_beats[line]));
+        continue;
+      end
+      rate = real'(steady_last[line] - steady_first[line]) / real'(steady_beats[line] - 1);
+      if (rate > rate_max) rate_max = rate;
+    end
+    $display("%s: lead %0d from block %0d, %s, settings %h %h %h %h: %.3f cycles per sample period from block %0d, held off up to tx %0d rx %0d cycles, receive up to %0d cycles late, latency up to %0d cycles",
+             what, lead_option, lead_block, (lag_line < 0) ? "no lag" : $sformatf("lag %0d on line %0d", LAG_LIMIT, lag_line),
+             setting[0], setting[1], setting[2], setting[3], rate_max, lead_block + SETTLE_BLOCKS,
+             tx_wait_max, rx_wait_max, late_max, latency_max);
+    if (rate_max > real'(SAMPLE_CYCLES) + 1.0e-9)
+      fail($sformatf("%s: %.3f cycles per sample period, limit %0d", what, rate_max, SAMPLE_CYCLES));
+  endtask
+
+  // enable and adapt masks by line, lead from the clear or from a later block
+  task automatic pairing_run();
+    pairing_part(0, 4'b1111, 4'b1111, 0,            -1);
+    pairing_part(1, 4'b1111, 4'b1111, BUILD_BLOCKS, 3);
+    pairing_part(2, 4'b0000, 4'b0101, 0,            2);
+    pairing_part(3, 4'b0000, 4'b1010, BUILD_BLOCKS, 1);
+    pairing_part(4, 4'b1010, 4'b1100, 0,            3);
+    pairing_part(5, 4'b0101, 4'b0011, BUILD_BLOCKS, 2);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1845,7 +2045,9 @@ module parowan_ec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("vec_dir=%s", vec_dir));
+    void'($value$plusargs("lead=%d", lead_option));
     run_name = $test$plusargs("seed=") ? $sformatf("%s seed %0d", test_name, seed) : test_name;
+    if ($test$plusargs("lead=")) run_name = $sformatf("%s lead %0d", run_name, lead_option);
     rng_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (rng_state == 0) rng_state = 1;
 
@@ -1857,6 +2059,7 @@ module parowan_ec_tb;
       "reset_core":              case_name = "reset";
       "reset_both":              case_name = "latency";
       "commands":                case_name = "backpressure";
+      "pairing":                 case_name = "latency";
       default: begin
         fail($sformatf("unknown run '+test=%s'", test_name));
         finish_run();
@@ -1913,6 +2116,10 @@ module parowan_ec_tb;
         random_gaps      = 1'b1;
         res_ready_random = 1'b1;
       end
+      "pairing": begin
+        schedule        = SCHED_PAIRING;
+        latency_checked = 1'b1;
+      end
       default: begin
         schedule = SCHED_STAGGERED;
         chatter  = 1'b1;
@@ -1942,7 +2149,8 @@ module parowan_ec_tb;
         end
       join_none
 
-    run_case();
+    if (test_name == "pairing") pairing_run();
+    else run_case();
 
     // after the case
     if (test_name == "reset_ring") begin
