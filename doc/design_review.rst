@@ -151,3 +151,20 @@ F11    One strap of each net per pitch cannot      medium    Three strap pairs i
        distances share no divisor above                      specification). Laid with STRAP_GRID =
        0.68 um (probe 27d).                                  pitch, not yet in a signed-off run.
 =====  ==========================================  ========  ==========================================  ===================================
+
+4. Stream Pairing After Release 1.1
+===================================
+
+Release 1.1 stopped both streams in the case below, which its interface
+allowed. The interface now limits the sources, and the design is unchanged.
+
+=====  ==========================================  ========  ==========================================  ===================================
+No.    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===================================
+P1     One line's transmit stream far ahead (300   high      The sources keep a lead of at most 192      ``test=pairing`` (both limits;
+       samples) meets the history hold-off, its              samples and a lag of at most 16 samples     fails with ``+lead=300``)
+       held word blocks the other lines' words,              per line. Within them no transmit word
+       and a receive source that waits for one of            meets the hold-off and every receive
+       them stops both streams for good. A lag               buffer that is full holds a ready
+       beyond the receive buffer does the same.              line-block.
+=====  ==========================================  ========  ==========================================  ===================================

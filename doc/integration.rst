@@ -157,8 +157,8 @@ sequence is shown below.
 The streams of a line are paired by sample index. Transmit sample n should
 be transferred no later than receive sample n, which the latency of the
 specification (section 3.2) assumes. A later one is allowed within a lag of
-16 samples and adds its lag to the latency, and an earlier one costs nothing
-within a lead of 192 samples (interface, section 2). These limits hold for
+16 samples and delays the residuals, and an earlier one costs nothing within
+a lead of 192 samples (interface, section 2). These limits hold for
 enabled and disabled lines, and with them no pair of sources stops the
 streams. After every ``rst_n`` both sources must restart every line at the
 same sample index and drop any sample of a pair whose other half was not

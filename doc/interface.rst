@@ -69,8 +69,8 @@ every line, enabled or disabled:
 
 Transmit sample ``n`` should be transferred no later than receive sample ``n``,
 which the latency of specification section 3.2 assumes. A later one is allowed
-within the lag and adds its lag to the latency. An earlier one costs nothing
-within the lead. With sources that keep both rules, ``tx_ready`` never holds a
+within the lag and delays the residuals (specification, section 3.2). An
+earlier one costs nothing within the lead. With sources that keep both rules, ``tx_ready`` never holds a
 sample off for its history, the block takes every offered word within a
 bounded time while ``res_ready`` is not held low, and a source may wait for
 any transfer of the other stream that the rules allow it to wait for.

@@ -175,8 +175,11 @@ The residual latency of a line-block is the number of ``clk`` cycles from the
 transfer of its last receive sample to the transfer of its last residual, with
 ``res_ready`` held high. It is at most 1,100 cycles when transmit sample ``n``
 of a line is transferred no later than receive sample ``n`` of that line. A
-later transmit sample, which the interface allows within its lag rule, adds
-its lag to the latency, cycle for cycle.
+later transmit sample, which the interface allows within its lag rule, delays
+the line-block by its lag. While a lagging transmit stream catches up, a
+line-block can also wait for the update of the line-block before it, so its
+latency counted from the later transfer of its last pair can exceed 1,100
+cycles (1,222 were seen on the testbench).
 
 The worst case has all four lines aligned. The last line served waits for the
 other three. The budget is derived in the table below.

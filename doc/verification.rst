@@ -77,7 +77,50 @@ Run                                    Checks
                                        two transfers of a sample pair, tap 255 written across the clear
 ``test=reset_ring``                    ``ring_rst_n`` in every ring cycle of a pending coefficient write
 ``test=reset_both``, two seeds         Both resets from a random state, then a case bit-identical
+``test=pairing``                       Sources on the lead and lag limits of the interface (section 3.1)
 =====================================  ===================================================================
+
+3.1 Stream pairing limits
+-------------------------
+
+The pairing run drives all four lines at exactly the full rate. Its
+transmit source offers the lines that have a sample available in
+round-robin order and holds each word until it is transferred. Its receive
+source takes the lines in the fixed order 0 to 3 and waits for each pair's
+transmit sample. Line 0 leads by 192 samples, and one other line lags by 16
+samples with a transmit source that waits for those receive transfers. The
+run has six parts, each from both resets: all lines adapting (with the lead
+from the clear, and from line-block 3 with a lag), all lines disabled, and
+two mixes of enabled and disabled lines. It checks exact residuals, 72
+cycles per sample period in the steady part, a hold-off of at most 72 cycles
+for each transmit word and 1,040 for each receive word, and stops with the
+counts of every line when no word moves for 20,000 cycles.
+
+With ``+lead=300`` the run fails as below. This is the case that stopped both
+streams under the interface of release 1.1, which set no lead limit. Line
+0's transmit sample 261 is held off for its history, the lines' words queue
+behind it, and the receive source waits for one of them.
+
+.. code-block:: text
+
+   BENCH FAIL pairing lead 300: cycle 816, ...: transmit sample 261 of line 0 held off over 72 cycles
+   BENCH FAIL pairing lead 300: cycle 20761, ...: no transmit or receive word moved for 20000 cycles
+   (tx_valid 1 line 0, rx_valid 0 line 1), line 0 tx 261/428 rx 5/128, line 1 tx 4/128 rx 4/128, ...
+
+A sweep of the same run outside the rules gives the margins. Leads up to 230
+samples meet no hold-off. From 235 to 244 the transmit hold-off is met but
+the streams keep moving, and from 245 both stop for good. A lag of 17
+samples passes with a receive word held for 918 cycles, and lags of 24 and
+more stop both streams, because a line's receive buffer holds two
+line-blocks.
+
+Within the rules no pair of sources can stop the streams. A transmit word
+within the lead never meets the history hold-off (specification, section
+4.1), so it waits only for a free cycle of its history store. A receive word
+waits only while its line's buffer holds two line-blocks. The older of them
+has its newest transmit sample in the store, because its receive sample
+``16b + 31`` was offered only after transmit sample ``16b + 15`` had been
+transferred, so it is ready and the scheduler starts it in bounded time.
 
 4. Own Checks
 =============
