@@ -144,8 +144,9 @@ Make target                    Check
 ``check-scan-shift``           Scan chains of the final database, traced and shifted
 ``check-sram-drc``             The kit's back-end DRC rules along each SRAM pin edge, on the
                                layout with the SRAMs' own GDS
-``report-clocks``              Clock latency at the port registers and clock-pin slew, both
-                               modes, three corners
+``report-clocks``              Clock latency at the port registers, clock-pin slew, and slew at
+                               every pin of each clock's network (section 4.11), both modes,
+                               three corners
 =============================  ==================================================================
 
 4.1 Four-state X check
@@ -359,42 +360,47 @@ patch in ``faults/``. A fault on a built file damages the copy's file and
 calls the check's script, not its make target, because the flow stamps of a
 copy name other paths and make would run the flow again there. The layout
 files that these faults read are named under ``needs``, so that they are
-copied from a large build. The clock report fault runs one mode and corner
-(func, tt).
+copied from a large build. The clock report faults run one mode and corner
+(func, ff), the one corner at which the clean tree meets the clock-path limit
+at every pin (section 4.11).
 
 The faults are listed in the following table with what the check printed.
 
-========================  =========================  ==============================  ===================================
-Check                     Fault                      Bad input                       Printed
-========================  =========================  ==============================  ===================================
-``xcheck``                ``xcheck_tx_count_reset``  Reset of the transmit queue     ``tx_ready`` unknown from ``clk``
-                                                     count removed from              edge 294, at 3,432 of 4,000 edges
-                                                     ``ec_stream_in.sv``
-``xcheck-netlist``        ``xcheck_netlist_open_d``  D input of the                  ``ring_out_valid`` unknown from
-                                                     ``ring_out_valid`` register     ``ring_clk`` edge 4, at 996 of
-                                                     left open in the views'         1,006 edges
-                                                     netlist
-``check-coef-path``       ``coef_path_extra_stage``  A second operand register in    Worst edge 8, limit 7
-                                                     the lane
-``check-cells``           ``cells_netlist_twice``    Synthesized netlist written     76,404 logic cells exceed 58,500
-                                                     twice over
-``check-floorplan``       ``floorplan_pin_east``     ``tx_valid`` moved to the east  Pin sides: ``tx_valid`` on east,
-                                                     edge of the placed database     wanted west
-``check-withdrawn-sram``  ``withdrawn_sram_view``    The 32x512 LEF added to the     The view list names the 32x512
-                                                     run-time view list              macro
-``check-scan-shift``      ``scan_chain_cut``         SCD pin of the last flop of     Chain 3 ends without reaching
-                                                     chain 3 left open in the final  ``scan_out[3]``, one flop in no
-                                                     database                        chain, no marker within 20,000
-                                                                                     cycles
-``report-clocks``         ``clock_leaf_weak``        Leaf buffer of the              17 clock pins at up to 0.685 ns,
-                                                     ``tx_ready`` register changed   over the SDC's limit and over
-                                                     to clkbuf_1 in the final        0.150 ns
-                                                     database
-``check-sram-drc``        ``sram_edge_met4``         A 0.3 x 1.0 um met4 rectangle   ``m4.2``, 1 marker inside the
-                                                     0.2 um from the ``dout0[27]``   windows (by hand on run 23's
-                                                     pin strip of one SRAM, in the   and run 25's GDS; 0 markers
-                                                     streamed GDS                    without the rectangle)
-========================  =========================  ==============================  ===================================
+========================  ===========================  ==============================  ===================================
+Check                     Fault                        Bad input                       Printed
+========================  ===========================  ==============================  ===================================
+``xcheck``                ``xcheck_tx_count_reset``    Reset of the transmit queue     ``tx_ready`` unknown from ``clk``
+                                                       count removed from              edge 294, at 3,432 of 4,000 edges
+                                                       ``ec_stream_in.sv``
+``xcheck-netlist``        ``xcheck_netlist_open_d``    D input of the                  ``ring_out_valid`` unknown from
+                                                       ``ring_out_valid`` register     ``ring_clk`` edge 4, at 996 of
+                                                       left open in the views'         1,006 edges
+                                                       netlist
+``check-coef-path``       ``coef_path_extra_stage``    A second operand register in    Worst edge 8, limit 7
+                                                       the lane
+``check-cells``           ``cells_netlist_twice``      Synthesized netlist written     76,404 logic cells exceed 58,500
+                                                       twice over
+``check-floorplan``       ``floorplan_pin_east``       ``tx_valid`` moved to the east  Pin sides: ``tx_valid`` on east,
+                                                       edge of the placed database     wanted west
+``check-withdrawn-sram``  ``withdrawn_sram_view``      The 32x512 LEF added to the     The view list names the 32x512
+                                                       run-time view list              macro
+``check-scan-shift``      ``scan_chain_cut``           SCD pin of the last flop of     Chain 3 ends without reaching
+                                                       chain 3 left open in the final  ``scan_out[3]``, one flop in no
+                                                       database                        chain, no marker within 20,000
+                                                                                       cycles
+``report-clocks``         ``clock_leaf_weak``          Leaf buffer of the              At ff, 7 clock pins at up to
+                                                       ``tx_ready`` register changed   0.460 ns, over the SDC's 0.30 ns
+                                                       to clkbuf_1 in the final        (run 29)
+                                                       database
+``report-clocks``         ``clock_port_buffer_weak``   Buffer beside the ``clk`` pin   At ff, 2 pins of the clock network
+                                                       changed to clkbuf_1 in the      at up to 0.310 ns, while every
+                                                       final database                  register clock pin stays within
+                                                                                       the limit (run 29)
+``check-sram-drc``        ``sram_edge_met4``           A 0.3 x 1.0 um met4 rectangle   ``m4.2``, 1 marker inside the
+                                                       0.2 um from the ``dout0[27]``   windows (by hand on run 23's
+                                                       pin strip of one SRAM, in the   and run 25's GDS; 0 markers
+                                                       streamed GDS                    without the rectangle)
+========================  ===========================  ==============================  ===================================
 
 The faults check was run alone on a copy of run 18's build with the
 committed flow and passed all 8 faults in 353 s. In run 25 the sign-off
@@ -456,6 +462,38 @@ north (VPWR at 1,358.020 um off the grid), and passed without the move.
 ``faults/strap_off_pitch.py`` plants that move. It is not yet a fault of the
 sign-off configuration, because the item runs only with the pitch grid,
 which is not the flow's default until a run signs off with it.
+
+4.11 Clock network slew
+-----------------------
+
+The SDC limits the slew on the clock paths of both clocks to 0.30 ns
+(``set_max_transition -clock_path``). OpenSTA holds the pins inside a clock
+tree to the design's limit only, so the clock report traces each clock from
+its source port through every buffer, inverter, clock gate and multiplexer to
+the clock pins of its sinks, and holds every pin on the way to the SDC's
+clock-path limit, in both modes and at every corner. A pin of no known stage,
+a pin without a slew, a clock net that the trace does not reach, or an SDC
+without the limit fails the item.
+
+On the final layout of run 29 the clock pins of the registers and SRAMs meet
+the limit at every corner, but pins inside the trees do not. The figures are
+given in the following table for the functional mode. The shift mode gives
+the same figures, because ``test_mode`` only opens the line clock gates.
+
+============  ======  ======  ========  =================
+Clock         Corner  Pins    Worst     Pins over 0.30 ns
+============  ======  ======  ========  =================
+``clk``       ss      11,375  0.684 ns  249
+``clk``       tt      11,375  0.412 ns  25
+``clk``       ff      11,375  0.284 ns  0
+``ring_clk``  ss      442     0.313 ns  11
+``ring_clk``  tt      442     0.200 ns  0
+``ring_clk``  ff      442     0.146 ns  0
+============  ======  ======  ========  =================
+
+The pins over are the inputs of leaf buffers and of the wire repeaters that
+``repair_clock_nets`` adds. The cause and the fixes tried are given in
+signoff/pending, where both items stand open.
 
 5. Known Weaknesses
 ===================

@@ -120,7 +120,7 @@ signoff)
     layout_step sram-drc   make check-sram-drc
     layout_step detours-route make check-detours-route
     layout_step detours-final make check-detours-final
-    layout_step clocks     make report-clocks
+    layout_step clocks     make -k report-clocks
 
     # The sign-off command, every group, mode and corner
     layout_step signoff    verdict make signoff-run

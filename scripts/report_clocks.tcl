@@ -59,9 +59,13 @@ proc say {text} {
     puts $text
 }
 
+# A failed item is also printed as CHECK/CLOCK in the item column that the
+# sign-off steps match against signoff/pending.
 proc verdict {item pass text} {
-    if {!$pass} { incr ::failures }
     say [format "%-4s %-34s %s" [expr {$pass ? "PASS" : "FAIL"}] $item $text]
+    if {$pass} return
+    incr ::failures
+    puts [format "FAIL  %-24s %s" [join [lrange [split $item /] 0 1] /] $item]
 }
 
 # A figure that cannot be computed fails its item and the run.
@@ -291,6 +295,7 @@ foreach check $checks {
 # The SDC's own limits as OpenSTA read them, for the whole design or for
 # the clock paths of single clocks
 set slew_limits {}
+set clock_path_limits {}
 set design_limit ""
 set file [open $constraints]
 while {[gets $file line] >= 0} {
@@ -298,7 +303,15 @@ while {[gets $file line] >= 0} {
     set value [lsearch -inline -regexp [split $line] {^[0-9.]+$}]
     if {$value eq ""} { error "report_clocks: no limit found in '$line'" }
     if {[regexp {get_clocks \{?([^\]\}]+)} $line -> names]} {
-        foreach name $names { dict set slew_limits $name $value }
+        foreach name $names {
+            dict set slew_limits $name $value
+            if {![string match {*-clock_path*} $line]} continue
+            set limit $value
+            if {[dict exists $clock_path_limits $name]} {
+                set limit [expr {min($limit, [dict get $clock_path_limits $name])}]
+            }
+            dict set clock_path_limits $name $limit
+        }
     } elseif {[string match {*current_design*} $line]} {
         set design_limit [expr {$design_limit eq "" ? $value : min($design_limit, $value)}]
     }
@@ -352,6 +365,198 @@ foreach clock [all_clocks] {
 }
 if {$unclocked} {
     say "$unclocked register clock pins see no clock in this mode"
+}
+say ""
+foreach check $checks {
+    verdict {*}$check
+}
+
+# =============================================================================
+# Clock network slew
+# =============================================================================
+
+# OpenSTA holds the pins inside a clock tree to the design's limit only, not
+# to a -clock_path limit, so the report traces each clock from its source to
+# the clock pins of its sinks and holds every pin on the way to that limit.
+
+# {stage pins} of a load pin on a clock net: its kind, and the output pins
+# that carry the clock on
+proc network_stage {pin} {
+    if {[$pin is_top_level_port]} {
+        return [list [expr {[$pin is_load] ? "output_port" : "unclassified"}] {}]
+    }
+    set cell [[$pin instance] liberty_cell]
+    if {$cell eq "NULL" || ![$pin is_load]} {
+        return {unclassified {}}
+    }
+    set master [$cell name]
+    set port [$pin liberty_port]
+    set term [$port name]
+    if {[get_property $port is_register_clock]} {
+        return [list [expr {$master in $::macros ? "macro" : "register"}] {}]
+    }
+    if {[$cell is_buffer]} {
+        set stage buffer
+    } elseif {[$cell is_inverter]} {
+        set stage inverter
+    } elseif {[regexp {__s?dlclkp_} $master] && $term eq "CLK"} {
+        set stage gate
+    } elseif {[regexp {__mux2i?_} $master] && $term in {A0 A1}} {
+        set stage mux
+    } elseif {[regexp {__diode_} $master]} {
+        return {diode {}}
+    } else {
+        return {unclassified {}}
+    }
+    set outputs {}
+    set iterator [[$pin instance] pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[get_property $other direction] eq "output"} { lappend outputs $other }
+    }
+    $iterator finish
+    return [list $stage $outputs]
+}
+
+proc db_net_name {pin} {
+    if {[$pin is_top_level_port]} {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet]
+    } else {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Each clock's pins as {pin {stage cell slew}}, traced from its sources
+set network {}
+set traced_nets {}
+foreach clock [all_clocks] {
+    set pins {}
+    set drivers {}
+    foreach source [$clock sources] {
+        dict set pins [get_full_name $source] [list port $source]
+        lappend drivers $source
+    }
+    while {[llength $drivers]} {
+        set driver [lindex $drivers end]
+        set drivers [lrange $drivers 0 end-1]
+        dict set traced_nets [db_net_name $driver] 1
+        set iterator [$driver connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {[$pin is_hierarchical] || [dict exists $pins [get_full_name $pin]]} continue
+            lassign [network_stage $pin] stage outputs
+            dict set pins [get_full_name $pin] [list $stage $pin]
+            foreach output $outputs {
+                if {[dict exists $pins [get_full_name $output]]} continue
+                dict set pins [get_full_name $output] [list $stage $output]
+                lappend drivers $output
+            }
+        }
+        $iterator finish
+    }
+    set entries {}
+    dict for {name entry} $pins {
+        lassign $entry stage pin
+        set cell [expr {[$pin is_top_level_port] ? "port" : [[[$pin instance] liberty_cell] name]}]
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        set slew ""
+        if {[string is double -strict $rise] && [string is double -strict $fall]} {
+            set slew [expr {max($rise, $fall)}]
+        }
+        dict set entries $name [list $stage $cell $slew]
+    }
+    dict set network [get_name $clock] $entries
+}
+
+# Every net of OpenSTA's own clock network must have been traced.
+set untraced {}
+foreach net [sta::find_all_clk_nets] {
+    if {![dict exists $traced_nets [$net getName]]} { lappend untraced [$net getName] }
+}
+
+set stages {port buffer inverter gate mux register macro diode output_port unclassified}
+set most_listed 10
+
+say ""
+say "Slew at every pin of each clock's network, both edges, in ns"
+say ""
+say [format "%-10s %-12s %7s %7s %7s %7s" clock stage pins worst limit over]
+
+set checks {}
+set listed {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set item "clock_tree_slew/$name/$mode/$corner"
+    if {![dict exists $clock_path_limits $name]} {
+        unknown $item "the SDC sets no -clock_path max_transition for $name"
+        continue
+    }
+    set limit [dict get $clock_path_limits $name]
+    set entries [dict get $network $name]
+    if {[dict size $entries] < 2} {
+        unknown $item "$name reaches no pin beyond its source"
+        continue
+    }
+    set over {}
+    set unread {}
+    set worst 0.0
+    set worst_pin ""
+    foreach stage $stages {
+        set count 0
+        set stage_worst 0.0
+        set stage_over 0
+        dict for {pin entry} $entries {
+            lassign $entry kind cell slew
+            if {$kind ne $stage} continue
+            incr count
+            if {![string is double -strict $slew]} {
+                lappend unread $pin
+                continue
+            }
+            set stage_worst [expr {max($stage_worst, $slew)}]
+            if {$slew > $limit} {
+                incr stage_over
+                lappend over [list $pin $kind $cell $slew]
+            }
+            if {$slew > $worst || $worst_pin eq ""} {
+                set worst $slew
+                set worst_pin $pin
+            }
+        }
+        if {$count} {
+            say [format "%-10s %-12s %7d %7.3f %7.3f %7d" $name $stage $count $stage_worst $limit $stage_over]
+        }
+    }
+    set unclassified [dict keys [dict filter $entries script {pin entry} {expr {[lindex $entry 0] eq "unclassified"}}]]
+    if {[llength $unclassified]} {
+        unknown $item "[llength $unclassified] pins of no known stage, first [lindex $unclassified 0]"
+        continue
+    }
+    if {[llength $unread]} {
+        unknown $item "no slew at [llength $unread] pins, first [lindex $unread 0]"
+        continue
+    }
+    dict set listed $name [lrange [lsort -real -decreasing -index 3 $over] 0 [expr {$most_listed - 1}]]
+    lappend checks [list $item [expr {![llength $over]}] \
+        [format "worst %.3f ns at %s, %d of %d pins over the SDC's %.3f ns" \
+            $worst $worst_pin [llength $over] [dict size $entries] $limit]]
+}
+if {[llength $untraced]} {
+    lappend checks [list "clock_tree_slew/trace/$mode/$corner" 0 \
+        "[llength $untraced] clock nets not reached by the trace, first [lindex $untraced 0]"]
+}
+
+dict for {name over} $listed {
+    if {![llength $over]} continue
+    say ""
+    say "Worst pins of $name over the limit"
+    say ""
+    foreach entry $over {
+        lassign $entry pin kind cell slew
+        say [format "  %7.3f  %-12s %-30s %s" $slew $kind $cell $pin]
+    }
 }
 say ""
 foreach check $checks {

@@ -154,16 +154,33 @@ command = "scripts/check_sram_drc.sh build/parowan_ec/final/parowan_ec.gds build
 says    = "FAIL, 1 markers inside the windows"
 needs   = ["build/parowan_ec/final/parowan_ec.gds"]
 
-# One mode and corner of the clock report, as views.mk runs it
+# One mode and corner of the clock report, as views.mk runs it. The faults
+# run at ff, the one corner at which the clean tree meets the clock-path
+# limit at every pin (signoff/pending).
 [[fault]]
 name    = "clock_leaf_weak"
 build   = "openroad -no_splash -no_init -exit faults/weak_clock_leaf.tcl"
 command = '''
-env CLOCKS_ODB=build/parowan_ec/pnr/6_final.odb CLOCKS_MODE=func CLOCKS_CORNER=tt \
-    CLOCKS_SDC=constraints/func.sdc CLOCKS_SPEF=build/parowan_ec/views/parowan_ec_tt.spef \
-    CLOCKS_LIBERTY="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib build/flow/views/patched/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
-    CLOCKS_REPORT=build/clocks_func_tt.rpt FLOW_HOME=/opt/orfs/flow \
+env CLOCKS_ODB=build/parowan_ec/pnr/6_final.odb CLOCKS_MODE=func CLOCKS_CORNER=ff \
+    CLOCKS_SDC=constraints/func.sdc CLOCKS_SPEF=build/parowan_ec/views/parowan_ec_ff.spef \
+    CLOCKS_LIBERTY="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib build/flow/views/patched/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+    CLOCKS_REPORT=build/clocks_func_ff.rpt FLOW_HOME=/opt/orfs/flow \
     openroad -no_splash -no_init -threads 4 -exit scripts/report_clocks.tcl
 '''
-says    = "FAIL clock_slew_typical/clk/func"
-needs   = ["build/parowan_ec/pnr/6_final.odb", "build/parowan_ec/views/parowan_ec_tt.spef"]
+says    = "FAIL clock_slew/clk/func/ff"
+needs   = ["build/parowan_ec/pnr/6_final.odb", "build/parowan_ec/views/parowan_ec_ff.spef"]
+
+# The clk port buffer at size 1 leaves every register clock pin within its
+# limits, so only the clock network item catches it.
+[[fault]]
+name    = "clock_port_buffer_weak"
+build   = "openroad -no_splash -no_init -exit faults/weak_clock_port_buffer.tcl"
+command = '''
+env CLOCKS_ODB=build/parowan_ec/pnr/6_final.odb CLOCKS_MODE=func CLOCKS_CORNER=ff \
+    CLOCKS_SDC=constraints/func.sdc CLOCKS_SPEF=build/parowan_ec/views/parowan_ec_ff.spef \
+    CLOCKS_LIBERTY="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib build/flow/views/patched/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+    CLOCKS_REPORT=build/clocks_func_ff.rpt FLOW_HOME=/opt/orfs/flow \
+    openroad -no_splash -no_init -threads 4 -exit scripts/report_clocks.tcl
+'''
+says    = "FAIL clock_tree_slew/clk/func/ff"
+needs   = ["build/parowan_ec/pnr/6_final.odb", "build/parowan_ec/views/parowan_ec_ff.spef"]
