@@ -269,5 +269,13 @@ supply pins as plain inputs and no output pin capacitance.
 ===================
 
 The sign-off command printed SIGNOFF PASS for the layout of run 27, whose
-views these notes describe, both in a full run and with ``--release``. The
-run is described in the Releases section of the Parowan-EC overview.
+views these notes describe, both in a full run and with ``--release``. Run
+29 built the same layout again, with every recorded figure equal. The run
+is described in the Releases section of the Parowan-EC overview.
+
+The clock trees do not meet the SDC's clock-path limit of 0.30 ns at every
+pin inside them. The clock pins of the registers and SRAMs meet it at every
+corner (0.214 ns at ss), but the inputs of some leaf buffers and repeaters
+reach 0.684 ns at ss and 0.412 ns at tt in the ``clk`` tree, and 0.313 ns at
+ss in the ``ring_clk`` tree (verification, section 4.11). The delays and
+skews in the hand-off views include these slews.

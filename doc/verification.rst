@@ -404,7 +404,8 @@ Check                     Fault                        Bad input                
 
 The faults check was run alone on a copy of run 18's build with the
 committed flow and passed all 8 faults in 353 s. In run 25 the sign-off
-command's faults check passed all 9 in 339 s (at commit 2591ab7; at
+command's faults check passed all 9 in 339 s, and in run 29b all 10 in
+317 s (at commit 2591ab7; at
 3e33baf it stopped on ``sram_edge_met4`` because the check itself failed
 without the fault, on a relative report path that the kit's deck wrote
 under the input's folder). The scan shift fault sets
@@ -501,8 +502,8 @@ signoff/pending, where both items stand open.
 5.1 Mutant survivors
 --------------------
 
-The last mutant run was made on commit 45c15bf with the testbench and vectors
-of that commit. Its figures are given in the following table.
+The last mutant run was made in run 29b on commit df4cce4, with the twelve
+bench runs of that commit. Its figures are given in the following table.
 
 ==========================  ======================  =====
 Item                        Result                  Bar
@@ -516,8 +517,9 @@ Line coverage               666 of 666 (100%)       90%
 Branch coverage             267 of 268 (99.6%)      90%
 ==========================  ======================  =====
 
-Three mutants survive. Each was applied by hand to a copy of the RTL and
-survived all eleven runs there too. None of them can be caught by a check that
+The same three mutants survive as with the eleven runs of release 1.1. Each
+was applied by hand to a copy of the RTL and survived those eleven runs
+there too. None of them can be caught by a check that
 follows the specification and passes on the RTL, so no run was added for them.
 The reasons are given in the following table.
 

@@ -73,6 +73,11 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 27d    26's taps, met5 on one pitch   power grid         -         -           -         -         -      -
 27e    27a, all met2 in the channels  global route       -         -           -         0         -      -
 28     clean clone, pitch grid        sign-off (fail)    +0.089    0           +0.100    0         0      -
+29     clean clone of b623a6e         sign-off           +0.053    0           +0.070    0         0      596,867 um2
+29a    29's placement, branch clones  clock tree         -         -           -         -         -      -
+29b    29 moved forward to df4cce4    sign-off           +0.053    0           +0.070    0         0      596,867 um2
+29c    29, clones beside, clkbuf_16   clock-tree repair  +0.433    0           +0.116    -         -      598,823 um2
+       repeaters
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -131,7 +136,10 @@ Makefile's settings, is recorded in "Run 27: the Release Run of Release
 is run 26's global-route stage run again at 3 threads (its guides equal
 run 26's), its slack that at the end of the stage; 27b placed again from
 the floorplan and stopped in its first global route; 27c and 27e change
-one thing in 27a's stage, and 27e stopped after the first global route. Run 28, ``make signoff`` with the met5 grid on one pitch at 6
+one thing in 27a's stage, and 27e stopped after the first global route. Runs
+29 to 29c are recorded in "Run 29 and Its Probes: Stream Limits and Clock
+Network Slew"; run 29's slack is the sign-off command's, and 29a changed only
+the clock-tree stage. Run 28, ``make signoff`` with the met5 grid on one pitch at 6
 threads, is recorded in the same record; its slack is the sign-off
 command's.
 
@@ -140,7 +148,7 @@ CI Times
 
 The test command ``make ci`` was timed on clean clones with an empty HOME and
 3 flow threads. The following table lists those timings, in seconds of
-steps. The last landed CI run took 1,517 s.
+steps. The last landed CI run took 1,363 s.
 
 =========  ==========================  ========  ============================
 Commit     Machine                     Steps s   Flow through detailed place

@@ -25,12 +25,12 @@ the east edge, with the cells coloured by unit.
 ## Targets and results
 
 The table compares the specification's targets with the figures of run 27,
-the release run of release 1.1 (section Releases), unless another source is
-named.
+the release run of release 1.1 (section Releases), which run 29 built again
+with every figure equal, unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Residuals against the reference model | bit-identical | bit-identical in all 15 bench items | sign-off bench check |
+| Residuals against the reference model | bit-identical | bit-identical in all 16 bench items, 12 runs (run 29b) | sign-off bench check |
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | sign-off goals |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | sign-off goals |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
@@ -38,7 +38,8 @@ named.
 | Hold, every corner | >= 0 | +0.070 ns | sign-off slack |
 | Port registers against the mean clock arrival | 500 ps | 0.442 ns at ss (0.229 ns at tt) | `make report-clocks` |
 | Clock-pin slew at tt | 150 ps | 0.134 ns | `make report-clocks` |
-| Transition limits (specification 7.3) | 1.25 ns data, 0.30 ns clock, 0.5 ns SRAM address | no pin over at any corner, no driver over capacitance | sign-off electrical |
+| Transition limits (specification 7.3) | 1.25 ns data, 0.5 ns SRAM address | no pin over at any corner, no driver over capacitance | sign-off electrical |
+| Clock-path slew at every pin of the clock trees (specification 7.3) | 0.30 ns | open: `clk` 0.684 ns at ss (249 pins over), 0.412 ns at tt (25), 0.284 ns at ff; `ring_clk` 0.313 ns at ss (11); register and SRAM clock pins 0.214 ns at ss (run 29) | `make report-clocks` |
 | Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
 | Starting utilization | 48% | 48.18% | `make check-floorplan` |
 | Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
@@ -56,40 +57,62 @@ named.
 
 ### Main after release 1.1
 
-Main holds release 1.1 and the first steps of release 1.2, which is not
-made. With the flow's default settings it builds release 1.1's layout.
+Main holds release 1.1's RTL and layout, with new rules for the stream
+sources, a new clock check and corrected documents. No new release is made,
+because the clock trees miss the SDC's clock-path limit (below).
 
-- `make signoff` also runs `make check-detours-route` and `make
-  check-detours-final`, which list every signal net routed longer than
-  three times its pins' half-perimeter plus 500 um. On run 26's layout
-  (equal to run 27's) they list 10 nets before the ECO stage and 1 after
-  it, so both steps stand in signoff/pending, and `make signoff` reports
-  them as open.
-- `STRAP_GRID = pitch` lays the met5 straps on one pitch and phase from
-  the die's south edge, three strap pairs in each 27.245 um pitch, and the
-  abstract check holds the LEF's supply pins to it. One strap of each net
-  per pitch cannot land on all four bars of a turned macro (review finding
-  F11). The default stays `spans`, release 1.1's grid, until a run signs
-  off with the pitch grid. Run 28, `make signoff` on a clean clone of
-  04c766c with the pitch grid at 6 flow threads, ended `12 passed, 1
-  failed` with `SIGNOFF FAIL parowan_ec (not signed off): 28 passed;
-  failed: electrical, faults, record`: the grid passed its own checks,
-  DRC, LVS and IR (0.0101%), but its layout, placed and routed at 6
-  threads, left one SRAM data pin at 1.292 ns of slew at ss (1.25 ns
-  allowed); the detour check's own planted fault, which cannot pass on the
-  clean build, has since been taken out; and the record holds run 27's
-  figures.
-- "Probes 27a to 27e: Channel Mouths, Detours and the met5 Pitch" (runs/)
-  finds the channel of lines 2 and 3 full on both vertical layers from its
-  mouth to about 220 um up, and traces the detours to the first global
-  route (5 nets), its repairs and the antenna repair's jumpers (review
-  finding F10). A soft blockage over the channel mouths, antenna repair
-  with diodes only, and all met2 tracks in the channels did not remove
-  them.
+Run 29 is `make signoff` with the Makefile's settings on a clean clone of
+b623a6e on a new machine. It ended `13 passed, 0 failed` with `SIGNOFF PASS
+parowan_ec: 31 passed`, and every recorded figure equals run 27's, so the
+layout of release 1.1 was built again exactly. Run 29b is the same clone
+moved forward to df4cce4 (stream limits, pairing run, clock network item)
+with `make signoff` typed again: it ended `12 passed, 0 failed`, with the
+clock report open on its pending rows, the sign-off command's faults check
+at 10 of 10 and `SIGNOFF PASS parowan_ec: 31 passed` again. `signoff run
+signoff/parowan_ec.toml --release` on the same build printed `SIGNOFF PASS
+parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels`; the clock
+network item is the project's own and stays open there. The commits after
+df4cce4 change documents and run records only. Both runs are recorded in
+"Run 29 and Its Probes: Stream Limits and Clock Network Slew" (runs/).
 
-Open for release 1.2: the detours and the +0.053 ns setup margin that rests
-on them, timing before the ECO stage and a shorter ECO stage, the pitch
-grid in a signed-off run, and CI's time.
+Closed since release 1.1:
+- A transmit stream far ahead of its receive stream could stop both streams
+  for good: the held word blocked the other lines' words, and a receive
+  source that waited for one of them never went on. The interface now
+  limits each line's transmit lead to 192 samples and its lag to 16
+  samples, enabled or disabled, and the specification derives the lead
+  from the history (section 4.1). The RTL is unchanged. The testbench's
+  pairing run (`test=pairing`) keeps its sources on both limits, with a
+  fixed-order receive source that waits for each pair, from reset and in
+  steady state, lines enabled and disabled; with `+lead=300`, the old case,
+  it stops and fails.
+- `make report-clocks` holds every pin of each clock's network (ports,
+  buffers, gates, muxes and sink clock pins) to the SDC's clock-path limit
+  in both modes at every corner, and fails on a pin over. Its faults run at
+  ff (`clock_port_buffer_weak`, `clock_leaf_weak`).
+- The specification, interface and integration notes now say when a
+  line-block starts, how long a coefficient command waits (about 800
+  cycles at full rate, unbounded above it), that `core_reset` does not mark
+  the first start, how a ring reset after the configuration acts, and that
+  a reset release can take one more synchronizer edge (ring words from the
+  third or fourth edge, `rst_n` high for at least 250 ns).
+
+Open, each a row in signoff/pending:
+- Clock-path slew inside the trees: 249 pins of the `clk` tree over 0.30 ns
+  at ss (worst 0.684 ns) and 25 at tt (0.412 ns), and 11 pins of the
+  `ring_clk` tree at ss (0.313 ns), all inputs of leaf buffers and
+  repeaters; ff meets it, and so do the register and SRAM clock pins at
+  every corner. The tree builder's last branch buffers drive up to 16 leaf
+  buffers over 250 to 500 um, and the clock repeaters' routes detour. The
+  fixes tried at the clock-tree stage are recorded. The most promising,
+  probe 29c (each over-slew branch buffer cloned beside itself, clkbuf_16
+  repeaters), read 0 pins over at ss at the clock-tree stage; its routed
+  result is not in this commit, and the change is not in the flow.
+- Detours: 10 signal nets of the detailed route and 1 of the final route
+  run longer than three times their pins' spread plus 500 um (review
+  finding F10). The +0.053 ns setup margin rests on repeaters along them.
+- The met5 grid on one pitch (`STRAP_GRID = pitch`) is an option that has
+  not signed off (run 28), and CI takes longer than its 20-minute aim.
 
 ### Release 1.1
 
@@ -118,21 +141,22 @@ LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC), the own checks with
 their planted faults, the sign-off configuration and the documents. No view
 is committed.
 
-Closed: every target in the table above; routing, antennas, DRC, LVS,
-setup, hold, transition and capacitance at every corner in both modes; the
-own checks, each seen to fail on its planted fault (9 of 9 in run 27).
-signoff/pending is empty.
+Closed at release 1.1: every target in the table above but the clock-path
+slew inside the clock trees, which no check read then (section Main after
+release 1.1); routing, antennas, DRC, LVS, setup, hold, transition and
+capacitance at every corner in both modes; the own checks, each seen to fail
+on its planted fault (9 of 9 in run 27). signoff/pending was empty.
 
-Open:
+Open at release 1.1:
 - Setup at ss has +0.053 ns of margin, on the ring_clk to clk crossing
   into `gen_memory[1].coef_port/write_data[16]`. Its route leaves the
   channel between the coefficient stores of lines 2 and 3 at the north
   edge and runs round the north and east margins of the die into the band,
   through repeaters that the ECO stage adds. The detailed route before the
   ECO stage fails setup on four such endpoints and holds ten nets routed
-  more than three times their pins' spread. The next job takes this up.
-- CI's steps take longer than the 20-minute aim (1,517 s in the last
-  landed CI run), mostly in the global placer's timing-driven repair.
+  more than three times their pins' spread.
+- CI's steps took longer than the 20-minute aim (1,517 s in the last
+  landed CI run then), mostly in the global placer's timing-driven repair.
 
 Release notes:
 - The block signs off (run 27, `--release`); release 1.0 did not.
@@ -161,9 +185,9 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. The last landed CI run took 1,517 s,
-longer than the 20-minute aim; a clean clone of 1fe4563 took 1,475 s
-beside run 28, and earlier CI times are listed in the run table (runs/).
+signoff/pending is reported as open. The last landed CI run took 1,363 s,
+longer than the 20-minute aim, and earlier CI times are listed in the run
+table (runs/).
 
     make signoff
 
@@ -172,7 +196,8 @@ writes the hand-off views and reads them back (`make views`, described in
 doc/integration.rst), runs the own checks (model, X check on the RTL and on
 the views' netlist, coefficient path, cell count, floorplan, withdrawn macro,
 scan shift on the final netlist, back-end rules along the SRAM pin edges,
-detours on the detailed and final routes, clock report) and then the sign-off command
+detours on the detailed and final routes, clock report with the slew at
+every clock-network pin) and then the sign-off command
 on every group, mode and corner. It takes hours and runs outside CI. When the
 `gds` step fails, the steps that need the layout are reported as failed
 without running. The design is one level, so there is no flat-timing script.
