@@ -150,9 +150,23 @@ Probe 29c was started at 20:39 as ``make signoff`` in a copy of run 29's
 build with that change, so that the flow ran again from the clock tree at 8
 threads. Its clock-tree stage split 52 nets in four rounds and swapped 23
 repeaters. Its global route ended with setup +0.079 ns at ss and hold
-+0.058 ns at ff on the stage's estimate, and its detailed route was running
-when this record was written. Its routed clock slews and its sign-off are
-not recorded here, and the change is not in the flow.
++0.058 ns at ff on the stage's estimate. The clock report at ss on its
+detailed route, with the extraction that the ECO stage makes first, reads
+as follows; on run 29 the same reading gave 259 pins at 0.686 ns for clk
+and 11 at 0.314 ns for ring_clk, within 0.002 ns of its final layout.
+
+.. code-block:: text
+
+   PASS port_skew/clk/func/ss              0.279 ns from the mean at gen_line_buffer[0].receive_buffer/sample[11][11]$_DFFE_PP_/CLK, bar 0.500 ns
+   PASS clock_slew/clk/func/ss             worst 0.208 ns, 0 of 8466 pins over the SDC's 0.300 ns
+   FAIL clock_tree_slew/clk/func/ss        worst 0.452 ns at wire4464/A, 28 of 11475 pins over the SDC's 0.300 ns
+   PASS clock_tree_slew/ring_clk/func/ss   worst 0.182 ns at clkbuf_leaf_16_ring_clk/A, 0 of 446 pins over the SDC's 0.300 ns
+
+The ring_clk tree meets the limit, and the clk tree has 28 pins over, the
+worst at a repeater's input and at the leaf buffers of one line_clock[0]
+branch. The ECO stage, the final layout and the sign-off of probe 29c were
+not reached in this record, and the change is not in the flow
+(runs/patches/probe29c_clock_split_beside.patch).
 
 4. Not Checked
 ==============

@@ -106,8 +106,10 @@ Open, each a row in signoff/pending:
   buffers over 250 to 500 um, and the clock repeaters' routes detour. The
   fixes tried at the clock-tree stage are recorded. The most promising,
   probe 29c (each over-slew branch buffer cloned beside itself, clkbuf_16
-  repeaters), read 0 pins over at ss at the clock-tree stage; its routed
-  result is not in this commit, and the change is not in the flow.
+  repeaters), read 0 pins over at ss at the clock-tree stage and, on its
+  detailed route, 28 pins over at ss in the clk tree (worst 0.452 ns) and
+  none in the ring_clk tree. Its ECO stage and sign-off were not reached,
+  and the change is not in the flow.
 - Detours: 10 signal nets of the detailed route and 1 of the final route
   run longer than three times their pins' spread plus 500 um (review
   finding F10). The +0.053 ns setup margin rests on repeaters along them.
