@@ -144,6 +144,8 @@ F10    The channel of lines 2 and 3 is full on     high      Open. The cause is 
        round the north and east die margins                  add more. A soft blockage over the
        (probe 27a), and the crossing paths of                lowest 100 um of each channel (probe
        release 1.1 rest on repeaters on them.                27b) is recorded with its result.
+                                                             Run 30's new clock tree left the crossing
+                                                             into ``write_data[22]`` at -0.619 ns.
 F11    One strap of each net per pitch cannot      medium    Three strap pairs in each pitch of          ``make views`` (abstract check,
        lie on all four bars of a turned macro:               27.245 um from the die's south edge, one    strap grid, with the pitch
        the VGND bars are 475.32 um apart and                 on the lower bars, one on the upper bars,   grid; by hand with a moved

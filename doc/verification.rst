@@ -494,7 +494,10 @@ Clock         Corner  Pins    Worst     Pins over 0.30 ns
 
 The pins over are the inputs of leaf buffers and of the wire repeaters that
 ``repair_clock_nets`` adds. The cause and the fixes tried are given in
-signoff/pending, where both items stand open.
+signoff/pending, where both items stand open. Run 30, whose flow changes
+are kept as a patch and are not main's, met the limit at ss in both trees
+on its own final layout and lost setup on the ring-to-core crossing
+instead (run record "Run 30 and Its Probes: Clock Trees and Their Slew").
 
 5. Known Weaknesses
 ===================

@@ -78,6 +78,16 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
 29b    29 moved forward to df4cce4    sign-off           +0.053    0           +0.070    0         0      596,867 um2
 29c    29, clones beside, clkbuf_16   clock-tree repair  +0.433    0           +0.116    -         -      598,823 um2
        repeaters
+30a    29's placement, split on a     clock tree         -         -           -         -         -      -
+       doubled-length estimate
+30b    30a's V5, split again at the   global route       -         -           -         -         -      -
+       global route
+30c    29c's route, ECO clock         ECO probe          +0.129    0           +0.052    -         -      -
+       repeaters
+30     clean clone of bbfe86f,        sign-off (fail)    -0.619    -0.945      +0.051    0         0      601,461 um2
+       ECO of 2eb1ea3
+30d    30's route, four repair        ECO probe          -0.688    -1.014      +0.051    -         -      -
+       rounds
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -141,14 +151,17 @@ one thing in 27a's stage, and 27e stopped after the first global route. Runs
 Network Slew"; run 29's slack is the sign-off command's, and 29a changed only
 the clock-tree stage. Run 28, ``make signoff`` with the met5 grid on one pitch at 6
 threads, is recorded in the same record; its slack is the sign-off
-command's.
+command's. Runs 30a to 30d are recorded in "Run 30 and Its Probes: Clock
+Trees and Their Slew": 30a ran the clock-tree stage alone, 30b stopped in
+its global route's split rounds, the slack of 30c, 30 and 30d is the ECO
+stage's at its end, and run 30's area is that of the clock-tree repair.
 
 CI Times
 ========
 
 The test command ``make ci`` was timed on clean clones with an empty HOME and
 3 flow threads. The following table lists those timings, in seconds of
-steps. The last landed CI run took 1,363 s.
+steps. The last landed CI run took 1,470 s.
 
 =========  ==========================  ========  ============================
 Commit     Machine                     Steps s   Flow through detailed place

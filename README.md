@@ -39,7 +39,7 @@ with every figure equal, unless another source is named.
 | Port registers against the mean clock arrival | 500 ps | 0.442 ns at ss (0.229 ns at tt) | `make report-clocks` |
 | Clock-pin slew at tt | 150 ps | 0.134 ns | `make report-clocks` |
 | Transition limits (specification 7.3) | 1.25 ns data, 0.5 ns SRAM address | no pin over at any corner, no driver over capacitance | sign-off electrical |
-| Clock-path slew at every pin of the clock trees (specification 7.3) | 0.30 ns | open: `clk` 0.684 ns at ss (249 pins over), 0.412 ns at tt (25), 0.284 ns at ff; `ring_clk` 0.313 ns at ss (11); register and SRAM clock pins 0.214 ns at ss (run 29) | `make report-clocks` |
+| Clock-path slew at every pin of the clock trees (specification 7.3) | 0.30 ns | open: `clk` 0.684 ns at ss (249 pins over), 0.412 ns at tt (25), 0.284 ns at ff; `ring_clk` 0.313 ns at ss (11); register and SRAM clock pins 0.214 ns at ss (run 29). Run 30's flow, not main's: 0.275 and 0.184 ns at ss, no pin over, at -0.619 ns of setup | `make report-clocks` |
 | Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
 | Starting utilization | 48% | 48.18% | `make check-floorplan` |
 | Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
@@ -71,9 +71,33 @@ clock report open on its pending rows, the sign-off command's faults check
 at 10 of 10 and `SIGNOFF PASS parowan_ec: 31 passed` again. `signoff run
 signoff/parowan_ec.toml --release` on the same build printed `SIGNOFF PASS
 parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels`; the clock
-network item is the project's own and stays open there. The commits after
-df4cce4 change documents and run records only. Both runs are recorded in
-"Run 29 and Its Probes: Stream Limits and Clock Network Slew" (runs/).
+network item is the project's own and stays open there. Both runs are
+recorded in "Run 29 and Its Probes: Stream Limits and Clock Network Slew"
+(runs/).
+
+Run 30 built a new clock tree to meet the clock-path limit: the clock-tree
+stage split every clock net over 0.28 ns at ss on an estimate with
+doubled wire lengths onto a copy of its driver beside it (183 nets), and
+the ECO stage put one clkbuf_16 in the middle of the route of each clock
+net that its extraction still read over 0.28 ns (17 nets). It was `make
+signoff` on a clean clone of bbfe86f, moved forward to 2eb1ea3 during its
+detailed route (a change to the ECO stage only). At the end of its ECO
+stage no clock pin read over 0.28 ns at ss, against 53 before it, but
+setup ended at -0.619 ns on the ring_clk to clk crossing into
+`gen_memory[1].coef_port/write_data[22]`, whose route runs round the
+channel of lines 2 and 3 through seven repeaters (run 29: +0.053 ns on the
+same crossing). Its `make signoff` ended `13 passed, 1 failed` with
+`SIGNOFF FAIL parowan_ec (not signed off): 29 passed; failed: slack,
+record`, while the clock report passed every item in both modes at every
+corner (worst clock-network pin 0.275 ns in `clk` and 0.184 ns in
+`ring_clk` at ss). So commit 4589561 takes both
+changes out of the flow again: main's flow is that of commit 697ec45,
+which builds release 1.1's layout, and the figures above are run 29's.
+The changes are kept as a patch (below). Probe 30d ran run 30's ECO
+stage again with four repair rounds and ended at -0.688 ns, so more ECO
+rounds do not mend the crossing. Run 30 and probes 30a to 30d are
+recorded in "Run 30 and Its Probes: Clock Trees and Their Slew" (runs/).
+The commits after 4589561 change documents and run records only.
 
 Closed since release 1.1:
 - A transmit stream far ahead of its receive stream could stop both streams
@@ -102,19 +126,26 @@ Open, each a row in signoff/pending:
   at ss (worst 0.684 ns) and 25 at tt (0.412 ns), and 11 pins of the
   `ring_clk` tree at ss (0.313 ns), all inputs of leaf buffers and
   repeaters; ff meets it, and so do the register and SRAM clock pins at
-  every corner. The tree builder's last branch buffers drive up to 16 leaf
-  buffers over 250 to 500 um, and the clock repeaters' routes detour. The
-  fixes tried at the clock-tree stage are recorded. The most promising,
-  probe 29c (each over-slew branch buffer cloned beside itself, clkbuf_16
-  repeaters), read 0 pins over at ss at the clock-tree stage and, on its
-  detailed route, 28 pins over at ss in the clk tree (worst 0.452 ns) and
-  none in the ring_clk tree. Its ECO stage and sign-off were not reached,
-  and the change is not in the flow.
+  every corner. The nets over are branch and repeater nets whose routes
+  into the crowded channels between the SRAMs run two to four times their
+  span, at more capacitance than a clkbuf_16 drives within 0.30 ns at ss
+  (about 0.185 pF). Run 30 met the limit in both trees at every corner on
+  its final layout but lost setup on the ring_clk to clk crossing (above),
+  so the tree stays open until that crossing has room.
 - Detours: 10 signal nets of the detailed route and 1 of the final route
   run longer than three times their pins' spread plus 500 um (review
   finding F10). The +0.053 ns setup margin rests on repeaters along them.
 - The met5 grid on one pitch (`STRAP_GRID = pitch`) is an option that has
   not signed off (run 28), and CI takes longer than its 20-minute aim.
+
+Patches kept outside the flow, with the commit that each applies to:
+- runs/patches/run30_clock_split_eco_repeaters.patch (697ec45): run 30's
+  clock-tree split and ECO clock repeaters.
+- runs/patches/probe30b_grt_clock_split.patch (bbfe86f): a second split
+  at the global route, which did not converge.
+- runs/patches/probe29c_clock_split_beside.patch (df4cce4) and
+  runs/patches/probe29a_clock_branch_clones.patch (b623a6e): the clock
+  probes of run 29's record.
 
 ### Release 1.1
 
@@ -187,7 +218,7 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. The last landed CI run took 1,363 s,
+signoff/pending is reported as open. The last landed CI run took 1,470 s,
 longer than the 20-minute aim, and earlier CI times are listed in the run
 table (runs/).
 
