@@ -151,7 +151,7 @@ F11    One strap of each net per pitch cannot      medium    Three strap pairs i
        the VGND bars are 475.32 um apart and                 on the lower bars, one on the upper bars,   grid; by hand with a moved
        the VPWR bars 468.52 um, and those                    one in the strips (power grid in the        strap, probe 27d)
        distances share no divisor above                      specification). Laid with STRAP_GRID =
-       0.68 um (probe 27d).                                  pitch, not yet in a signed-off run.
+       0.68 um (probe 27d).                                  pitch, in no passing make signoff run.
 =====  ==========================================  ========  ==========================================  ===================================
 
 4. Stream Pairing After Release 1.1

@@ -179,7 +179,11 @@ later transmit sample, which the interface allows within its lag rule, delays
 the line-block by its lag. While a lagging transmit stream catches up, a
 line-block can also wait for the update of the line-block before it, so its
 latency counted from the later transfer of its last pair can exceed 1,100
-cycles (1,222 were seen on the testbench).
+cycles, up to 2,219. In the worst case of the table below, line-blocks
+``b - 1`` and ``b`` of a line become ready together and ``b - 1`` is served
+last of the four. Its update (about 310 cycles after its filter) ends after
+the other lines' next line-blocks are ready, so ``b`` is served last in the
+next block period, 1,152 + 1,067 = 2,219 cycles after the transfer.
 
 The worst case has all four lines aligned. The last line served waits for the
 other three. The budget is derived in the table below.

@@ -462,7 +462,7 @@ power-grid database laid at the pitch, with one VPWR strap moved 1.0 um
 north (VPWR at 1,358.020 um off the grid), and passed without the move.
 ``faults/strap_off_pitch.py`` plants that move. It is not yet a fault of the
 sign-off configuration, because the item runs only with the pitch grid,
-which is not the flow's default until a run signs off with it.
+which is not the flow's default until a ``make signoff`` run passes with it.
 
 4.11 Clock network slew
 -----------------------

@@ -58,8 +58,11 @@ with every figure equal, unless another source is named.
 ### Main after release 1.1
 
 Main holds release 1.1's RTL and layout, with new rules for the stream
-sources, a new clock check and corrected documents. No new release is made,
-because the clock trees miss the SDC's clock-path limit (below).
+sources, a new clock check and corrected documents. The block is not signed
+off: the clock-path slew inside both clock trees misses the SDC's 0.30 ns
+(`clk` 0.684 ns at ss with 249 pins over and 0.412 ns at tt with 25 pins
+over, `ring_clk` 0.313 ns at ss with 11 pins over; run 29), so `make
+signoff` leaves the clock report's rows open, and no new release is made.
 
 Run 29 is `make signoff` with the Makefile's settings on a clean clone of
 b623a6e on a new machine. It ended `13 passed, 0 failed` with `SIGNOFF PASS
@@ -116,27 +119,28 @@ Closed since release 1.1:
   ff (`clock_port_buffer_weak`, `clock_leaf_weak`).
 - The specification, interface and integration notes now say when a
   line-block starts, how long a coefficient command waits (about 800
-  cycles at full rate, unbounded above it), that `core_reset` does not mark
+  cycles at full rate, unbounded above it), how late the residuals of a
+  lagging transmit stream can be while it catches up (up to 2,219 cycles,
+  specification section 3.2), that `core_reset` does not mark
   the first start, how a ring reset after the configuration acts, and that
   a reset release can take one more synchronizer edge (ring words from the
   third or fourth edge, `rst_n` high for at least 250 ns).
 
 Open, each a row in signoff/pending:
-- Clock-path slew inside the trees: 249 pins of the `clk` tree over 0.30 ns
-  at ss (worst 0.684 ns) and 25 at tt (0.412 ns), and 11 pins of the
-  `ring_clk` tree at ss (0.313 ns), all inputs of leaf buffers and
-  repeaters; ff meets it, and so do the register and SRAM clock pins at
-  every corner. The nets over are branch and repeater nets whose routes
-  into the crowded channels between the SRAMs run two to four times their
-  span, at more capacitance than a clkbuf_16 drives within 0.30 ns at ss
-  (about 0.185 pF). Run 30 met the limit in both trees at every corner on
+- Clock-path slew inside the trees (figures above): the pins over are all
+  inputs of leaf buffers and repeaters; ff meets the limit, and so do the
+  register and SRAM clock pins at every corner. The nets over are branch
+  and repeater nets whose routes into the crowded channels between the
+  SRAMs run two to four times their span, at more capacitance than a
+  clkbuf_16 drives within 0.30 ns at ss (about 0.185 pF). Run 30 met the limit in both trees at every corner on
   its final layout but lost setup on the ring_clk to clk crossing (above),
   so the tree stays open until that crossing has room.
 - Detours: 10 signal nets of the detailed route and 1 of the final route
   run longer than three times their pins' spread plus 500 um (review
   finding F10). The +0.053 ns setup margin rests on repeaters along them.
-- The met5 grid on one pitch (`STRAP_GRID = pitch`) is an option that has
-  not signed off (run 28), and CI takes longer than its 20-minute aim.
+- The met5 grid on one pitch (`STRAP_GRID = pitch`) is an option with no
+  passing `make signoff` run (run 28), and CI takes longer than its
+  20-minute aim.
 
 Patches kept outside the flow, with the commit that each applies to:
 - runs/patches/run30_clock_split_eco_repeaters.patch (697ec45): run 30's
@@ -149,8 +153,8 @@ Patches kept outside the flow, with the commit that each applies to:
 
 ### Release 1.1
 
-Release 1.1 is the signed-off block. Its layout, RTL, constraints and flow
-are those of commit 256909a; the commits after it change documents only.
+Release 1.1's layout, RTL, constraints and flow are those of commit
+256909a; the commits after it change documents only.
 Run 27, the release run, is `make signoff` with the Makefile's own settings
 (8 flow threads, 8 jobs) on a clean clone of commit 163200a in a folder of
 its own, with the locked limits beside it as CI has them and an empty build
@@ -174,11 +178,12 @@ LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC), the own checks with
 their planted faults, the sign-off configuration and the documents. No view
 is committed.
 
-Closed at release 1.1: every target in the table above but the clock-path
-slew inside the clock trees, which no check read then (section Main after
-release 1.1); routing, antennas, DRC, LVS, setup, hold, transition and
-capacitance at every corner in both modes; the own checks, each seen to fail
-on its planted fault (9 of 9 in run 27). signoff/pending was empty.
+Passed on the layout of release 1.1: the sign-off command (`SIGNOFF PASS`
+above), with routing, antennas, DRC, LVS, setup, hold, transition and
+capacitance at every corner in both modes, and the own checks of that time,
+each seen to fail on its planted fault (9 of 9 in run 27); signoff/pending
+was empty. The clock report of that time read only the register and SRAM
+clock pins (section Main after release 1.1).
 
 Open at release 1.1:
 - Setup at ss has +0.053 ns of margin, on the ring_clk to clk crossing
@@ -192,7 +197,9 @@ Open at release 1.1:
   landed CI run then), mostly in the global placer's timing-driven repair.
 
 Release notes:
-- The block signs off (run 27, `--release`); release 1.0 did not.
+- The sign-off command prints `SIGNOFF PASS` on its layout (run 27,
+  `--release`) and the own checks of that time pass; on release 1.0 it
+  printed `SIGNOFF FAIL`.
 - The ECO stage repairs setup by sizing only, puts repeaters on long
   routes and on failing paths, and keeps old routes' guides near new pins.
 - The SRAM abstract's met4 obstruction in the pin bands comes from the
@@ -202,8 +209,8 @@ Release notes:
 
 ### Release 1.0
 
-Release 1.0 (run 19, layout of commit 0f41d2b) is not signed off:
-`signoff run signoff/parowan_ec.toml --release` printed `SIGNOFF FAIL`,
+On release 1.0 (run 19, layout of commit 0f41d2b), `signoff run
+signoff/parowan_ec.toml --release` printed `SIGNOFF FAIL`,
 with routing, antennas, DRC, LVS, setup and slew open. It is recorded in
 "Run 19 and Its Probes: Sign-off Misses at Their Cause".
 
