@@ -16,6 +16,14 @@ CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 50
 CTS_MAX_WIRE         = 400
 
+# Slew down to which the clock-tree stage splits the tree's nets, in ns at
+# ss on the placement estimate, and the factor on the clock layer's
+# resistance and capacitance per micron in that estimate. The factor
+# stands for routes two times the estimated length; the target stands
+# under the SDC's 0.30 ns clock-path limit.
+CTS_SLEW_TARGET      = 0.28
+CTS_SLEW_DETOUR      = 2.0
+
 # Repair margins after the tree, in ns. Hold at the fast corner lost up to
 # 0.09 ns from the global route's estimate to extraction (runs 15 and 16).
 SETUP_MARGIN         = 0.05

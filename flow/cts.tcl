@@ -105,7 +105,24 @@ foreach port {clk ring_clk} {
         -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
 estimate_parasitics -placement
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+
+# Repeaters on long clock wires
+# repair_clock_nets picks buf_6 and buf_8 repeaters, which cannot carry a
+# detoured route within the clock-path limit, so every new repeater is
+# swapped for the root buffer.
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    if {[$inst getMaster] ne $root_master} {
+        $inst swapMaster $root_master
+        incr swapped
+    }
+}
+puts "cts: $swapped clock repeaters swapped for $::env(CTS_ROOT_BUFFER)"
 
 # Registers on upper tree nets
 # The builder leaves about one register at each branch of the upper tree,
@@ -147,6 +164,97 @@ foreach inst [$block getInsts] {
     puts [format "cts: %s from %s to %s, %.0f um" [$inst getName] [$net getName] [$best getName] [um $least]]
 }
 puts "cts: $moved registers moved from upper tree nets to leaf nets"
+
+# Clock nets over the slew target
+# The builder's last branches drive up to 16 leaf buffers over 300 to 500
+# um, whose inputs alone load a clkbuf_16 with 0.13 pF, and its branch and
+# repeater nets span up to 400 um; routed, such nets run two to three times
+# their span. A net over CTS_SLEW_TARGET is cut across the longer side of
+# its loads' box, and the half away from the driver moves to a copy of the
+# driver placed beside it on the same input net. Every path keeps its
+# number of stages, and the input net gains one pin and no wire. The nets
+# are estimated on the platform's clock layer with its resistance and
+# capacitance per micron both raised by CTS_SLEW_DETOUR, which stands for a
+# route that many times the estimated length, and the split goes on until
+# no net is over or the rounds run out.
+proc worst_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+proc split_net {net} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+            continue
+        }
+        lassign [[$term getInst] getLocation] x y
+        lappend loads [list $x $y $term]
+    }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    if {[lindex [$driver getLocation] $axis] < [lindex $loads $half $axis]} {
+        set moved [lrange $loads $half end]
+    } else {
+        set moved [lrange $loads 0 [expr {$half - 1}]]
+    }
+
+    set name clkbuf_split_[incr ::clock_splits]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $out
+    foreach load $moved {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $out
+    }
+}
+
+source $platform/setRC.tcl
+# met3's resistance and capacitance per micron as the platform gives them
+set detour $::env(CTS_SLEW_DETOUR)
+set_layer_rc -layer met3 -capacitance [expr {2.14962e-4 * $detour}] -resistance [expr {1.567e-4 * $detour}]
+set_wire_rc -clock -layer met3
+set clock_splits 0
+set most_rounds 8
+for {set round 1} {$round <= $most_rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver {}
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr loads }
+        }
+        if {$driver eq {} || $loads < 2} continue
+        if {![regexp {__(clkbuf|buf)_} [[$driver getMaster] getName]]} continue
+        set slew [worst_slew $net]
+        if {$slew > $::env(CTS_SLEW_TARGET)} { lappend over [list $net $slew] }
+    }
+    puts "cts: round $round, [llength $over] clock nets over $::env(CTS_SLEW_TARGET) ns"
+    foreach entry $over {
+        lassign $entry net slew
+        puts [format "cts: %s split, %.3f ns" [$net getName] $slew]
+        split_net $net
+    }
+    if {![llength $over]} break
+}
+puts "cts: $clock_splits clock nets split"
+if {[llength $over]} { puts "cts: [llength $over] clock nets left over $::env(CTS_SLEW_TARGET) ns" }
+source $platform/setRC.tcl
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -37,11 +37,12 @@ proc misses {tag} {
         if {[string match "*(VIOLATED)*" $line]} { incr count }
     }
     close $in
+    set clock [llength [clock_pins_over $::eco_clock_slew]]
     set setup [sta::worst_slack -corner ss -max]
     set hold  [sta::worst_slack -corner ff -min]
-    puts [format "eco: %s, %d slew and capacitance violators, setup %.3f ns at ss, hold %.3f ns at ff" \
-        $tag $count $setup $hold]
-    return [expr {$count > 0 || $setup < 0 || $hold < 0}]
+    puts [format "eco: %s, %d slew and capacitance violators, %d clock pins over %.2f ns, setup %.3f ns at ss, hold %.3f ns at ff" \
+        $tag $count $clock $::eco_clock_slew $setup $hold]
+    return [expr {$count > 0 || $clock > 0 || $setup < 0 || $hold < 0}]
 }
 
 # States of the cells, to tell which ones a repair changed
@@ -328,6 +329,57 @@ proc place_repeaters {before tag} {
     set long [failing_path_nets $before $names]
     puts "eco: $tag, [llength $long] more nets on failing setup paths with no new cell on them"
     set names [concat $names $long]
+    return [repeater_plan $names $tag $::env(ECO_REPEATER_BUFFER) eco_repeater_${tag} {}]
+}
+
+# Clock nets over the clock-path slew target
+# The clock tree's nets that run through crowded channel mouths come back
+# from the detailed route at three to four times their span, and their
+# drivers then read over the SDC's 0.30 ns clock-path limit at ss, which
+# OpenSTA's slew check does not hold them to. Each clock net with a load pin
+# over ::eco_clock_slew at ss gets one ::eco_clock_buffer repeater at the
+# middle of its route to its farthest load, which takes the loads beyond
+# that point, and keeps its route's guides as the repeater chains do. The
+# loads behind the repeater come one buffer later, which the stage's hold
+# and setup repair then see on the extraction of the next round.
+set ::eco_clock_slew 0.28
+set ::eco_clock_buffer sky130_fd_sc_hd__clkbuf_16
+proc clock_pins_over {limit} {
+    set over {}
+    foreach net [sta::find_all_clk_nets] {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $limit} { lappend over [list [$net getName] [get_full_name $pin] $slew] }
+        }
+    }
+    return $over
+}
+proc place_clock_repeaters {before tag} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    foreach entry [clock_pins_over $::eco_clock_slew] {
+        lassign $entry name pin slew
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        set old 1
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![[$inst getMaster] isBlock] && ![dict exists $before [$inst getName]]} { set old 0; break }
+        }
+        if {$old} { dict set names $name 1 }
+    }
+    puts "eco: $tag, [dict size $names] clock nets over $::eco_clock_slew ns at ss with no new cell on them"
+    return [repeater_plan [dict keys $names] ${tag}_clock $::eco_clock_buffer eco_clock_repeater_${tag} 1]
+}
+
+# A chain plan for the nets NAMES from eco_repeaters.py, with repeaters of
+# MASTER named PREFIX_N: steps of at most ECO_REPEATER_LENGTH along the
+# path to the farthest load, or COUNT repeaters at equal steps if COUNT is
+# given.
+proc repeater_plan {names tag master_name prefix count} {
+    set block [ord::get_db_block]
     if {![llength $names]} { return {} }
     set base $::env(FLOW_RESULTS)/5_3_eco_${tag}_repeaters
     set out [open $base.nets w]
@@ -338,12 +390,13 @@ proc place_repeaters {before tag} {
     set ::env(ECO_REPEATER_ODB) $base.odb
     set ::env(ECO_REPEATER_NETS) $base.nets
     set ::env(ECO_REPEATER_OUT) $base.txt
+    set ::env(ECO_REPEATER_COUNT) $count
     if {[catch {exec openroad -python -no_splash -exit $::eco_dir/eco_repeaters.py \
             > $::env(FLOW_RESULTS)/logs/5_3_eco_${tag}_repeaters.log 2>@1} message]} {
         error "eco: eco_repeaters.py failed ($message); see logs/5_3_eco_${tag}_repeaters.log"
     }
     file delete $base.odb
-    set master [[ord::get_db] findMaster $::env(ECO_REPEATER_BUFFER)]
+    set master [[ord::get_db] findMaster $master_name]
     set width  [$master getWidth]
     set height [$master getHeight]
     set plan {}
@@ -358,7 +411,7 @@ proc place_repeaters {before tag} {
             }
             repeater {
                 lassign [lrange $fields 1 2] x y
-                set cell [odb::dbInst_create $block $master eco_repeater_${tag}_[incr ::eco_repeaters]]
+                set cell [odb::dbInst_create $block $master ${prefix}_[incr ::eco_repeaters]]
                 $cell setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
                 $cell setPlacementStatus PLACED
                 lappend plan [list repeater $cell $x $y]
@@ -500,7 +553,7 @@ proc repair_pass {tag violating} {
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
     set_case_analysis 0 [get_ports scan_en]
-    set plan [place_repeaters $before $tag]
+    set plan [concat [place_repeaters $before $tag] [place_clock_repeaters $before $tag]]
 
     # Only new and resized cells may move; the removed fill leaves the room.
     legalize_changed $before

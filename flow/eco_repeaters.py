@@ -14,7 +14,8 @@
 #
 # Environment: ECO_REPEATER_ODB (database), ECO_REPEATER_NETS (file, one net
 # name a line), ECO_REPEATER_LENGTH (um; shorter paths are left alone),
-# ECO_REPEATER_OUT (file written). Each net that gets repeaters takes a line
+# ECO_REPEATER_COUNT (if not empty, that many repeaters at equal steps on
+# every path instead), ECO_REPEATER_OUT (file written). Each net that gets repeaters takes a line
 # "net<TAB>name<TAB>path_um", then one line "repeater<TAB>x<TAB>y" (database
 # units) for each repeater from the driver on, and one line
 # "load<TAB>k<TAB>instance<TAB>pin" for each load that moves to the output
@@ -148,7 +149,7 @@ def join_pins(net, point, edges, terms):
     return pins
 
 
-def split(net, segment):
+def split(net, segment, fixed):
     wire = net.getWire()
     if wire is None:
         return None, "no wire"
@@ -182,8 +183,8 @@ def split(net, segment):
         return None, "no load"
     far = max(loads, key=lambda item: dist[item[1]])[1]
     length = dist[far]
-    count = int(math.ceil(length / segment)) - 1
-    if count < 1:
+    count = int(math.ceil(length / segment)) - 1 if fixed is None else fixed
+    if count < 1 or length == 0:
         return None, "path %.0f um" % (length / 1000.0)
     # The main path from the driver to the farthest load, and the points at
     # equal steps along it; each point lies on the edge from up to node.
@@ -225,6 +226,7 @@ def main():
     odb.read_db(db, os.environ["ECO_REPEATER_ODB"])
     block = db.getChip().getBlock()
     segment = float(os.environ["ECO_REPEATER_LENGTH"]) * 1000
+    fixed = int(os.environ["ECO_REPEATER_COUNT"]) if os.environ.get("ECO_REPEATER_COUNT") else None
     with open(os.environ["ECO_REPEATER_NETS"]) as handle:
         names = [line.rstrip("\n") for line in handle if line.strip()]
     out = []
@@ -232,7 +234,7 @@ def main():
         net = block.findNet(name)
         if net is None:
             raise RuntimeError("no net %s" % name)
-        result, reason = split(net, segment)
+        result, reason = split(net, segment, fixed)
         if result is None:
             print("eco_repeaters: %s left alone: %s" % (name, reason))
             continue

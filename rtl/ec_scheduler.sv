@@ -98,6 +98,8 @@ module ec_scheduler
   logic command_acked;
   logic command_active;
   logic command_write;
+  logic [ADDRESS_BITS-1:0] command_tap;
+  logic [WORD_BITS-1:0]    command_data;
   logic [1:0] command_step;
   logic command_new;
   logic config_accept;
@@ -146,10 +148,15 @@ module ec_scheduler
     end
   end
 
+  // The tap and data are taken into clk registers at the grant, while the
+  // bridge holds them, so the ring_clk crossing ends beside the bridge and
+  // the wires to the four coefficient ports are timed as clk paths.
   always_ff @(posedge clk) begin
     if (command_grant) begin
       command_line  <= core_cmd_line;
       command_write <= core_cmd_kind == KIND_WRITE;
+      command_tap   <= core_cmd_tap;
+      command_data  <= core_cmd_data;
     end
     core_done_block <= config_accept ? block_count_next[core_cmd_line] : block_count[command_line];
   end
@@ -429,10 +436,10 @@ module ec_scheduler
 
     assign coef_access_valid[line]   = filter_coef | command_coef | update_coef;
     assign coef_access_write[line]   = command_coef ? command_write : update_coef & update_coef_write;
-    assign coef_access_address[line] = command_coef ? core_cmd_tap
+    assign coef_access_address[line] = command_coef ? command_tap
                                      : update_coef  ? update_coef_address
                                      : pass_tap;
-    assign coef_access_data[line]    = command_coef ? core_cmd_data : update_coef_data;
+    assign coef_access_data[line]    = command_coef ? command_data : update_coef_data;
 
     assign history_access_valid[line]   = filter_history | shadow_history | update_history;
     assign history_access_address[line] = update_history ? update_history_address
