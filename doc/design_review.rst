@@ -136,16 +136,17 @@ F9     The kit's SRAM abstract fills met4          high      The run-time abstra
        obstruction where the macro's GDS draws               macro's GDS (SRAM abstract in the
        none; the router kept 0.4 um from it and              specification), and the layout along each
        left 35 met4 markers (runs 21 to 23).                 pin edge is checked with the SRAMs' GDS.
-F10    The channel of lines 2 and 3 is full on     high      Open. The cause is placed: the line         ``make check-detours-route`` and
-       both vertical layers from its mouth to                selects of coef_path and the scheduler's    ``make check-detours-final`` (10
-       about 220 um up (met2 14 to 15 of 15                  write multiplexer sit up the channel and    and 1 nets in release 1.1)
-       tracks, met4 6 to 7 of 7 in each tile).               reach the other channel through both
-       The global route sends up to 13 nets                  mouths; the antenna repair's reroutes
-       round the north and east die margins                  add more. A soft blockage over the
-       (probe 27a), and the crossing paths of                lowest 100 um of each channel (probe
-       release 1.1 rest on repeaters on them.                27b) is recorded with its result.
-                                                             Run 30's new clock tree left the crossing
-                                                             into ``write_data[22]`` at -0.619 ns.
+F10    The channel of lines 2 and 3 is full on     high      Partly open. The crossing paths end at      ``make check-detours-route`` and
+       both vertical layers from its mouth to                the scheduler's command registers, which    ``make check-detours-final`` (3
+       about 220 um up (met2 14 to 15 of 15                  take the tap and data at the grant, so      and 0 nets in run 32), sign-off
+       tracks, met4 6 to 7 of 7 in each tile).               the long wires to the coefficient ports     slack
+       The global route sends up to 13 nets                  are clk paths (+0.185 ns at ss in run
+       round the north and east die margins                  32). The line selects of coef_path still
+       (probe 27a), and the crossing paths of                reach the other channel through both
+       release 1.1 rest on repeaters on them.                mouths, and 3 nets of the detailed route
+                                                             detour. A soft blockage over the lowest
+                                                             100 um of each channel (probe 27b) is
+                                                             recorded with its result.
 F11    One strap of each net per pitch cannot      medium    Three strap pairs in each pitch of          ``make views`` (abstract check,
        lie on all four bars of a turned macro:               27.245 um from the die's south edge, one    strap grid, with the pitch
        the VGND bars are 475.32 um apart and                 on the lower bars, one on the upper bars,   grid; by hand with a moved

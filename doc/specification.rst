@@ -296,7 +296,10 @@ Clock          Functional mode                   Scan shift mode
 Every crossing between ``ring_clk`` and ``clk`` passes ``ec_ring_bridge``. It
 uses one request and acknowledge handshake through two-flop synchronizers
 (``ec_sync``), and the multi-bit data are held stable while a request is
-pending.
+pending. The scheduler takes a coefficient command's line, tap and data into
+``clk`` registers when it grants the command, so the crossing paths end at
+the scheduler and the paths on to the four coefficient stores are ``clk``
+paths.
 
 Each line has its own clock gate (``ec_clock_gate``) for its receive buffer and
 its residual buffer. ``test_mode`` opens every gate.

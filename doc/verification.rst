@@ -312,14 +312,14 @@ The sign-off command's crossings check takes its schemes from the
 ``[[crossing]]`` entries of ``signoff/parowan_ec.toml``. ``clk`` and
 ``ring_clk`` meet only in the ring bridge, and the two reset ports are
 asynchronous. The entries are listed in the following table, with the
-crossings that each one took in functional mode on the block after clock-tree
-repair.
+crossings that each one took in functional mode on the final layout of run
+32.
 
 =================  ======================================================  =========
 Scheme             From                                                    Crossings
 =================  ======================================================  =========
 synchroniser       ``ring_bridge.request``, ``core_ack``, ``core_free``           3
-qualified          ``ring_bridge.core_cmd_kind``, ``core_cmd_line``,             408
+qualified          ``ring_bridge.core_cmd_kind``, ``core_cmd_line``,             448
                    ``core_cmd_tap``, ``core_cmd_data``
 qualified          ``ring_bridge.result_block``, ``result_read_data``            96
 reset              ``rst_n`` into ``core_reset_sync``                              2
@@ -342,7 +342,7 @@ The three reset entries apply to functional mode only, because ``test_mode``
 high bypasses both reset synchronizers and hands each reset port to the flops
 of its domain. Shift mode has an entry of its own for that bypass, which the
 command takes on its reason alone. It does not search shift mode, in which
-only the chains shift. All 513 crossings were matched. Listing the command
+only the chains shift. All 553 crossings were matched. Listing the command
 data as a synchroniser instead of qualified data failed as expected, because
 logic in the scheduler joins several command bits ahead of one flop. No
 ``[[allow]]`` entry is needed. The structure check failed only on the eight
@@ -439,14 +439,15 @@ net, clock nets included, whose routed length exceeds three times the
 half-perimeter of its pins plus 500 um. A net without a wire, a pin without
 a place or an unreadable database fails the check. ``make signoff`` runs it
 on the detailed route before the ECO stage (``make check-detours-route``)
-and on the final route (``make check-detours-final``). On run 26's
-databases it listed 10 nets before the ECO stage and 1 after it, in about
-2 s each, and failed, so both steps stand in signoff/pending. On a copy of
+and on the final route (``make check-detours-final``). On run 32's
+databases it listed 3 nets before the ECO stage and none after it, in about
+3 s each, so the first step stands in signoff/pending and the second
+passes. On a copy of
 run 26's final database with the load of a two-pin net of 1,174 um moved
 beside its driver it listed that net too (8.6 um of pin spread). The check
 has no planted fault in the sign-off configuration yet, because the
-command's faults check needs it to pass on the clean build first, and it
-fails there while detours remain.
+command's faults check needs it to pass on the clean build first, and the
+step before the ECO stage fails there while detours remain.
 
 4.10 Strap grid
 ---------------
@@ -476,28 +477,28 @@ clock-path limit, in both modes and at every corner. A pin of no known stage,
 a pin without a slew, a clock net that the trace does not reach, or an SDC
 without the limit fails the item.
 
-On the final layout of run 29 the clock pins of the registers and SRAMs meet
-the limit at every corner, but pins inside the trees do not. The figures are
-given in the following table for the functional mode. The shift mode gives
-the same figures, because ``test_mode`` only opens the line clock gates.
+On the final layout of run 32 every pin of both clock networks meets the
+limit at every corner. The figures are given in the following table for the
+functional mode. The shift mode gives the same figures, because
+``test_mode`` only opens the line clock gates.
 
 ============  ======  ======  ========  =================
 Clock         Corner  Pins    Worst     Pins over 0.30 ns
 ============  ======  ======  ========  =================
-``clk``       ss      11,375  0.684 ns  249
-``clk``       tt      11,375  0.412 ns  25
-``clk``       ff      11,375  0.284 ns  0
-``ring_clk``  ss      442     0.313 ns  11
-``ring_clk``  tt      442     0.200 ns  0
-``ring_clk``  ff      442     0.146 ns  0
+``clk``       ss      11,900  0.274 ns  0
+``clk``       tt      11,900  0.177 ns  0
+``clk``       ff      11,900  0.134 ns  0
+``ring_clk``  ss      450     0.195 ns  0
+``ring_clk``  tt      450     0.123 ns  0
+``ring_clk``  ff      450     0.093 ns  0
 ============  ======  ======  ========  =================
 
-The pins over are the inputs of leaf buffers and of the wire repeaters that
-``repair_clock_nets`` adds. The cause and the fixes tried are given in
-signoff/pending, where both items stand open. Run 30, whose flow changes
-are kept as a patch and are not main's, met the limit at ss in both trees
-on its own final layout and lost setup on the ring-to-core crossing
-instead (run record "Run 30 and Its Probes: Clock Trees and Their Slew").
+The clock-tree stage splits each clock net that a placement estimate with
+doubled wire lengths reads over 0.28 ns at ss onto a copy of its driver
+beside it, and the ECO stage puts a clkbuf_16 in the middle of the route of
+each clock net that its extraction still reads over 0.28 ns (run record
+"Run 30 and Its Probes: Clock Trees and Their Slew"). The worst pin at ss,
+0.274 ns at ``clkbuf_3_0_0_line_clock[3]/A``, leaves 0.026 ns.
 
 5. Known Weaknesses
 ===================
@@ -505,7 +506,7 @@ instead (run record "Run 30 and Its Probes: Clock Trees and Their Slew").
 5.1 Mutant survivors
 --------------------
 
-The last mutant run was made in run 29b on commit df4cce4, with the twelve
+The last mutant run was made in run 32 on commit e2fe60b, with the twelve
 bench runs of that commit. Its figures are given in the following table.
 
 ==========================  ======================  =====
@@ -516,7 +517,7 @@ Mutants over all modules    27 of 30 caught (90%),  85%
                             equivalent
 Mutants in control logic    20 of 20 caught         70%
                             (100%), 1 set aside
-Line coverage               666 of 666 (100%)       90%
+Line coverage               668 of 668 (100%)       90%
 Branch coverage             267 of 268 (99.6%)      90%
 ==========================  ======================  =====
 

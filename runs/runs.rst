@@ -88,6 +88,8 @@ Run    Change                         Stage reached      WNS ns    TNS ns      H
        ECO of 2eb1ea3
 30d    30's route, four repair        ECO probe          -0.688    -1.014      +0.051    -         -      -
        rounds
+32     clean clone of e2fe60b,        sign-off           +0.185    0           +0.056    0         0      601,478 um2
+       command registers, 30's flow
 =====  =============================  =================  ========  ==========  ========  ========  =====  ================
 
 Synthesis slack is taken with ideal clocks and unsized cells. Placement slack
@@ -155,6 +157,9 @@ command's. Runs 30a to 30d are recorded in "Run 30 and Its Probes: Clock
 Trees and Their Slew": 30a ran the clock-tree stage alone, 30b stopped in
 its global route's split rounds, the slack of 30c, 30 and 30d is the ECO
 stage's at its end, and run 30's area is that of the clock-tree repair.
+Run 32 is recorded in "Run 32: the Command Registers and the Clock Trees";
+its slack is the sign-off command's and its area that of the clock-tree
+repair.
 
 CI Times
 ========
