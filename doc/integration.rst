@@ -13,22 +13,21 @@ Parowan-EC is delivered as one hard block, ``parowan_ec``, with its GDS, LEF
 abstract, Liberty timing models for each corner, the final netlist, SPEF and
 the functional SDC. The chip holds eight copies, one for each group of four
 lines, chained on one register ring. Measured figures name their run in the
-Parowan-EC Run Table. The views described here are those of run 27, the
-release run of release 1.1, a complete build from a clean checkout.
+Parowan-EC Run Table. The views described here are those of run 32, the
+release run of release 1.2, a complete build from a clean checkout.
 
 2. Outline and Pins
 ===================
 
-The die of runs 20 and 21 (one floorplan and placement) is 1,908.08 x
-1,373.60 um. The macro rows and the band
-between them span 1,887.84 x 1,351.84 um from (10.12, 10.88) um, with
-48.00% starting utilization, and the rows run on beyond the macro rows into
+The die of run 32 is 1,910.38 x 1,373.60 um. The macro rows and the band
+between them span 1,890.14 x 1,351.84 um from (10.12, 10.88) um, with
+48.17% starting utilization, and the rows run on beyond the macro rows into
 strips 8.16 um high along the north and south die edges. Those strips take
 only the tie cells of the SRAMs' unused port-1 inputs, antenna diodes and
 repair buffers. The SRAMs stand turned (397.50 um wide, 479.78 um high) in
 two rows, the coefficient SRAMs from y = 882.79 um to 1,362.57 um and the
 history SRAMs from y = 11.03 um to 490.81 um. Their west edges and
-orientations are given below (run 20 floorplan log). Each data edge stands
+orientations are given below (run 32 floorplan log). Each data edge stands
 0.345 um back from a routing-tile boundary, so that the router's met4 access
 points fall inside the pins, and each row stands 0.15 um back from its
 strip, so that the centres of the data pins lie on met3 tracks.
@@ -44,7 +43,7 @@ Line  West edge     North row     South row
 
 This leaves 138.0 um channels between lines 0 and 1 and between lines 2 and
 3, and an 11.6 um gap between lines 1 and 2. The pins stand on three edges,
-as listed in the following table (pin centres of the run 20 abstract).
+as listed in the following table (pin centres of the run 32 abstract).
 
 =======  ============================================  =======  ====  =========================
 Edge     Ports                                         Layer    Pins  Span of the pin centres
@@ -106,7 +105,7 @@ VPWR    4.015 + 27.245 i, 16.66 + 27.245 i, 22.015 + 27.245 i
 VGND    7.415 + 27.245 i, 13.26 + 27.245 i, 25.415 + 27.245 i
 ======  ==================================================
 
-The static IR drop of run 27, on the spans grid, is 0.0096% of the supply (at most 0.173 mV on
+The static IR drop of run 32, on the spans grid, is 0.0118% of the supply (at most 0.213 mV on
 either rail), a block-only figure. The sign-off command's IR check holds every met5 pin
 shape of each net at the ideal supply, its default when no feed points are
 given, and the project gives it no bump or pad sources. Each strap is a pin
@@ -184,19 +183,19 @@ controller can sample a word 24 cycles after copy 0 has sampled it.
 =======
 
 The block holds eight scan chains, stitched after global placement. Chain
-i runs from ``scan_in[i]`` to ``scan_out[i]``, and the eight hold all 8,809
-flops. Their lengths in the stitch stage log of run 20 are listed below.
+i runs from ``scan_in[i]`` to ``scan_out[i]``, and the eight hold all 8,849
+flops. Their lengths in the stitch stage log of run 32 are listed below.
 
 =====  ============  =======
 Chain  Clock         Flops
 =====  ============  =======
-0      ``clk``       1,209
-1      ``clk``       1,208
-2      ``clk``       1,208
-3      ``clk``       1,208
-4      ``clk``       1,208
-5      ``clk``       1,209
-6      ``clk``       1,208
+0      ``clk``       1,214
+1      ``clk``       1,214
+2      ``clk``       1,214
+3      ``clk``       1,213
+4      ``clk``       1,214
+5      ``clk``       1,215
+6      ``clk``       1,214
 7      ``ring_clk``  351
 =====  ============  =======
 
@@ -212,7 +211,7 @@ chip simulation of the chains needs the final netlist.
 7. Power
 ========
 
-The power of run 27 is 130.8 mW, the sign-off command's figure for the
+The power of run 32 is 132.6 mW, the sign-off command's figure for the
 final netlist with extracted parasitics in functional mode at tt_025C_1v80.
 Its activity is that of the testbench run ``test=workload`` (four lines at
 full rate with adaptation, 36 line-blocks each, ``clk`` at 12.580 ns and
@@ -228,7 +227,7 @@ Inputs are registered at the port and outputs leave from registers, except
 ``res_ready``, which passes one gate level. The time left outside the block
 for each port group is the specification's (section 7.2), and the ring ports
 have half a ring period (25 ns) outside the block on each side. The
-following table is generated from the views of run 27 and gives each port
+following table is generated from the views of run 32 and gives each port
 group's figure in the hand-off Liberty models beside its budget.
 
 .. include:: integration_timing.rst
@@ -268,14 +267,9 @@ supply pins as plain inputs and no output pin capacitance.
 10. Sign-off Status
 ===================
 
-The sign-off command printed SIGNOFF PASS for the layout of run 27, whose
-views these notes describe, both in a full run and with ``--release``. Run
-29 built the same layout again, with every recorded figure equal. The run
-is described in the Releases section of the Parowan-EC overview.
-
-The clock trees do not meet the SDC's clock-path limit of 0.30 ns at every
-pin inside them. The clock pins of the registers and SRAMs meet it at every
-corner (0.214 ns at ss), but the inputs of some leaf buffers and repeaters
-reach 0.684 ns at ss and 0.412 ns at tt in the ``clk`` tree, and 0.313 ns at
-ss in the ``ring_clk`` tree (verification, section 4.11). The delays and
-skews in the hand-off views include these slews.
+The sign-off command printed SIGNOFF PASS for the layout of run 32, whose
+views these notes describe, both in a full ``make signoff`` run and with
+``--release``. Every pin of both clock trees meets the SDC's clock-path
+limit of 0.30 ns at every corner (0.274 ns in ``clk`` and 0.195 ns in
+``ring_clk`` at ss, verification section 4.11). The run is described in
+the Releases section of the Parowan-EC overview.

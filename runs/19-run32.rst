@@ -112,5 +112,26 @@ core from the synthesized cell area at 48% and the new registers add to
 it. The SRAMs, channels and the west and north pins stand where they
 stood; the east pins moved with the east edge.
 
+The command registers were placed at x = 1,370 to 1,501 um and y = 857 to
+1,028 um, in the channel of lines 2 and 3 below the ring bridge.
+
+5. Run 32b and the Release Run
+==============================
+
+Run 32b is ``make signoff`` typed again in run 32's clone, moved forward to
+commit d22fe98 (the recorded figures). Every stage stamp matched, so no
+stage was rebuilt, and it ended as follows.
+
+.. code-block:: text
+
+   open, listed in signoff/pending: detours-route
+   14 passed, 0 failed
+   SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels
+
+``signoff run signoff/parowan_ec.toml --release -j 6`` on the same build,
+beside run 32b, printed the same verdict line. The faults check caught 10
+of 10 planted faults. The detour check before the ECO stage is the one
+open item, and it is not a target of the specification.
+
 The layout picture runs/pictures/run32_units.png is drawn by
 scripts/layout_picture.py from run 32's final database.

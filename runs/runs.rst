@@ -166,7 +166,7 @@ CI Times
 
 The test command ``make ci`` was timed on clean clones with an empty HOME and
 3 flow threads. The following table lists those timings, in seconds of
-steps. The last landed CI run took 1,470 s.
+steps. The last landed CI run took 1,477 s.
 
 =========  ==========================  ========  ============================
 Commit     Machine                     Steps s   Flow through detailed place

@@ -14,105 +14,104 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, one history store and one coefficient
 store for each line. Configuration and coefficient access use a register ring
 on its own 20 MHz clock.
 
-<img src="runs/pictures/run27_units.png" alt="Final block of run 27, cells by unit" width="600">
+<img src="runs/pictures/run32_units.png" alt="Final block of run 32, cells by unit" width="600">
 
-The picture shows the final block of run 27, the release run of release
-1.1, drawn by scripts/layout_picture.py from its final database with the
+The picture shows the final block of run 32, the release run of release
+1.2, drawn by scripts/layout_picture.py from its final database with the
 fill left out: coefficient stores in the north row, history stores in the
 south row, the stream inputs on the west edge and the residual outputs on
 the east edge, with the cells coloured by unit.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 27,
-the release run of release 1.1 (section Releases), which run 29 built again
-with every figure equal, unless another source is named.
+The table compares the specification's targets with the figures of run 32,
+the release run of release 1.2 (section Releases), unless another source is
+named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Residuals against the reference model | bit-identical | bit-identical in all 16 bench items, 12 runs (run 29b) | sign-off bench check |
+| Residuals against the reference model | bit-identical | bit-identical in all 16 bench items, 12 runs | sign-off bench check |
 | Cycles per sample period, four lines at full rate | 72 | 72 (the bench drives exactly full rate, no stall) | sign-off goals |
 | Residual latency, aligned lines | 1,100 cycles | 1,061 | sign-off goals |
 | Coefficient address to accumulator | 7 cycles | 7 | `make check-coef-path` |
-| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.053 ns | sign-off slack |
-| Hold, every corner | >= 0 | +0.070 ns | sign-off slack |
-| Port registers against the mean clock arrival | 500 ps | 0.442 ns at ss (0.229 ns at tt) | `make report-clocks` |
-| Clock-pin slew at tt | 150 ps | 0.134 ns | `make report-clocks` |
-| Transition limits (specification 7.3) | 1.25 ns data, 0.5 ns SRAM address | no pin over at any corner, no driver over capacitance | sign-off electrical |
-| Clock-path slew at every pin of the clock trees (specification 7.3) | 0.30 ns | open: `clk` 0.684 ns at ss (249 pins over), 0.412 ns at tt (25), 0.284 ns at ff; `ring_clk` 0.313 ns at ss (11); register and SRAM clock pins 0.214 ns at ss (run 29). Run 30's flow, not main's: 0.275 and 0.184 ns at ss, no pin over, at -0.619 ns of setup | `make report-clocks` |
-| Die area (outline at 48%) | at most 2,634,000 um2 | 2,620,938 um2 (1,908.08 x 1,373.60 um) | sign-off goals |
-| Starting utilization | 48% | 48.18% | `make check-floorplan` |
-| Band and channel density at placement | within 10 points | band 59.9%, channels 52.6% | `make check-floorplan` |
-| Read register to SRAM data pin (review R10) | about 100 um | 32 um | `make check-floorplan` |
+| Core clock 12.580 ns, ss 1.60 V 100 C, OCV, 0.38 ns uncertainty | WNS >= 0 | +0.185 ns | sign-off slack |
+| Hold, every corner | >= 0 | +0.056 ns | sign-off slack |
+| Port registers against the mean clock arrival | 500 ps | 0.267 ns at ss (0.131 ns at tt) | `make report-clocks` |
+| Clock-pin slew at tt | 150 ps | 0.125 ns | `make report-clocks` |
+| Transition limits (specification 7.3) | 1.25 ns data, 0.5 ns SRAM address | no pin over at any corner (worst 1.232 ns at ss), no driver over capacitance | sign-off electrical |
+| Clock-path slew at every pin of the clock trees (specification 7.3) | 0.30 ns | `clk` 0.274 ns at ss, 0.177 ns at tt, 0.134 ns at ff; `ring_clk` 0.195 ns at ss; no pin over | `make report-clocks` |
+| Die area (outline at 48%) | at most 2,634,000 um2 | 2,624,100 um2 (1,910.38 x 1,373.60 um) | sign-off goals |
+| Starting utilization | 48% | 48.17% | `make check-floorplan` |
+| Band and channel density at placement | within 10 points | band 60.0%, channels 52.5% | `make check-floorplan` |
+| Read register to SRAM data pin (review R10) | about 100 um | 34 um | `make check-floorplan` |
 | Global routing | no overflow | 0 | global-route stage |
 | Detailed routing | no violation | 0 violations, 0 shorts, 0 opens; 0 markers inside the SRAM edge windows | sign-off routing, `make check-sram-drc` |
 | Antennas | no violation | 0 nets | sign-off antenna |
 | DRC and LVS | clean | clean (0 markers, 0 shorts, 0 opens) | sign-off drc, lvs |
-| Cells | about 39,000 | 38,183 logic cells (40,830 with buffers and ties) | sign-off size |
-| Static IR drop per rail | 3% | 0.0096% (the grid fed over all its top straps, the command's default) | sign-off ir |
-| Power at the workload, tt | none given | 130.8 mW | sign-off power |
+| Cells | about 39,000 | 38,404 logic cells (41,078 with buffers and ties) | sign-off size |
+| Static IR drop per rail | 3% | 0.0118% (the grid fed over all its top straps, the command's default) | sign-off ir |
+| Power at the workload, tt | none given | 132.6 mW | sign-off power |
 | 32x512 macro instances or views | none | none in the build | `make check-withdrawn-sram` |
 
 ## Releases
 
-### Main after release 1.1
+### Release 1.2
 
-Main holds release 1.1's RTL and layout, with new rules for the stream
-sources, a new clock check and corrected documents. The block is not signed
-off: the clock-path slew inside both clock trees misses the SDC's 0.30 ns
-(`clk` 0.684 ns at ss with 249 pins over and 0.412 ns at tt with 25 pins
-over, `ring_clk` 0.313 ns at ss with 11 pins over; run 29), so `make
-signoff` leaves the clock report's rows open, and no new release is made.
+Release 1.2 is the signed-off block. Run 32b, `make signoff` on its
+layout, printed `SIGNOFF PASS` and passed every own script of a target,
+and `signoff run signoff/parowan_ec.toml --release` on the same build
+printed `SIGNOFF PASS` as well. The one row in signoff/pending is the
+detour check of the route before the ECO stage (below), which is not a
+target of the specification. The layout, RTL, constraints and flow are
+those of commit e2fe60b, and the commits after it change documents, run
+records and runs/signoff.csv only.
 
-Run 29 is `make signoff` with the Makefile's settings on a clean clone of
-b623a6e on a new machine. It ended `13 passed, 0 failed` with `SIGNOFF PASS
-parowan_ec: 31 passed`, and every recorded figure equals run 27's, so the
-layout of release 1.1 was built again exactly. Run 29b is the same clone
-moved forward to df4cce4 (stream limits, pairing run, clock network item)
-with `make signoff` typed again: it ended `12 passed, 0 failed`, with the
-clock report open on its pending rows, the sign-off command's faults check
-at 10 of 10 and `SIGNOFF PASS parowan_ec: 31 passed` again. `signoff run
-signoff/parowan_ec.toml --release` on the same build printed `SIGNOFF PASS
-parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels`; the clock
-network item is the project's own and stays open there. Both runs are
-recorded in "Run 29 and Its Probes: Stream Limits and Clock Network Slew"
-(runs/).
+Release 1.2 changes release 1.1's RTL in one place. The scheduler takes a
+coefficient command's tap and data into `clk` registers when it grants the
+command, as it already took the line, so the `ring_clk` to `clk` crossing
+ends beside the ring bridge and the wires on to the four coefficient stores
+are `clk` paths. The command reaches the store in the same cycle as before.
+The flow splits every clock net that an estimate with doubled wire lengths
+reads over 0.28 ns at ss onto a copy of its driver at the clock tree, and
+the ECO stage puts a clkbuf_16 in the middle of the route of each clock net
+that its extraction still reads over 0.28 ns.
 
-Run 30 built a new clock tree to meet the clock-path limit: the clock-tree
-stage split every clock net over 0.28 ns at ss on an estimate with
-doubled wire lengths onto a copy of its driver beside it (183 nets), and
-the ECO stage put one clkbuf_16 in the middle of the route of each clock
-net that its extraction still read over 0.28 ns (17 nets). It was `make
-signoff` on a clean clone of bbfe86f, moved forward to 2eb1ea3 during its
-detailed route (a change to the ECO stage only). At the end of its ECO
-stage no clock pin read over 0.28 ns at ss, against 53 before it, but
-setup ended at -0.619 ns on the ring_clk to clk crossing into
-`gen_memory[1].coef_port/write_data[22]`, whose route runs round the
-channel of lines 2 and 3 through seven repeaters (run 29: +0.053 ns on the
-same crossing). Its `make signoff` ended `13 passed, 1 failed` with
-`SIGNOFF FAIL parowan_ec (not signed off): 29 passed; failed: slack,
-record`, while the clock report passed every item in both modes at every
-corner (worst clock-network pin 0.275 ns in `clk` and 0.184 ns in
-`ring_clk` at ss). So commit 4589561 takes both
-changes out of the flow again: main's flow is that of commit 697ec45,
-which builds release 1.1's layout, and the figures above are run 29's.
-The changes are kept as a patch (below). Probe 30d ran run 30's ECO
-stage again with four repair rounds and ended at -0.688 ns, so more ECO
-rounds do not mend the crossing. Run 30 and probes 30a to 30d are
-recorded in "Run 30 and Its Probes: Clock Trees and Their Slew" (runs/).
-The commits after 4589561 change documents and run records only.
+Run 32 is `make signoff` with the Makefile's settings (8 flow threads, 8
+jobs) on a clean clone of e2fe60b in a folder of its own, with the locked
+limits beside it as CI has them and an empty build folder. It ran in
+2 h 17 min and ended `13 passed, 1 failed`, with detours-route open on its
+pending row and the sign-off command failing its record item alone: 2,146
+excepted endpoints against the 2,426 recorded for release 1.1, because the
+crossing now ends at the command registers. `signoff run
+signoff/parowan_ec.toml --record` on that build wrote runs/signoff.csv
+(commit d22fe98). Run 32b is `make signoff` typed again in the same clone
+moved forward to d22fe98. It rebuilt no stage and ended `14 passed, 0
+failed`, with detours-route open, and
+
+    SIGNOFF PASS parowan_ec: 31 passed; not applicable: frozen, rebuilt, levels
+
+and `--release` on the same build printed the same line. Both are recorded
+in "Run 32: the Command Registers and the Clock Trees" (runs/).
 
 Closed since release 1.1:
+- Clock-path slew inside both clock trees: no pin over 0.30 ns at any
+  corner in either mode (0.274 ns in `clk` and 0.195 ns in `ring_clk` at
+  ss), against 249 and 11 pins over at ss on release 1.1's layout.
+- The ring-to-core crossing into the coefficient ports, which held release
+  1.1's setup to +0.053 ns and ran through repeaters round the die margins,
+  now ends at the scheduler's command registers. Setup is +0.185 ns, on
+  another crossing path into the scheduler.
+- Detours of the final route: none (1 in release 1.1).
 - A transmit stream far ahead of its receive stream could stop both streams
   for good: the held word blocked the other lines' words, and a receive
   source that waited for one of them never went on. The interface now
   limits each line's transmit lead to 192 samples and its lag to 16
   samples, enabled or disabled, and the specification derives the lead
-  from the history (section 4.1). The RTL is unchanged. The testbench's
-  pairing run (`test=pairing`) keeps its sources on both limits, with a
-  fixed-order receive source that waits for each pair, from reset and in
-  steady state, lines enabled and disabled; with `+lead=300`, the old case,
-  it stops and fails.
+  from the history (section 4.1). The testbench's pairing run
+  (`test=pairing`) keeps its sources on both limits, with a fixed-order
+  receive source that waits for each pair, from reset and in steady state,
+  lines enabled and disabled; with `+lead=300`, the old case, it stops and
+  fails.
 - `make report-clocks` holds every pin of each clock's network (ports,
   buffers, gates, muxes and sink clock pins) to the SDC's clock-path limit
   in both modes at every corner, and fails on a pin over. Its faults run at
@@ -121,35 +120,39 @@ Closed since release 1.1:
   line-block starts, how long a coefficient command waits (about 800
   cycles at full rate, unbounded above it), how late the residuals of a
   lagging transmit stream can be while it catches up (up to 2,219 cycles,
-  specification section 3.2), that `core_reset` does not mark
-  the first start, how a ring reset after the configuration acts, and that
-  a reset release can take one more synchronizer edge (ring words from the
-  third or fourth edge, `rst_n` high for at least 250 ns).
+  specification section 3.2), that `core_reset` does not mark the first
+  start, how a ring reset after the configuration acts, and that a reset
+  release can take one more synchronizer edge (ring words from the third or
+  fourth edge, `rst_n` high for at least 250 ns).
 
-Open, each a row in signoff/pending:
-- Clock-path slew inside the trees (figures above): the pins over are all
-  inputs of leaf buffers and repeaters; ff meets the limit, and so do the
-  register and SRAM clock pins at every corner. The nets over are branch
-  and repeater nets whose routes into the crowded channels between the
-  SRAMs run two to four times their span, at more capacitance than a
-  clkbuf_16 drives within 0.30 ns at ss (about 0.185 pF). Run 30 met the limit in both trees at every corner on
-  its final layout but lost setup on the ring_clk to clk crossing (above),
-  so the tree stays open until that crossing has room.
-- Detours: 10 signal nets of the detailed route and 1 of the final route
-  run longer than three times their pins' spread plus 500 um (review
-  finding F10). The +0.053 ns setup margin rests on repeaters along them.
+Open:
+- Detours of the detailed route before the ECO stage: 3 nets run longer
+  than three times their pins' spread plus 500 um (review finding F10),
+  the one row in signoff/pending. It is a check of the route, not a target
+  of the specification, and the ECO stage's repeaters leave no such net in
+  the final route.
+- The clock faults of `make report-clocks` run at ff, although the trees
+  now meet the limit at every corner.
 - The met5 grid on one pitch (`STRAP_GRID = pitch`) is an option with no
   passing `make signoff` run (run 28), and CI takes longer than its
   20-minute aim.
 
-Patches kept outside the flow, with the commit that each applies to:
+Patches in runs/patches, with the commit that each applies to:
 - runs/patches/run30_clock_split_eco_repeaters.patch (697ec45): run 30's
-  clock-tree split and ECO clock repeaters.
+  clock-tree split and ECO clock repeaters, in the flow since e2fe60b.
 - runs/patches/probe30b_grt_clock_split.patch (bbfe86f): a second split
   at the global route, which did not converge.
 - runs/patches/probe29c_clock_split_beside.patch (df4cce4) and
   runs/patches/probe29a_clock_branch_clones.patch (b623a6e): the clock
   probes of run 29's record.
+
+Release notes:
+- The die is 2.30 um wider (1,910.38 um), because the flow sizes the core
+  from the synthesized cell area and the command registers add to it. The
+  SRAMs, the west and north pins and the supply straps' heights are those
+  of release 1.1, and the east pins moved with the east edge.
+- The hand-off views, the integration notes' port timing, power and IR
+  figures and the layout picture are run 32's.
 
 ### Release 1.1
 
@@ -183,7 +186,10 @@ above), with routing, antennas, DRC, LVS, setup, hold, transition and
 capacitance at every corner in both modes, and the own checks of that time,
 each seen to fail on its planted fault (9 of 9 in run 27); signoff/pending
 was empty. The clock report of that time read only the register and SRAM
-clock pins (section Main after release 1.1).
+clock pins. The present report, run on the same layout (run 29b), finds the
+clock-path slew inside both trees over 0.30 ns (`clk` 0.684 ns at ss with
+249 pins over and 0.412 ns at tt with 25, `ring_clk` 0.313 ns at ss with
+11), so release 1.1 is not signed off.
 
 Open at release 1.1:
 - Setup at ss has +0.053 ns of margin, on the ring_clk to clk crossing
@@ -225,7 +231,7 @@ checks (bench, coverage, mutants), the project's own RTL checks, the flow
 through detailed placement with its floorplan checks, and the sign-off
 command's early constraint check on the placed database. It ends with a line
 `N passed, N failed`, and a step whose only failures are listed in
-signoff/pending is reported as open. The last landed CI run took 1,470 s,
+signoff/pending is reported as open. The last landed CI run took 1,477 s,
 longer than the 20-minute aim, and earlier CI times are listed in the run
 table (runs/).
 
