@@ -179,6 +179,7 @@ fd2065b    beside run 23 (11 threads)  1,510     1,277 s
 af2860a    beside run 24               2,161     -
 1fe4563    beside run 28 (6 threads)   1,475     1,258 s
 96cecb6    no other flow run           1,545     1,330 s
+d22fe98    no other flow run           1,336     1,107 s
 =========  ==========================  ========  ============================
 
 Clean clones of a25c069, 88a9ea8 and c579c0c took 34 to 39 minutes of
